@@ -33,7 +33,7 @@ module sos_sched #(
   input  logic [3:0] fill_iterations,
   input  logic       ro_done,
   output logic       swap,
-  output logic       active_set,
+  output logic [7:0] active_set,
   output logic       fill_set,
   output logic       ro_set,
   output logic       ro_start,
@@ -667,7 +667,6 @@ module sos_sched #(
       ro_next_q <= 1'b0;
       ro_start_q <= 1'b0;
       swap <= 1'b0;
-      active_set <= 1'b0;
       fill_set <= 1'b0;
       ro_set <= 1'b0;
       ro_needed <= 1'b0;
@@ -683,7 +682,6 @@ module sos_sched #(
       if (swap_now) begin
         active_q <= 1'b1;
         set_q <= fill_set;
-        active_set <= fill_set;
         decoded_q <= 1'b0;
         iterations_q <= fill_iterations;
       end else if (decode_end) begin
@@ -1182,6 +1180,24 @@ module sos_sched #(
       flags_pair_q[0] <= flags_picked[0];
       flags_pair_q[1] <= flags_picked[1];
     end
+  end
+
+  // Keep one copy of the active set for each tile
+  // The set selects the role muxes of every pin register in a tile, and a
+  // single flop drove all eight tiles across the die (run layout-3).
+  for (genvar copy = 0; copy < 8; copy++) begin : g_active_copy
+    logic active_copy_q;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        active_copy_q <= 1'b0;
+      end else if (swap_now) begin
+        active_copy_q <= fill_set;
+      end
+    end
+
+    assign active_set[copy] = active_copy_q;
   end
 
   // Replicate the registered column accept

@@ -98,7 +98,7 @@ module sos_top #(
 
   // Fill and read out the idle set
   logic         swap;
-  logic         active_set;
+  logic [7:0]   active_set;
   logic         fill_set;
   logic         ro_set;
   logic         ro_start;
@@ -287,7 +287,7 @@ module sos_top #(
     ) u_tile (
       .clk        (clk),
       .rst_n      (rst_sync_n),
-      .active_set (active_set),
+      .active_set (active_set[b]),
       .fill_set   (fill_set),
       .ro_set     (ro_set),
       .row_rd     (grant_row_rd),

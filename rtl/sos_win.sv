@@ -79,29 +79,34 @@ module sos_win #(
   logic [31:0] col_base;
   logic [31:0] col_first;
 
+  // Select by the registered head matches alone. The write grants fan out
+  // to every bank and lane, and a word that is not granted is never
+  // written, so they stay out of the data path.
   always_comb begin
     row_base = '0;
     row_first = '0;
     col_base = '0;
     col_first = '0;
     for (int e = 0; e < WIN_DEPTH; e++) begin
-      row_base = row_base | ({32{row_hit[e]}} & base[e]);
-      row_first = row_first | ({32{row_hit[e] & has_first[e]}} & first[e]);
-      col_base = col_base | ({32{col_hit[e]}} & base[e]);
-      col_first = col_first | ({32{col_hit[e] & has_first[e]}} & first[e]);
+      row_base = row_base | ({32{row_head_match[e]}} & base[e]);
+      row_first = row_first | ({32{row_head_match[e] & has_first[e]}} & first[e]);
+      col_base = col_base | ({32{col_head_match[e]}} & base[e]);
+      col_first = col_first | ({32{col_head_match[e] & has_first[e]}} & first[e]);
     end
   end
 
   // Merge the write data. A second write-back adds the first one's change.
   // When both come in one cycle the row counts first, so the column data
   // stands in for the first write-back.
+  logic col_beside;
   logic row_merge;
   logic row_with_col;
   logic col_merge;
 
-  assign row_merge = |row_hit & (|(row_hit & has_first) | both);
-  assign row_with_col = |row_hit & both;
-  assign col_merge = |(col_hit & has_first);
+  assign col_beside = col_wr & same_word;
+  assign row_merge = |row_head_match & (|(row_head_match & has_first) | col_beside);
+  assign row_with_col = |row_head_match & col_beside;
+  assign col_merge = |(col_head_match & has_first);
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_merge
     logic [5:0] row_new;
