@@ -17,7 +17,7 @@ FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C
 
 CHECK_ENV = LIBERTY="$(CELL_LIBS) $(SRAM_LIBS)" FLOW_SDC=constraints/sos_flow.sdc
 
-.PHONY: ci synth floorplan place cts route gds ci-place ci-flow report check-floorplan check-floorplan-fails early clean-flow clock-report clock-report-fails signoff
+.PHONY: ci synth floorplan place cts route gds ci-place ci-flow report check-floorplan check-floorplan-fails check-grid-fails early clean-flow clock-report clock-report-fails signoff
 
 # Flow stages
 synth:
@@ -67,6 +67,13 @@ check-floorplan-fails:
 	mkdir -p build/checks
 	DATABASE=$(CHECK_DATABASE) BAD_DATABASE=build/checks/bad_floorplan.odb $(OPENROAD) tests/cases/bad_floorplan.tcl
 	! DATABASE=build/checks/bad_floorplan.odb $(CHECK_ENV) $(OPENROAD) scripts/check_floorplan.tcl
+
+# The supply check must stop on a grid that leaves the SRAMs cut off
+check-grid-fails:
+	mkdir -p build/checks
+	! DATABASE=$(RESULTS)/2_3_floorplan_tapcell.odb $(OPENROAD) tests/cases/grid_unjoined.tcl > build/checks/grid_unjoined.log 2>&1
+	grep -q 'PSM-0069' build/checks/grid_unjoined.log
+	@echo "check-grid-fails: the supply check stopped on the unjoined grid, as it must"
 
 # Clock insertion delay and skew, one corner a session
 CLOCK_DATABASE ?= $(RESULTS)/6_final.odb
@@ -151,6 +158,7 @@ ci:
 	@$(call ci_step,floorplan-check,$(MAKE) --no-print-directory check-floorplan CHECK_DATABASE=$(CI_DATABASE))
 	@$(call ci_step,early,$(MAKE) --no-print-directory early EARLY_DATABASE=$(CI_DATABASE))
 	@$(call ci_step,floorplan-check-fails,$(MAKE) --no-print-directory check-floorplan-fails CHECK_DATABASE=$(CI_DATABASE))
+	@$(call ci_step,grid-check-fails,$(MAKE) --no-print-directory check-grid-fails)
 	@$(call ci_step,xcheck,$(MAKE) --no-print-directory xcheck)
 	@$(call ci_step,xcheck-fail-demo,$(MAKE) --no-print-directory xcheck-fail-demo)
 	@$(call ci_step,model-xcheck,$(MAKE) --no-print-directory model-xcheck)

@@ -192,10 +192,12 @@ Power
 
 Standard-cell rails run on Metal1, horizontal stripes on Metal5 and vertical
 stripes on TopMetal1, with the block pins on TopMetal1. TopMetal2 is left to
-the chip. The rotated macros' supply pins on Metal4 are reached through a
-macro grid, whose via stacks are kept to two by two cuts so that their pads
-leave Metal5 free for signals crossing the macros. Signals use Metal1 to Metal5. The static IR drop must stay within
-3% on each rail.
+the chip. The TopMetal1 stripes run on over the macros and reach the rotated
+macros' supply pins on Metal4 through via stacks. The stacks are kept to two
+by two cuts so that their pads leave Metal5 free for signals crossing the
+macros. The flow stops after the grid is built if any supply pin or grid
+shape is cut off. Signals use Metal1 to Metal5. The static IR drop must stay
+within 3% on each rail.
 
 Revision B
 ----------

@@ -41,6 +41,7 @@ export FASTROUTE_TCL = flow/fastroute.tcl
 export MACRO_PLACEMENT_TCL = flow/macros.tcl
 export TAPCELL_TCL = flow/rows.tcl
 export PDN_TCL = flow/pdn.tcl
+export POST_PDN_TCL = flow/pdn_check.tcl
 
 
 # Placement

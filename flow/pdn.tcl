@@ -12,8 +12,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Cell rails on Metal1, Metal5 across the rows, TopMetal1 up the die
 # Metal1 and Metal5 run the same way, so both join TopMetal1 and not each
 # other. TopMetal1 carries the block pins. Its pitch of 50.4 um keeps a
-# stripe of each net inside every tile channel, which is 75 um wide between
-# the macro grids; at 75.6 um one channel lost its VDD stripe.
+# stripe of each net inside every tile channel; at 75.6 um one channel lost
+# its VDD stripe.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 # Offset the Metal5 pairs from the TopMetal1 ones. With both at 13.6 um,
@@ -25,10 +25,11 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM grid
 # The macros' Metal4 supply pins run east-west once the macro is turned, so
-# TopMetal1 crosses them. VDD stripes at 10, 68 and 126 um over the 137 um
-# macro land on both the periphery and the array pins in either orientation.
+# the core grid's TopMetal1 stripes run on over the macros and join them by
+# via stacks. A macro grid with stripes of its own keeps the core stripes
+# off the macros, and its stripes then meet no other part of the grid, which
+# cut off every macro in run layout-3.
 define_pdn_grid -name sram -macro -cells RM_IHPSG13_2P_256x32_c2_bm_bist -voltage_domains CORE
-add_pdn_stripe -grid sram -layer TopMetal1 -width 4.0 -spacing 25.0 -pitch 58.0 -offset 8.0
 # Keep the via stacks to two by two cuts. The full arrays put a 4 x 4.4 um
 # pad on Metal5 at every crossing, which left global routing 5,596 overflow
 # over the macros against 2,794 with these (run layout-3).
