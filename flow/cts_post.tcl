@@ -11,15 +11,9 @@ estimate_parasitics -placement
 puts "Clock tree: WNS [format %.3f [sta::worst_slack -max]] ns, hold WNS [format %.3f [sta::worst_slack -min]] ns before repair"
 
 # Repair setup and hold at both corners
-# Buffer chains that setup repair strings are replaced, and repair then
-# finishes by sizing and hold buffers alone.
-source flow/repair_steps.tcl
-set block [ord::get_db_block]
+# Replacing the buffers that setup repair strings, and sizing again, took
+# WNS from -1.551 to -2.293 ns here (run layout-3), so they stay.
 repair_timing_helper
-if {[remove_rebuffer_chains $block]} {
-  repair_design
-  repair_timing_helper -skip_buffering
-}
 detailed_placement
 check_placement -verbose
 global_connect

@@ -19,17 +19,13 @@ foreach inst [$block getInsts] {
 # The stock place stage repairs only slew, capacitance and fanout, so the
 # buffer chains that it leaves on wide fanouts would set the placed slack.
 # The margin covers what the wires of global routing add to the estimate.
+# The buffers that repair strings along long wires stay: replacing them and
+# sizing again took WNS from -1.271 to -2.410 ns (run layout-3).
 set setup_margin 0.1
 upsize_reset_trees $block
 estimate_parasitics -placement
 puts "Placement repair: WNS before [format %.3f [sta::worst_slack -max]] ns, TNS [format %.1f [sta::total_negative_slack -max]] ns"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-
-# Replace the buffer chains and finish by sizing alone
-if {[remove_rebuffer_chains $block]} {
-  repair_design
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -verbose
-}
 
 # Legalize with the flops held where the chains were stitched
 # A flop that repair resized may move, because its wider cell can overlap a

@@ -1,47 +1,4 @@
-# Repair steps shared by the placement and clock tree stages
-
-# Remove the chains of single-load buffers that setup repair strings
-# repair_timing builds long wires from dozens of sg13g2_buf_1 in a row
-# (58 on one path of the first seeded placement, 5.7 ns), which cost more than
-# they save. Every rebuffer cell whose one load or whose driver is another
-# rebuffer cell is removed, and the wire is buffered again by repair_design.
-proc ::remove_rebuffer_chains {block} {
-  set names {}
-  foreach inst [$block getInsts] {
-    if {![string match rebuffer* [$inst getName]]} continue
-    set output [$inst findITerm X]
-    set input [$inst findITerm A]
-    if {$output eq "NULL" || $input eq "NULL"} continue
-    set loads {}
-    foreach iterm [[$output getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads [$iterm getInst]
-      }
-    }
-    set driver ""
-    foreach iterm [[$input getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    set chained 0
-    if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
-      set chained 1
-    }
-    if {$driver ne "" && [string match rebuffer* [$driver getName]]} {
-      set chained 1
-    }
-    if {$chained} {
-      lappend names [$inst getName]
-    }
-  }
-  puts "Repair: removing [llength $names] chained rebuffer cells"
-  # remove_buffers with no argument would strip every buffer, the clock tree too
-  if {[llength $names]} {
-    remove_buffers {*}$names
-  }
-  return [llength $names]
-}
+# Reset tree repair for the placement stage
 
 # Upsize the buffers of the reset trees
 # repair_design builds the reset nets from sg13g2_buf_1, ten levels deep,
