@@ -22,6 +22,7 @@ module sos_sched #(
   output logic       grant_col_wr,
   output logic [7:0] grant_col_pos,
   output logic [7:0] grant_same,
+  output logic [7:0] grant_col_wr_same,
   output logic [7:0] grant_take_row,
   output logic [7:0] grant_take_col,
   output logic [7:0] row_head,
@@ -930,10 +931,12 @@ module sos_sched #(
       grant_same <= '0;
       grant_take_row <= '0;
       grant_take_col <= '0;
+      grant_col_wr_same <= '0;
     end else begin
       {grant_row_rd, grant_row_wr, grant_row_addr} <= row_grant_next;
       {grant_col_rd, grant_col_wr, grant_col_pos} <= col_grant_next;
       {grant_same, grant_take_row, grant_take_col} <= bank_grant_next;
+      grant_col_wr_same <= {8{col_grant_next.wr}} & bank_grant_next.same;
     end
   end
 

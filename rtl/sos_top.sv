@@ -153,6 +153,7 @@ module sos_top #(
   logic       grant_col_wr;
   logic [7:0] grant_col_pos;
   logic [7:0] grant_same;
+  logic [7:0] grant_col_wr_same;
   logic [7:0] grant_take_row;
   logic [7:0] grant_take_col;
   logic [7:0] row_head;
@@ -180,6 +181,7 @@ module sos_top #(
     .grant_col_wr    (grant_col_wr),
     .grant_col_pos   (grant_col_pos),
     .grant_same      (grant_same),
+    .grant_col_wr_same (grant_col_wr_same),
     .grant_take_row  (grant_take_row),
     .grant_take_col  (grant_take_col),
     .row_head        (row_head),
@@ -267,6 +269,7 @@ module sos_top #(
       .col_wr      (grant_col_wr),
       .col_pos     (grant_col_pos),
       .same_word   (grant_same[b]),
+      .col_wr_same (grant_col_wr_same[b]),
       .take_row    (grant_take_row[b]),
       .take_col    (grant_take_col[b]),
       .row_head    (row_head),

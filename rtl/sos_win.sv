@@ -15,6 +15,7 @@ module sos_win #(
   input  logic        col_wr,
   input  logic [7:0]  col_pos,
   input  logic        same_word,
+  input  logic        col_wr_same,
   input  logic        take_row,
   input  logic        take_col,
   input  logic [7:0]  row_head,
@@ -81,7 +82,8 @@ module sos_win #(
 
   // Select by the registered head matches alone. The write grants fan out
   // to every bank and lane, and a word that is not granted is never
-  // written, so they stay out of the data path.
+  // written, so they stay out of the data path. The column write to the
+  // same word comes registered for this bank alone (col_wr_same).
   always_comb begin
     row_base = '0;
     row_first = '0;
@@ -98,14 +100,12 @@ module sos_win #(
   // Merge the write data. A second write-back adds the first one's change.
   // When both come in one cycle the row counts first, so the column data
   // stands in for the first write-back.
-  logic col_beside;
   logic row_merge;
   logic row_with_col;
   logic col_merge;
 
-  assign col_beside = col_wr & same_word;
-  assign row_merge = |row_head_match & (|(row_head_match & has_first) | col_beside);
-  assign row_with_col = |row_head_match & col_beside;
+  assign row_merge = |row_head_match & (|(row_head_match & has_first) | col_wr_same);
+  assign row_with_col = |row_head_match & col_wr_same;
   assign col_merge = |(col_head_match & has_first);
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_merge
