@@ -15,9 +15,12 @@ SRAM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32
 FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
 
+TYP_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+
 CHECK_ENV = LIBERTY="$(CELL_LIBS) $(SRAM_LIBS)" FLOW_SDC=constraints/sos_flow.sdc
 
-.PHONY: ci synth floorplan place cts route gds ci-place ci-flow report check-floorplan check-floorplan-fails check-grid-fails early clean-flow clock-report clock-report-fails signoff
+.PHONY: ci synth floorplan place cts route gds views ci-place ci-flow report check-floorplan check-floorplan-fails check-grid-fails early clean-flow clock-report clock-report-fails signoff
 
 # Flow stages
 synth:
@@ -40,6 +43,18 @@ route: cts
 
 gds: route
 	$(ORFS) finish
+
+# Hand-off views of the routed database
+# The LEF and a timing model for each corner, one OpenROAD session a corner,
+# beside copies of the GDS, netlist, SPEF and SDC.
+VIEWS = build/views
+VIEWS_ENV = FLOW_RESULTS=$(RESULTS) VIEWS=$(VIEWS)
+views: gds
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc $(VIEWS)/
+	CORNER=slow LIBERTY="$(CELL_LIBS) $(SRAM_LIBS)" $(VIEWS_ENV) $(OPENROAD) flow/views.tcl
+	CORNER=typ LIBERTY="$(TYP_LIBS)" $(VIEWS_ENV) $(OPENROAD) flow/views.tcl
+	CORNER=fast LIBERTY="$(FAST_LIBS)" $(VIEWS_ENV) $(OPENROAD) flow/views.tcl
 
 # CI flow, through global placement
 ci-place: floorplan
