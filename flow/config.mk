@@ -76,21 +76,23 @@ export POST_CTS_TCL = flow/cts_post.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/global_route_post.tcl
 # Global routing still overflows over the macros, so it is allowed to end
 # with overflow and detailed routing shows where it stays. Five iterations
 # left less overflow than thirty (run layout-3). Antenna repair here
 # reroutes each changed net incrementally, which ran for over an hour after
 # 929 diodes without ending while the overflow stayed, so it is skipped, and
-# so is the stage's timing repair, to bound the run. Hold after routing is
-# read at sign-off.
+# so is the stage's timing repair, to bound the run. Hold is repaired in the
+# stage's POST hook instead.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-# Detailed routing is bounded to reach a GDS while the overflow stays: each
-# of its passes took 15 to 20 minutes on 9 threads with 60,000 to 78,000
-# violations open (run layout-3).
-export DETAILED_ROUTE_END_ITERATION = 3
+# Detailed routing is bounded to reach a GDS while the overflow stays. Its
+# first passes took 15 to 20 minutes on 9 threads with 60,000 to 97,000
+# violations open, and the fourth left 4,705 (run layout-3), so eight passes
+# are run.
+export DETAILED_ROUTE_END_ITERATION = 7
 
 # Finishing
 # Fill without decap cells, which break the kit's rules beside some cells.

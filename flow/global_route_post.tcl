@@ -1,0 +1,17 @@
+# Hold repair after global routing
+
+# Repair hold with the global routes' parasitics
+# The stage's own repair is skipped: on the tree database of run layout-3 its
+# setup pass ran for over half an hour and left WNS at -1.714 ns. Without any
+# repair here, the SRAM data inputs missed hold by up to 0.16 ns after
+# routing, so hold alone is repaired at both corners.
+puts "Global route: setup WNS [format %.3f [sta::worst_slack -max]] ns, hold WNS [format %.3f [sta::worst_slack -min]] ns before hold repair"
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt
+estimate_parasitics -global_routing
+puts "Global route: setup WNS [format %.3f [sta::worst_slack -max]] ns, hold WNS [format %.3f [sta::worst_slack -min]] ns after hold repair"
+write_guides $::env(RESULTS_DIR)/route.guide
