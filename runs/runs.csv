@@ -14,3 +14,11 @@ layout-3 keep tree,2026-12-23,49ea693 + route settings of 3fd66c3,clock tree + r
 layout-3 grid placed,2026-12-23,3fd66c3,detail placement + repair_timing; global route check (5 iterations),-2.406,-953.1,not run,2794,not run,,macro grid vias of two by two cuts
 layout-3 grid tree,2026-12-23,3fd66c3,clock tree + repair; global route (5 iterations),-2.325,-917.7,+0.082 slow / +0.048 fast,3936,not run,1799763,leaves of at most 7 sinks; 4476 hold cells; scan shift passes
 layout-3 grid routed,2026-12-23,3fd66c3 + bound of b097ff6,detailed routing (4 passes) + fill + GDS; sign-off groups,-4.355,-3276,-0.158 fast / -0.156 slow,3936 (global route),4705 (router); 2941 rule markers and 1656 shorts in sign-off,1799763,SRAM supply pins cut off from the grid; 1030 antenna nets; 166.25 mW
+layout-4a placed,2026-12-23,RTL 799173a + flow of ab27ab2 with one-level tile marking,detail placement + repair_timing,-2.970,-3289.4,not run,not run,not run,,tile marking at one level: 9658 tile cells (11795 at two levels) and 1876 cells evicted from the channels; stopped in the tree stage and the marking put back
+layout-3 grid tree with joined grid,2026-12-23,layout-3 tree database + grid of 9e2786e,global route check (5 iterations),,,,4335,not run,,VDD and VSS in one piece; 3936 with the macro grid's own stripes
+layout-3 grid tree with Metal5 closed over the macros,2026-12-23,layout-3 tree database + grid of 9e2786e,global route check (5 iterations),,,,27572,not run,,Metal5 adjusted by 100% over every macro; rejected
+layout-4 placed,2026-12-23,RTL 6ba33fa + flow 4089963,detail placement + repair_timing,-1.943,-2749.0,not run,not run,not run,,buffer chains of the repair kept; 9e2786e grid passes the supply check at the floorplan
+layout-4 tree,2026-12-23,RTL 6ba33fa + flow 4089963,clock tree + repair,-2.110,-3603.9,+0.054 slow / -0.017 fast,not run,not run,1770212,3753 hold cells
+layout-4 global route,2026-12-23,RTL 6ba33fa + flow 4089963 + hold repair hook,global route (5 iterations) + hold repair,-3.598,,-0.277 before / +0.025 after the hold repair,10176,not run,,329 hold buffers; 5648 of the overflow vertical over the macros (layout-3: about 1650)
+layout-4b placed,2026-12-23,layout-4 global placement + the chain replacement of 60bd5fb to 3fd66c3,detail placement + repair_timing,-2.023,-1095.0,not run,not run,not run,,repair -1.314 then -2.035 after the chain replacement; stopped in the tree stage to give detailed routing of layout-4 the cores
+layout-4 routed,2026-12-23,RTL 6ba33fa + flow 10b977a,detailed routing (8 passes) + fill + GDS (make gds); sign-off groups,-5.883,-8419,-0.106 slow / -0.072 fast,10176 (global route),3675 (router); 3550 rule markers and 2996 shorts in sign-off,1770212,grid and macros pass; drop 0.08% VDD / 0.50% VSS in sign-off; 1085 antenna nets; 106 LVS shorts; 167.32 mW
