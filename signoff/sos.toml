@@ -3,6 +3,12 @@ design = "design.json"
 # The full-size layout needs more time than the default tool time-outs
 patience = 3
 
+[decks]
+# Leave out the kit's extra DRC rule decks, as a release of over 10,000 cells
+# does: on run layout-3 one of them ran 4.3 hours and another had not ended
+# after 6 hours
+extra_rules = false
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/sos/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/sos/base/6_final.odb"
