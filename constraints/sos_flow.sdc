@@ -8,6 +8,10 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk]
 set_clock_uncertainty -setup 0.47 [get_clocks chan_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks chan_clk]
 
+# Hold every driver to the kit's fanout limit of 8
+# Without it, repair left 16 inverters of run layout-4 with 32 loads each.
+set_max_fanout 8 [current_design]
+
 # scan_en and test_mode stay free here, so that placement and repair see the
 # shift paths as well as the functional ones. The sign-off modes fix them.
 source constraints/sos_interface.sdc

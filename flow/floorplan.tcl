@@ -36,6 +36,26 @@ foreach row [$block getRows] {
 }
 puts "Notch: trimmed $trimmed rows"
 
+# End the south arm's rows one row below the notch
+# The top rail of the last full-width row ran along the notch's lower edge,
+# half inside the notch, where no TopMetal1 stripe reaches it. Fed from its
+# west end alone, it dropped 13.17% on VSS in the flow's own analysis of run
+# layout-4. Without the east half of that row, the topmost rail east of the
+# notch corner lies one row lower, under the stripes.
+foreach row [$block getRows] {
+  lassign [$row getOrigin] row_x row_y
+  set site [$row getSite]
+  if {$row_y + [$site getHeight] != $notch_y} continue
+  set sites [expr {($notch_x - $row_x) / [$site getWidth]}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set direction [$row getDirection]
+  set spacing [$row getSpacing]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $row_x $row_y $orient $direction $sites $spacing
+  puts "Notch: ended row $name at the notch corner"
+}
+
 # Block placement in the notch
 odb::dbBlockage_create $block $notch_x $notch_y $die_x $die_y
 

@@ -7,7 +7,9 @@
 # routing, so hold alone is repaired at both corners.
 puts "Global route: setup WNS [format %.3f [sta::worst_slack -max]] ns, hold WNS [format %.3f [sta::worst_slack -min]] ns before hold repair"
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# Repair to a margin of 0.10 ns: in run layout-4 hold at slow fell from
+# +0.025 ns here to -0.106 ns after detailed routing.
+repair_timing -hold -hold_margin 0.10 -verbose
 detailed_placement
 check_placement -verbose
 global_connect

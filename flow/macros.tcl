@@ -9,17 +9,20 @@ set core_bottom [ord::dbu_to_microns [$core yMin]]
 set core_top [ord::dbu_to_microns [$core yMax]]
 
 set macro [[ord::get_db] findMaster RM_IHPSG13_2P_256x32_c2_bm_bist]
-set macro_short [ord::dbu_to_microns [$macro getHeight]]
-set macro_long [ord::dbu_to_microns [$macro getWidth]]
-set channel 118.0
-set halo 20.0
-set tile_width [expr {2 * $macro_short + $channel}]
+source flow/tile_geometry.tcl
+set tiles [tile_geometry $block]
+set macro_short [dict get $tiles short]
+set macro_long [dict get $tiles long]
+set channel [dict get $tiles channel]
+set halo [dict get $tiles gap]
+set tile_width [dict get $tiles tile_width]
+puts [format "Macros: channels of %.2f um, tiles of %.2f um" $channel $tile_width]
 
 # Arms: banks 0 to 3 hang from the north edge of the west arm, banks 4 to 7
 # stand on the south edge at the east end of the south arm
-set north_west $halo
+set north_west [dict get $tiles north_west]
 set north_y [expr {$core_top - $macro_long}]
-set south_west [expr {$width - $halo - 4 * $tile_width}]
+set south_west [dict get $tiles south_west]
 set south_y $core_bottom
 
 # Place each macro of a tile with its pin edge on the channel
@@ -53,18 +56,16 @@ if {$placed != 16} {
   error "Macros: placed $placed of 16 SRAMs"
 }
 
-# Halos at the arm ends and toward the hub
-# The channels stay open at both ends, so their mouths face the hub.
+# Halos at the arms' inner ends and toward the hub
+# The channels stay open at both ends, so their mouths face the hub. The
+# arms' outer ends are flush with the core.
 proc halo_blockage {block x1 y1 x2 y2} {
   odb::dbBlockage_create $block [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
     [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]
 }
-set north_east [expr {$north_west + 4 * $tile_width}]
-set south_east [expr {$south_west + 4 * $tile_width}]
-halo_blockage $block 0 $north_y [expr {$north_west}] $core_top
+set north_east [dict get $tiles north_east]
 halo_blockage $block $north_east $north_y $notch_x $core_top
-halo_blockage $block [expr {$south_west - $halo}] $south_y $south_west [expr {$south_y + $macro_long}]
-halo_blockage $block $south_east $south_y $width [expr {$south_y + $macro_long}]
+halo_blockage $block $notch_x $south_y $south_west [expr {$south_y + $macro_long}]
 for {set tile 0} {$tile < 4} {incr tile} {
   foreach side {0 1} {
     set offset [expr {$tile * $tile_width + $side * ($macro_short + $channel)}]

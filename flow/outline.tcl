@@ -33,8 +33,9 @@ set height [expr {sqrt($box_area / $aspect)}]
 set width [expr {$aspect * $height}]
 
 # Fit four bank tiles in each arm
-# A tile is two macros on their short side with a 118 um channel between
-# them, and each arm keeps a 20 um halo at both ends.
+# A tile is two macros on their short side with a channel of at least
+# 118 um between them, and each arm has room for 20 um more at both ends.
+# flow/tile_geometry.tcl shares the arm's width among the channels.
 set channel 118.0
 set halo 20.0
 set macro_short [expr {double(min([$macro_master getWidth], [$macro_master getHeight])) / $dbu}]

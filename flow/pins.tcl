@@ -12,15 +12,12 @@ set core [$block getCoreArea]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
 set core_top [ord::dbu_to_microns [$core yMax]]
 
-# Tile rows, as the macro placement lays them out (118 um channels, as in
-# flow/macros.tcl)
-set macro [[ord::get_db] findMaster RM_IHPSG13_2P_256x32_c2_bm_bist]
-set macro_short [ord::dbu_to_microns [$macro getHeight]]
-set macro_long [ord::dbu_to_microns [$macro getWidth]]
-set halo 20.0
-set tile_row [expr {8 * $macro_short + 4 * 118.0 + 2 * $halo}]
-set north_tiles_bottom [expr {$core_top - $macro_long - $halo}]
-set south_tiles_west [expr {$width - $tile_row}]
+# Tile rows, as the macro placement lays them out
+source flow/tile_geometry.tcl
+set tiles [tile_geometry $block]
+set halo [dict get $tiles gap]
+set north_tiles_bottom [expr {$core_top - [dict get $tiles long] - $halo}]
+set south_tiles_west [expr {[dict get $tiles south_west] - $halo}]
 
 set names {}
 foreach bterm [$block getBTerms] {
