@@ -177,12 +177,47 @@ cell and hold its route over the macros instead of through the mouth.
 Layout-4b, which put the replacement back, was stopped after placement
 (-2.023 / -1,095.0 ns) to give detailed routing the cores.
 
+Whole sign-off run
+------------------
+
+``signoff run signoff/sos.toml --record -j 6`` at commit 7944fe6, on
+layout-4's routed database and GDS, took 38 minutes and ended SIGNOFF OPEN:
+22 groups passed, and routing, antenna, drc, lvs, slack, clocks and
+electrical are open, each failing item under a row of
+``signoff/pending``. The figures are in ``runs/signoff.csv``; an excerpt of
+the run is in ``runs/layout-4-signoff.txt``. Commit 7944fe6 sets
+``decks.extra_rules = false``, so the kit's extra DRC decks were left out, as
+at a release of over 10,000 cells; on layout-3 one of them ran 4.3 hours and
+another had not ended after 6.
+
+The kit's main DRC rules found:
+
+=======  =======  =====================================================
+Rule     Markers  Cause
+=======  =======  =====================================================
+M5.b     2,642    each Metal5 stripe's edge lies 0.17 um from the Metal5
+                  pad of the next rail's via stack to TopMetal1
+NW.b1    744      under 1.8 um of p-well between an SRAM's n-well (0.225
+                  um inside its edge) and the n-well of the cells in the
+                  rows up to its edge, or of the abutted SRAM
+M2.b     71       at router violations
+M4.b     10       at router violations
+M2.a     4        at router violations
+M3.b     4        at router violations
+=======  =======  =====================================================
+
+The LVS short of VDD with VSS comes through signal wires. The router's own
+violation list joins VDD to VSS through five signal nets shorted on Metal5
+over the south SRAMs (``_118085_``, ``_025171_``, ``net26011``,
+``net26297``, ``net15645``, near (2130 to 2470, 620 to 700) um). A check of
+the database's supply shapes found no VDD shape or via overlapping a VSS
+one on any layer. The filler that the LVS report names is only where the
+merged net was first met.
+
 What failed or was not checked
 ------------------------------
 
-* DRC was not run on layout-4. No whole sign-off run of layout-4 was made,
-  so goals and record are not judged and ``runs/signoff.csv`` is not
-  written.
+* The kit's extra DRC decks were not run (above).
 * The flow's own drop analysis (6_report) reads 1.31% on VDD and 13.17% on
   VSS, along the Metal1 rail at the notch's lower edge
   (``runs/layout-4-ir.png``). The rail lies half inside the notch, so no via
@@ -190,7 +225,7 @@ What failed or was not checked
   Sign-off's own analysis, fed at every TopMetal1 pin, reads 0.50%. Ending
   the rows one row below the notch would put the rail under the stripes;
   not done.
-* LVS shorts VDD with VSS at a filler in row 33 (944.64, 137.97 um); in
-  layout-3 the same short stood at (1530.24, 137.97 um). Not traced.
+* LVS shorts VDD with VSS through signal wires (above); the short itself is
+  the routing's, and is open while the router leaves violations.
 * Setup repair after routing, antenna repair and an ECO round on the routed
   database are not done.
