@@ -18,12 +18,9 @@ set die_x [$die xMax]
 set die_y [$die yMax]
 puts "Notch: x > [ord::dbu_to_microns $notch_x] um, y > [ord::dbu_to_microns $notch_y] um"
 
-# Cut the rows back to the west arm
-set trimmed 0
-foreach row [$block getRows] {
-  set origin [$row getOrigin]
-  lassign $origin row_x row_y
-  if {$row_y < $notch_y} continue
+# End a row at the notch's west edge
+proc end_row_at {block row notch_x} {
+  lassign [$row getOrigin] row_x row_y
   set site [$row getSite]
   set sites [expr {($notch_x - $row_x) / [$site getWidth]}]
   set name [$row getName]
@@ -32,29 +29,23 @@ foreach row [$block getRows] {
   set spacing [$row getSpacing]
   odb::dbRow_destroy $row
   odb::dbRow_create $block $name $site $row_x $row_y $orient $direction $sites $spacing
+}
+
+# Cut the rows back to the west arm
+# Also end the south arm's top row at the notch corner. Its top rail ran
+# along the notch's lower edge, half inside the notch, where no TopMetal1
+# stripe reaches it. Fed from its west end alone, it dropped 13.17% on VSS
+# in the flow's own analysis of run layout-4. Without the east half of that
+# row, the topmost rail east of the notch corner lies one row lower, under
+# the stripes.
+set trimmed 0
+foreach row [$block getRows] {
+  set row_y [lindex [$row getOrigin] 1]
+  if {$row_y + [[$row getSite] getHeight] < $notch_y} continue
+  end_row_at $block $row $notch_x
   incr trimmed
 }
 puts "Notch: trimmed $trimmed rows"
-
-# End the south arm's rows one row below the notch
-# The top rail of the last full-width row ran along the notch's lower edge,
-# half inside the notch, where no TopMetal1 stripe reaches it. Fed from its
-# west end alone, it dropped 13.17% on VSS in the flow's own analysis of run
-# layout-4. Without the east half of that row, the topmost rail east of the
-# notch corner lies one row lower, under the stripes.
-foreach row [$block getRows] {
-  lassign [$row getOrigin] row_x row_y
-  set site [$row getSite]
-  if {$row_y + [$site getHeight] != $notch_y} continue
-  set sites [expr {($notch_x - $row_x) / [$site getWidth]}]
-  set name [$row getName]
-  set orient [$row getOrient]
-  set direction [$row getDirection]
-  set spacing [$row getSpacing]
-  odb::dbRow_destroy $row
-  odb::dbRow_create $block $name $site $row_x $row_y $orient $direction $sites $spacing
-  puts "Notch: ended row $name at the notch corner"
-}
 
 # Block placement in the notch
 odb::dbBlockage_create $block $notch_x $notch_y $die_x $die_y

@@ -16,6 +16,7 @@ set macro_long [dict get $tiles long]
 set channel [dict get $tiles channel]
 set halo [dict get $tiles gap]
 set tile_width [dict get $tiles tile_width]
+set tile_pitch [dict get $tiles tile_pitch]
 puts [format "Macros: channels of %.2f um, tiles of %.2f um" $channel $tile_width]
 
 # Arms: banks 0 to 3 hang from the north edge of the west arm, banks 4 to 7
@@ -34,10 +35,10 @@ foreach inst [$block getInsts] {
     error "Macros: [$inst getName] names no tile and set"
   }
   if {$bank < 4} {
-    set x [expr {$north_west + $bank * $tile_width}]
+    set x [expr {$north_west + $bank * $tile_pitch}]
     set y $north_y
   } else {
-    set x [expr {$south_west + ($bank - 4) * $tile_width}]
+    set x [expr {$south_west + ($bank - 4) * $tile_pitch}]
     set y $south_y
   }
   if {$set == 0} {
@@ -68,7 +69,7 @@ halo_blockage $block $north_east $north_y $notch_x $core_top
 halo_blockage $block $notch_x $south_y $south_west [expr {$south_y + $macro_long}]
 for {set tile 0} {$tile < 4} {incr tile} {
   foreach side {0 1} {
-    set offset [expr {$tile * $tile_width + $side * ($macro_short + $channel)}]
+    set offset [expr {$tile * $tile_pitch + $side * ($macro_short + $channel)}]
     set x [expr {$north_west + $offset}]
     halo_blockage $block $x [expr {$north_y - $halo}] [expr {$x + $macro_short}] $north_y
     set x [expr {$south_west + $offset}]

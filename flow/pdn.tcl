@@ -18,7 +18,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 # Offset the Metal5 pairs from the TopMetal1 ones. With both at 13.6 um,
 # pdngen left bands of VSS rails without a via to TopMetal1.
-add_pdn_stripe -grid core -layer Metal5 -width 2.2 -pitch 75.6 -offset 40.0
+# Center each Metal5 stripe midway between two rails (1.89 um above a row
+# edge; the pitch is 20 rows). At 40.0 um a stripe's edge came 0.17 um from
+# the Metal5 pad of the next rail's via stack to TopMetal1, and the kit's
+# deck found 2,714 M5.b markers on run layout-4.
+add_pdn_stripe -grid core -layer Metal5 -width 2.2 -pitch 75.6 -offset 39.69
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 50.4 -offset 13.6
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
