@@ -5,9 +5,19 @@
 # or Metal5, so those keep all their tracks. With 0.15 there, the tree
 # database of run layout-1 overflowed by far more (46,373 at 0.3 on every
 # layer against 17,686 with these settings, 5 iterations each).
-set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal2 0.15
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.0
+
+# Put Metal4's vertical tracks at 0.42 um
+# No cell pin sits on Metal4, so its tracks need not follow the 0.48 um
+# site; a 0.2 um wire and 0.21 um space fit in 0.42 um. The channels' vertical
+# tracks bind: on the tree database of run layout-5, global routing overflow
+# (5 iterations) was 10,902 with Metal4 at 0.48 um and Metal2 reserved by
+# 0.3, 6,454 with Metal2 at 0.15, and 4,819 with Metal4 at 0.42 as well.
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+odb::dbTrackGrid_destroy [[ord::get_db_block] findTrackGrid $metal4]
+make_tracks Metal4 -x_offset 0.0 -x_pitch 0.42 -y_offset 0.0 -y_pitch 0.42
 
 # Allow congestion in the stage's incremental routes too
 # The stage passes GLOBAL_ROUTE_ARGS to its first route only. Its incremental
