@@ -86,10 +86,11 @@ export POST_GLOBAL_ROUTE_TCL = flow/global_route_post.tcl
 # stage's POST hook instead.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
-# Repair antennas with diodes after global routing, three rounds. Run
-# layout-4 skipped it and left 1,085 nets over the rule.
-export SKIP_ANTENNA_REPAIR = 0
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+# Antenna repair stays off while global routing overflows. In runs layout-5
+# and layout-6 the stage's repair inserted 1,344 diodes and then stopped
+# with GRT-0232 (congestion too high) in its own incremental route, after 80
+# minutes. Layout-4 left 1,085 nets over the rule.
+export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Detailed routing is bounded to reach a GDS while the overflow stays. Its
 # first passes took 15 to 20 minutes on 9 threads with 60,000 to 97,000
