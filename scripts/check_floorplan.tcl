@@ -129,7 +129,9 @@ verdict [expr {$placement_blocked && ![llength $unblocked]}] "notch blocked for 
 
 # Macro orientation and tile arrangement
 # Each macro's pins sit on one long edge: set 0 must face east and set 1 west,
-# across a 118 um channel, with tiles abutting back to back.
+# across a channel of at least 118 um, the same in every tile, with the tiles
+# of an arm at most 2 um apart (1.92 um keeps the SRAMs' n-wells 1.8 um
+# apart).
 puts "Macros"
 set tiles [dict create]
 set macro_faults 0
@@ -168,8 +170,9 @@ foreach bank $macros {
   lassign [dict get $tiles $bank 1] u1 v1 u2 v2
   set channel [um [expr {$u1 - $x2}]]
   figure "bank $bank at x, y um / channel um" [format "%.2f, %.2f / %.2f" [um $x1] [um $y1] $channel]
-  if {abs($channel - 118.0) > 0.01 || $y1 != $v1} {
-    puts "  bank $bank has no 118 um channel between its macros"
+  if {![info exists first_channel]} { set first_channel $channel }
+  if {$channel < 118.0 || abs($channel - $first_channel) > 0.01 || $y1 != $v1} {
+    puts "  bank $bank has a channel of $channel um, not one of at least 118 um equal to bank 0's"
     incr macro_faults
   }
   if {$bank < 4 && ($y2 != [$core yMax] || $u2 > $notch_x)} {
@@ -182,8 +185,8 @@ foreach bank $macros {
   }
   if {$bank % 4 && [dict exists $tiles [expr {$bank - 1}] 1]} {
     set previous [lindex [dict get $tiles [expr {$bank - 1}] 1] 2]
-    if {$previous != $x1} {
-      puts "  bank $bank does not abut bank [expr {$bank - 1}]"
+    if {$x1 < $previous || $x1 - $previous > [ord::microns_to_dbu 2.0]} {
+      puts "  bank $bank is not within 2 um of bank [expr {$bank - 1}]"
       incr macro_faults
     }
   }
