@@ -148,7 +148,7 @@ outline from the synthesized area plus 40% for the tree, ties and repair
 every layer and carries no grid.
 
 The macros stand in eight tiles. A tile is bank b of set 0 and bank b of set
-1, rotated so that their pin edges face a shared channel c = 118 um wide that
+1, rotated so that their pin edges face a shared channel c that
 holds the tile's own logic (per-pin registers, selects, hold cells and ties).
 The tile's read words and the merged write words are kept as nets in
 synthesis, so that their selects are not merged with the hub's logic and each
@@ -158,16 +158,20 @@ pin, the tile's other cells at the centre of their placed neighbours, and
 every other cell is moved out of the channel past its mouth. Detailed
 placement then legalizes them. The placer's own fences can't be used here,
 because it counts the notch and halo blockages against every fence and stops
-(GPL-0305). The tiles abut back to back, where the macros have no pins. A
-row of four tiles needs
+(GPL-0305). The tiles of an arm stand 1.92 um apart, on the macros' sides
+without pins: abutted, the macros' n-wells came closer than the kit's 1.8 um
+(NW.b1). For the same rule the rows end 2.4 um short of every macro. The
+four tiles sit flush with the core's outer edge of the arm and leave 20 um
+toward the hub, and the channels share the rest of the arm's core width
+(``flow/tile_geometry.tcl``):
 
-  W/2 >= 8 x 136.97 + 4c + 40 um = 1,096 + 472 + 40 = 1,608 um
+  c = (W/2 - 10.08 - 20 - 3 x 1.92 - 8 x 136.97) / 4, in whole sites
 
-with 20 um halos at the two ends of the row, so W is at least 3,216 um. The
-channel is as wide as the arms allow: the notch's edge must stay about 75 um
-from the last macro, or the grid's TopMetal1 stripes miss the rows there
-(PDN-0179 at c = 130 um). The
-floorplan script asserts this. Banks 0 to 3 stand in the north-west arm against
+which is 132.96 um at W = 3,327.36 um. The channels bind the global route's
+vertical tracks (run layout-4: up to 471 nets across a mouth), so they get
+all the width that the arm has. The floorplan script stops below c = 118 um,
+and the floorplan check holds every channel to that and to the others.
+Banks 0 to 3 stand in the north-west arm against
 the north edge, banks 4 to 7 in the south arm against the south edge, east of
 the column pins, with the east edge beside them left for ``hd_*``. Every access
 touches all eight tiles, so both arms carry the same traffic whichever set is
@@ -196,8 +200,13 @@ the chip. The TopMetal1 stripes run on over the macros and reach the rotated
 macros' supply pins on Metal4 through via stacks. The stacks are kept to two
 by two cuts so that their pads leave Metal5 free for signals crossing the
 macros. The flow stops after the grid is built if any supply pin or grid
-shape is cut off. Signals use Metal1 to Metal5. The static IR drop must stay
-within 3% on each rail.
+shape is cut off. Each Metal5 stripe lies midway between two rails, clear
+of the rails' via-stack pads (M5.b), and the south arm's top row ends at the
+notch corner, so that no rail runs along the notch's edge without a stripe
+above it. Signals use Metal1 to Metal5; for routing, Metal4, which no cell
+pin uses, has vertical tracks every 0.42 um, the others every 0.48 um
+(vertical) and 0.42 um (horizontal). The static IR drop must stay within 3%
+on each rail.
 
 Revision B
 ----------
