@@ -22,3 +22,12 @@ layout-4 tree,2026-12-23,RTL 6ba33fa + flow 4089963,clock tree + repair,-2.110,-
 layout-4 global route,2026-12-23,RTL 6ba33fa + flow 4089963 + hold repair hook,global route (5 iterations) + hold repair,-3.598,,-0.277 before / +0.025 after the hold repair,10176,not run,,329 hold buffers; 5648 of the overflow vertical over the macros (layout-3: about 1650)
 layout-4b placed,2026-12-23,layout-4 global placement + the chain replacement of 60bd5fb to 3fd66c3,detail placement + repair_timing,-2.023,-1095.0,not run,not run,not run,,repair -1.314 then -2.035 after the chain replacement; stopped in the tree stage to give detailed routing of layout-4 the cores
 layout-4 routed,2026-12-23,RTL 6ba33fa + flow 10b977a,detailed routing (8 passes) + fill + GDS (make gds); sign-off groups,-5.883,-8419,-0.106 slow / -0.072 fast,10176 (global route),3675 (router); 3550 rule markers and 2996 shorts in sign-off,1770212,grid and macros pass; drop 0.08% VDD / 0.50% VSS in sign-off; 1085 antenna nets; 106 LVS shorts; 167.32 mW
+layout-4 whole sign-off,2026-12-23,signoff configuration 7944fe6 on the layout-4 database,signoff run --record (whole; extra DRC decks left out),-5.883,-8419,-0.106 slow / -0.072 fast,10176 (global route),DRC M5.b 2642 / NW.b1 744 / M2.b 71 / M4.b 10 / M2.a 4 / M3.b 4,1.777e6 (sign-off figure),SIGNOFF OPEN in 38 min; 22 groups pass; runs/signoff.csv
+layout-5 placed,2026-12-23,RTL 6ba33fa + flow 58a26dd,detail placement + repair_timing,-1.372,-2615.2,not run,not run,not run,,134.4 um channels flush with the arms' outer ends
+layout-5 tree,2026-12-23,RTL 6ba33fa + flow 58a26dd,clock tree + repair,-2.086,,+0.048 (flow),not run,not run,,3379 hold cells
+layout-5 global route,2026-12-23,RTL 6ba33fa + flow 58a26dd,global route (5 iterations),,,,10902,not run,,antenna repair stopped with GRT-0232 after 80 min; run stopped
+layout-5 GRT trials,2026-12-23,layout-5 tree database,global route (5 iterations) only,,,,6454 / 4819 / 3517,,,Metal2 0.15 / and Metal4 tracks 0.42 / Metal2 0.0 with Metal4 0.42
+layout-6 placed,2026-12-23,RTL 6ba33fa + flow 5e3e430,detail placement + repair_timing,-2.000,-2468.0,not run,not run,not run,,132.96 um channels; tiles 1.92 um apart; rows 2.4 um short of the macros
+layout-6 tree,2026-12-23,RTL 6ba33fa + flow 5e3e430,clock tree + repair,-1.990,,+0.036 (flow),not run,not run,,3529 hold cells
+layout-6 global route,2026-12-23,RTL 6ba33fa + flow ad0a7f3,global route (5 iterations) + hold repair,-3.519,,-0.767 before / -0.384 after the hold repair (RSZ-0064),2834,not run,,Metal4 tracks 0.42 um; Metal2 0.15; 11 hold buffers kept
+layout-6 routed,2026-12-23,RTL 6ba33fa + flow ad0a7f3,detailed routing (8 passes) + fill + GDS; whole sign-off run at 6ac3591,-6.363,-8186,-0.056 slow / -0.030 fast,2834 (global route),1504 (router); 1401 rule markers and 713 shorts in sign-off; DRC M2.b 116 / M3.b 29 / M4.b 11 / M2.a 2 / M5.b 1,1.812e6 (sign-off figure),SIGNOFF OPEN; 1316 antenna nets; 96 LVS shorts; 169.70 mW; scan shift passes
