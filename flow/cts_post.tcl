@@ -36,12 +36,3 @@ check_placement -verbose
 global_connect
 estimate_parasitics -placement
 puts "Clock tree: WNS [format %.3f [sta::worst_slack -max]] ns, hold WNS [format %.3f [sta::worst_slack -min]] ns after repair"
-
-# Give every clock net the wide rule
-# The tree builder gives its rule only to the root nets of each tree. The
-# gated clock of the fill's bank-5 issue registers then routed at minimum
-# width and read 627 ps of slew at typ (run layout-6), so every clock net,
-# the gated ones too, gets twice the width and spacing.
-create_ndr -name clock_double -width {Metal1:Metal5 *2} -spacing {Metal1:Metal5 *2}
-assign_ndr -ndr clock_double -all_clocks
-puts "Clock tree: [llength [sta::find_all_clk_nets]] clock nets with the double-width rule"

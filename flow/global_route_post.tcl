@@ -16,4 +16,16 @@ global_connect
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt
 estimate_parasitics -global_routing
 puts "Global route: setup WNS [format %.3f [sta::worst_slack -max]] ns, hold WNS [format %.3f [sta::worst_slack -min]] ns after hold repair"
+# Give every clock net the wide rule for detailed routing
+# The tree builder gives its rule only to the root nets of each tree. The
+# gated clock of the fill's bank-5 issue registers then routed at minimum
+# width and read 627 ps of slew at typ (run layout-6), so every clock net,
+# the gated ones too, gets twice the width and spacing. The rule is set
+# after global routing: with it on all 4,060 clock nets, this version's
+# global router dropped it net by net where it overflowed (GRT-0273) and
+# restarted its overflow loop after each, and had not ended after 50
+# minutes (run layout-11).
+create_ndr -name clock_double -width {Metal1:Metal5 *2} -spacing {Metal1:Metal5 *2}
+assign_ndr -ndr clock_double -all_clocks
+puts "Global route: [llength [sta::find_all_clk_nets]] clock nets with the double-width rule"
 write_guides $::env(RESULTS_DIR)/route.guide

@@ -1,11 +1,16 @@
 # Global routing layers before routing
 
-# Reserve part of Metal2 and Metal3 for pin access
+# Reserve part of Metal3 for pin access
 # The tile channels run their wires on Metal4, and no cell pin sits on Metal4
 # or Metal5, so those keep all their tracks. With 0.15 there, the tree
 # database of run layout-1 overflowed by far more (46,373 at 0.3 on every
 # layer against 17,686 with these settings, 5 iterations each).
-set_global_routing_layer_adjustment Metal2 0.15
+# Metal2 keeps all its tracks too: with 15% of it kept back, the global-route
+# trials of runs layout-11 and layout-13 overflowed by 6,725 and 6,194
+# (north-west arm 3,289 and 3,170), and with none kept by 3,832 and 3,256
+# (424 and 411). Whether detailed routing then reaches every pin has not
+# been run.
+set_global_routing_layer_adjustment Metal2 0.0
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.0
 
@@ -18,6 +23,18 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.0
 set metal4 [[ord::get_db_tech] findLayer Metal4]
 odb::dbTrackGrid_destroy [[ord::get_db_block] findTrackGrid $metal4]
 make_tracks Metal4 -x_offset 0.0 -x_pitch 0.42 -y_offset 0.0 -y_pitch 0.42
+
+# Take the tree builder's rule off the clock nets for global routing
+# The stage's POST hook gives every clock net the wide rule before detailed
+# routing (flow/global_route_post.tcl).
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+puts "Global route: rule taken off $cleared clock nets for global routing"
 
 # Allow congestion in the stage's incremental routes too
 # The stage passes GLOBAL_ROUTE_ARGS to its first route only. Its incremental

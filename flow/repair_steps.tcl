@@ -1,5 +1,7 @@
 # Fanout trees for placement repair
 
+source flow/pockets.tcl
+
 # Split load points into groups of at most limit
 # Each cut halves the longer side of the points' box, so a row of loads in
 # one column splits as well as a spread cluster.
@@ -42,8 +44,14 @@ proc ::tree_buffer {points} {
 # loads near each other under one buffer at their centre, so a net of N
 # loads gets about log(N)/log(limit) levels, and repair_design then sizes
 # them against the slew and capacitance limits.
+# Loads in one pocket between the macros (flow/pockets.tcl) are grouped
+# among themselves first, and the pocket's last buffers then count as
+# standing at its mouth. Grouped by place alone, a tree net joined loads on
+# both sides of a south macro (1,740 of the overflow over the south macros
+# in a trial of run layout-11).
 proc ::build_fanout_trees {block limit} {
   set db [ord::get_db]
+  set pockets [route_pockets $block]
   set trees 0
   set buffers 0
   foreach net [$block getNets] {
@@ -59,15 +67,49 @@ proc ::build_fanout_trees {block limit} {
         set skip 1
       } elseif {[$iterm isInputSignal]} {
         lassign [$iterm getAvgXY] found x y
-        lappend points [list $iterm $x $y]
+        lappend points [list $iterm $x $y {*}[pocket_of $pockets $x $y]]
       }
     }
     if {$skip || $driver eq "" || [llength $points] <= $limit} continue
     if {[string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
 
     while {[llength $points] > $limit} {
+      # Sort the points by pocket
+      set by_pocket [dict create]
+      foreach point $points {
+        dict lappend by_pocket [lindex $point 3] $point
+      }
+
+      # Group each crowded pocket within itself
+      # A pocket with few enough points joins the hub at its mouth.
+      set groups {}
+      set open {}
+      dict for {pocket members} $by_pocket {
+        if {$pocket eq "hub"} {
+          lappend open {*}$members
+        } elseif {[llength $members] > $limit} {
+          foreach group [split_points $members $limit] {
+            lappend groups [list $pocket $group]
+          }
+        } else {
+          foreach point $members {
+            lassign $point iterm x y pocket exit_x exit_y
+            lappend open [list $iterm $exit_x $exit_y hub $exit_x $exit_y]
+          }
+        }
+      }
       set next {}
-      foreach group [split_points $points $limit] {
+      if {[llength $groups]} {
+        set next $open
+      } else {
+        foreach group [split_points $open $limit] {
+          lappend groups [list hub $group]
+        }
+      }
+
+      # Put one buffer at the centre of each group
+      foreach entry $groups {
+        lassign $entry pocket group
         if {[llength $group] == 1} {
           lappend next [lindex $group 0]
           continue
@@ -80,6 +122,9 @@ proc ::build_fanout_trees {block limit} {
         }
         set x [expr {$sum_x / [llength $group]}]
         set y [expr {$sum_y / [llength $group]}]
+        if {$pocket eq "hub"} {
+          lassign [open_point $pockets $x $y] x y
+        }
         incr buffers
         set name "fanout_tree_$buffers"
         while {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
@@ -97,7 +142,11 @@ proc ::build_fanout_trees {block limit} {
           $load connect $output
         }
         [$buffer findITerm A] connect $net
-        lappend next [list [$buffer findITerm A] $x $y]
+        if {$pocket eq "hub"} {
+          lappend next [list [$buffer findITerm A] $x $y hub $x $y]
+        } else {
+          lappend next [list [$buffer findITerm A] $x $y {*}[pocket_of $pockets $x $y]]
+        }
       }
       set points $next
     }

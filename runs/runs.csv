@@ -55,3 +55,5 @@ layout-11 grt,2026-12-24,layout-11 tree b + SKIP_INCREMENTAL_REPAIR=0 + clock ne
 layout-12 placed,2026-12-24,layout-11 3_2 + hub cells moved out of the strips after global placement,placement + route trial,-0.959,-102.3,not run,19982 (trial),not run,,rejected: the moved cells piled up at the mouths again (layout-11: -0.345 ns and 6725)
 layout-11 trial m2,2026-12-24,layout-11 3_place + route trial with Metal2 adjustment 0.0 (experiment),global-route trial,-1.548 (trial),-7.8 (trial),not run,3832 (trial),not run,,north-west 424 (was 3289); south 3408 of which 3278 over the upper macros on fanout-tree and repeater nets
 layout-11 trial m2 30,2026-12-24,as layout-11 trial m2 + 30 congestion iterations (experiment),global-route trial,-10.282 (trial),-2020.9 (trial),not run,365 (trial),not run,,overflow nearly gone by detours round the macros; setup lost to them
+layout-13 placed,2026-12-24,layout-11 3_2 + fanout trees by pocket + south-arm relocation,placement + route trials,-0.407,-50.2,not run,6194 (trial; 3256 with Metal2 open),not run,,overflow between the south channels 968 to 50; upper south mouth 1073 nets for about 1240 tracks
+layout-13 grt,2026-12-24,layout-13 tree + Metal2 open + 15 iterations + clock rule after global route,tree + global route stage (stopped before hold repair),-3.092,,-2.248 (flow),3620 (first route),not run,,relocation rejected: readout output paths detour; no GRT-0273 restart
