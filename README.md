@@ -137,15 +137,25 @@ Open:
   without the rule it overflowed by 14,968, most of it at and over the
   north-west channel mouths, which pass 575 to 731 nets each against 551
   vertical tracks (`runs/layout-11.rst`). A trial with all of Metal2 open
-  to the router (an experiment outside the flow) left 3,832, most of it on
-  fanout-tree nets over the south arm's upper macros. No detailed routing
-  starts before the global route is clean.
+  to the router left 3,832, most of it on fanout-tree nets over the south
+  arm's upper macros. Since commit 46f0455 Metal2 keeps no pin-access
+  reserve and the fanout trees group their loads by channel and south band
+  (run layout-13: trial overflow 3,256, the overflow between the south
+  channels 968 to 50). The rest lies at the upper south channel's west
+  mouth, which 1,073 nets enter against about 1,240 level tracks, and at
+  the north-west mouths; routed round by 30 congestion iterations, the
+  detours cost 6 to 10 ns of setup (`runs/layout-13.rst`). No detailed
+  routing starts before the global route is clean, and detailed routing
+  with Metal2 fully used has not been run.
 * Timing-driven global placement no longer stops, but its first design
   repair had not ended after 20 minutes, so it is off.
 * Antenna repair stays off while global routing overflows (1,316 nets over
   the rule on layout-6).
-* The global route stage relaxes the clock nets' double-width rule where
-  it overflows (GRT-0273), against review R3-5.
+* The clock nets' double-width rule is now set after global routing
+  (commit 46f0455), since this version's global router dropped it net by
+  net where it overflowed (GRT-0273) and restarted its overflow loop each
+  time. Global routing therefore does not reserve the wider tracks, and the
+  detailed router's handling of them is not yet seen.
 * Rev B's detailed route, final report, GDS and whole sign-off have not been
   run; its views wait for that database. A new mutant survives in the
   pipelined RTL (`g_grant_copy[6].row_rd_q` without its reset), and the
