@@ -103,6 +103,15 @@ kept in synthesis so that they are not merged again. Each tile has its own
 grant copy, set selects and readout address. Each group of 8 bits of a
 read word has its own copy of the set and source selects.
 
+Synthesis maps each tile as a module of its own and flattens it into the top
+only before the netlist is written (``flow/synth_keep.tcl``,
+``flow/synth.tcl``). The tile's ports then stay nets, and every cell of a
+tile carries the tile's name. On the floorplan of run layout-19, 293 signal
+nets join a tile's cells to the rest of the design. Mapped flat, as up to
+run layout-18, ABC merged the tiles' read-word selects with the ports'
+rotation, and the floorplan's marking of tile cells took in hub gates, so
+that 721 to 832 nets joined each tile to the rest.
+
 The SRAM's clock-to-output at the slow corner is 5.25 to 5.5 ns, so its read
 data go to a capture flop within about 100 um, through no logic. With 5%
 derate and 220 ps of uncertainty, this leaves about 1.2 ns. The macro inputs
@@ -230,9 +239,12 @@ macro. After the first global placement the tile's cells are put beside
 their pins in the channel and held there, every other cell is moved out past
 the mouth, and a hard blockage over each channel keeps the hub's cells out
 through the second global placement. The blockages then give way to
-exclusive regions, which every later legalization keeps, and repair and
-clock buffers that stand in a channel join its region first
-(``flow/tile_fences.tcl``).
+exclusive regions, which every later legalization keeps. Any other cell
+that the second global placement left in a channel is moved out past the
+mouth then, and only the buffers, inverters, delay cells and ties that the
+flow adds in a channel join its region before each legalization
+(``flow/tile_fences.tcl``). The clock buffers whose loads all stand in one
+channel are moved into it after the tree (``flow/repair_steps.tcl``).
 
 The tiles of the two arms are laid out differently, each so that its channel
 opens toward the hub:

@@ -31,6 +31,10 @@ export SYNTH_HIERARCHICAL = 0
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7300
+# Each bank tile is mapped as a module of its own, so that its ports stay
+# nets, and is flattened into the top before the netlist is written.
+export SYNTH_CANONICALIZE_TCL = flow/synth_keep.tcl
+export SYNTH_SCRIPT = flow/synth.tcl
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = flow/outline.tcl

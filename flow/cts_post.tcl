@@ -5,6 +5,9 @@ source flow/repair_steps.tcl
 split_clock_nets [ord::get_db_block] 7
 global_connect
 
+# Keep each tile channel's clock buffers inside it
+clock_buffers_into_channels [ord::get_db_block]
+
 # Read the constraints again with the tree built
 # The port budgets count from the mean clock arrival at the registers, which
 # exists only once the tree is built. The flow has unset SDC_FILE by now, so

@@ -71,18 +71,13 @@ for {set bank 0} {$bank < 8} {incr bank} {
 }
 
 # Mark each tile's cells
-# The tile's named cells get the property tile_bank, and so does the logic
-# in front of each SRAM input pin
-# (role selects, address arithmetic and merge), found by walking back from
-# the pin to the registers. Two passes then add the unnamed gates that
-# connect only to these cells. Placement keeps them in their own channel
-# (flow/tile_fences.tcl). The windows stand in the hub at their channel's
-# mouth: a north-west channel has no room for one, and in the south channels
-# the windows' compares at the end of the grant wire missed setup by 4.71 ns
-# after placement (run layout-7c). Clock, reset and wide nets are not
-# followed.
-# Eight passes of the neighbour rule, without the walk, also took gates of
-# the scheduler's decision loop into the south channels (run layout-7b).
+# Synthesis maps each tile on its own (flow/synth.tcl), so every cell of a
+# tile carries the tile's name. Those cells get the property tile_bank, and
+# so does a tie cell that serves one tile's pins alone. Placement
+# keeps them in their own channel (flow/tile_fences.tcl). The windows stand
+# in the hub at their channel's mouth: a north-west channel has no room for
+# one, and in the south channels the windows' compares at the end of the
+# grant wire missed setup by 4.71 ns after placement (run layout-7c).
 source flow/tile_cells.tcl
 set member [dict create]
 foreach inst [$block getInsts] {
@@ -92,61 +87,26 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Walk back from the SRAM input pins to the registers
-set walked 0
-foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} continue
-  if {![regexp {g_tile\\?\[(\d+)\\?\]} [$macro getName] -> bank]} continue
-  set frontier {}
-  foreach iterm [$macro getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend frontier [$iterm getNet] }
-  }
-  for {set depth 0} {$depth < 12 && [llength $frontier]} {incr depth} {
-    set next {}
-    foreach net $frontier {
-      if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} continue
-      foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set driver [$iterm getInst]
-        set master [[$driver getMaster] getName]
-        if {[dict exists $member $driver] || ![string match {_*} [$driver getName]]} continue
-        if {[string match sg13g2_sdf* $master] || [string match sg13g2_tie* $master]} continue
-        dict set member $driver $bank
-        incr walked
-        foreach input [$driver getITerms] {
-          if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend next [$input getNet] }
-        }
-      }
+# Add the ties that serve one tile alone
+set ties 0
+foreach inst [$block getInsts] {
+  if {[dict exists $member $inst] || ![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+  set banks {}
+  foreach neighbour [signal_neighbours $inst] {
+    if {[dict exists $member $neighbour]} {
+      lappend banks [dict get $member $neighbour]
+    } else {
+      lappend banks -
     }
-    set frontier $next
+  }
+  set banks [lsort -unique $banks]
+  if {[llength $banks] == 1 && $banks ne "-"} {
+    dict set member $inst [lindex $banks 0]
+    incr ties
   }
 }
-puts "Tiles: $walked gates in front of the SRAM pins"
+puts "Tiles: $ties tie cells joined their tile"
 
-for {set pass 0} {$pass < 2} {incr pass} {
-  set added {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $member $inst] || [[$inst getMaster] isBlock]} continue
-    if {![string match {_*} [$inst getName]] && ![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
-    set banks {}
-    set foreign 0
-    foreach neighbour [signal_neighbours $inst] {
-      if {[dict exists $member $neighbour]} {
-        lappend banks [dict get $member $neighbour]
-      } elseif {![string match {_*} [$neighbour getName]] && ![[$neighbour getMaster] isBlock]} {
-        set foreign 1
-      }
-    }
-    set banks [lsort -unique $banks]
-    if {!$foreign && [llength $banks] == 1} {
-      lappend added $inst [lindex $banks 0]
-    }
-  }
-  foreach {inst bank} $added {
-    dict set member $inst $bank
-  }
-  puts "Tiles: pass $pass added [expr {[llength $added] / 2}] unnamed gates"
-}
 set tile_cells [dict create]
 dict for {inst bank} $member {
   odb::dbIntProperty_create $inst tile_bank $bank

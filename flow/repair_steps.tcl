@@ -260,3 +260,67 @@ proc ::advance_sram_clocks {block advance} {
   }
   puts [format "Clock tree: %d SRAM clock pins moved up their chains, %d buffers removed, target %.3f ns (registers' mean less %.2f ns)" $moved $removed $target $advance]
 }
+
+# Move clock buffers whose loads all stand in one tile channel into it
+# The tree builder put the north-west tiles' leaf buffers below the
+# channels' mouths, so each leaf net crossed the mouth. After layout-18's
+# tree 33 to 75 clock nets crossed each north-west mouth (1 to 9 before
+# it), on tracks that the tile's own nets had nearly filled. A buffer whose
+# loads all stand in one channel moves to their centre, and a buffer above
+# follows once all its loads stand there, so only the nets above the
+# channel's top buffers cross the mouth.
+proc ::clock_buffers_into_channels {block} {
+  set boxes [tile_channels $block -20.0]
+  set moved 0
+  for {set level 0} {$level < 4} {incr level} {
+    set moved_here 0
+    foreach inst [$block getInsts] {
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst isFixed]} continue
+      set output [[$inst findITerm X] getNet]
+      if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || [llength [$output getBTerms]]} continue
+      set loads {}
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} { lappend loads $iterm }
+      }
+      if {![llength $loads]} continue
+
+      # Find the one channel that holds every load
+      set home ""
+      foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        set box_of ""
+        dict for {bank box} $boxes {
+          lassign $box x0 y0 x1 y1
+          if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set box_of $bank }
+        }
+        if {$box_of eq "" || ($home ne "" && $box_of ne $home)} {
+          set home ""
+          break
+        }
+        set home $box_of
+      }
+      if {$home eq ""} continue
+      lassign [dict get $boxes $home] x0 y0 x1 y1
+      lassign [$inst getLocation] x y
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} continue
+
+      # Put the buffer at the loads' centre, clear of the macro pins
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $loads {
+        lassign [$iterm getAvgXY] found load_x load_y
+        incr sum_x $load_x
+        incr sum_y $load_y
+      }
+      set margin [ord::microns_to_dbu 5.0]
+      set master [$inst getMaster]
+      set x [expr {min(max($sum_x / [llength $loads], $x0 + $margin), $x1 - $margin - [$master getWidth])}]
+      set y [expr {min(max($sum_y / [llength $loads], $y0 + $margin), $y1 - $margin - [$master getHeight])}]
+      $inst setLocation $x $y
+      incr moved_here
+    }
+    incr moved $moved_here
+    if {!$moved_here} break
+  }
+  puts "Clock tree: $moved clock buffers moved into the tile channels that hold all their loads"
+}

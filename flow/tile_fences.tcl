@@ -116,15 +116,8 @@ proc ::place_tile_cells {block channels members} {
 }
 
 # Seed the tile cells, move the other cells out and block the channels' middles
-proc ::seed_tiles {block} {
-  set channels [tile_channels $block -20.0]
-  set members [tile_members $block]
-  lassign [place_tile_cells $block $channels $members] beside centred clamped
-
-  # Move every other cell out past its channel's mouth
-  # Global placement cannot push a cell out of a large blockage, since the
-  # density inside is even. Layout-10's first try kept 0.6 of its overflow
-  # with the hub cells left in the channels.
+# Move the cells that are not the tile's own out past the channel's mouth
+proc ::move_out_of_channels {block channels members} {
   set margin [ord::microns_to_dbu 2.0]
   set moved_out 0
   foreach inst [$block getInsts] {
@@ -143,6 +136,19 @@ proc ::seed_tiles {block} {
       break
     }
   }
+  return $moved_out
+}
+
+proc ::seed_tiles {block} {
+  set channels [tile_channels $block -20.0]
+  set members [tile_members $block]
+  lassign [place_tile_cells $block $channels $members] beside centred clamped
+
+  # Move every other cell out past its channel's mouth
+  # Global placement cannot push a cell out of a large blockage, since the
+  # density inside is even. Layout-10's first try kept 0.6 of its overflow
+  # with the hub cells left in the channels.
+  set moved_out [move_out_of_channels $block $channels $members]
 
   # Block the middle of each channel for every other cell
   # The strips along the pin edges stay open for the tile cells.
@@ -188,20 +194,13 @@ proc ::release_tiles {block} {
   # lower third of each north-west channel overflowed (run layout-10).
   lassign [place_tile_cells $block $channels $members] beside centred clamped
 
-  # Count the other cells that the placer put in the open strips
-  set foreign 0
-  foreach inst [$block getInsts] {
-    if {[dict exists $members $inst] || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
-    lassign [$inst getLocation] x y
-    dict for {bank box} $channels {
-      lassign $box x0 y0 x1 y1
-      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-        incr foreign
-        break
-      }
-    }
-  }
-  puts "Tiles: $removed channel blockages removed, [dict size $members] cells in [dict size $groups] exclusive regions, $beside beside their macro pin, $centred among their neighbours, $foreign other cells in the strips"
+  # Move the other cells that the placer put in the open strips
+  # Left there, they joined the tile's region at legalization. In run
+  # layout-18 each north-west channel held 500 to 740 cells besides the
+  # tile's own after the tree, and their nets ran through the mouth and over
+  # the macros to the next channel.
+  set foreign [move_out_of_channels $block $channels $members]
+  puts "Tiles: $removed channel blockages removed, [dict size $members] cells in [dict size $groups] exclusive regions, $beside beside their macro pin, $centred among their neighbours, $foreign other cells moved out of the strips"
 }
 
 # Put new cells that stand in a channel or on a macro into the tile's group
@@ -239,6 +238,10 @@ proc ::join_tile_fences {block} {
   set centred 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+
+    # Join only the buffers, inverters, delay cells and ties that the flow adds
+    # The hub's own logic is legalized outside the channels.
+    if {[regexp {^_\d+_$} [$inst getName]] || ![regexp {^sg13g2_(buf|inv|dlygate|tie|antenna)} [[$inst getMaster] getName]]} continue
     lassign [$inst getLocation] x y
 
     # Move a cell off the core or under a blockage to the centre of its nets
