@@ -10,8 +10,8 @@ R2-4) came after the interface specification was first drafted. The third
 round (R3-1 to R3-9) comes from the reports of the first routed runs
 (layout-4 to layout-6), and the fourth (R4-1 to R4-8) from a review of the
 revised floorplan and pipeline that worked its cases from the requirements
-and the specification alone. The fifth (R5-1 to R5-4) comes from the
-placement and global-route runs layout-14 to layout-18.
+and the specification alone. The fifth (R5-1 to R5-6) comes from the
+placement and global-route runs layout-14 to layout-19.
 
 .. list-table::
    :header-rows: 1
@@ -361,5 +361,39 @@ placement and global-route runs layout-14 to layout-18.
        tree, 3,638 overflow remained and the detours cost 6.7 ns of setup
        and 4.1 ns of hold.
      - high
-     - Open.
-     - ``runs/layout-18.rst``, ``runs/layout-14.rst``
+     - With R5-5 fixed, 33 to 68 clock nets cross each north-west mouth
+       after the tree, but the global route of layout-19 reached zero
+       overflow with the tree in. Moving the tree's buffers into the
+       channels of their loads after the tree was tried and not kept
+       (layout-19b to layout-19d: setup and hold worse at the tree and at
+       global route).
+     - ``runs/layout-18.rst``, ``runs/layout-14.rst``, ``runs/layout-19.rst``,
+       ``runs/layout-20.rst``
+   * - R5-5
+     - Flat synthesis merged the tiles' read-word selects with the ports'
+       rotation, and the floorplan's marking of tile cells took in hub gates:
+       721 to 832 signal nets joined each tile to the rest on layout-18's
+       placement, against about 290 tile ports, and each north-west mouth
+       carried about 620 signal nets. Hub cells that global placement left in
+       a channel strip joined the tile's region.
+     - high
+     - Each tile is mapped as a module and flattened before the netlist is
+       written (``flow/synth.tcl``), so 293 nets join a tile to the rest;
+       hub cells are moved out of the strips and only flow-added buffers,
+       inverters, delay cells and ties join a region.
+     - ``runs/layout-19.rst`` (trial overflow 2,339 to 1,144, north-west 502
+       to 0; zero overflow at the global route stage)
+   * - R5-6
+     - On layout-19's tree a branch buffer in the lower south channel drove
+       leaf buffers in the upper one across the macro row. Global routing
+       took the net round by the west mouth (0.39 pF), and tile 5 missed hold
+       by 0.74 ns at the fast corner; the hold repair stopped at -0.281 ns
+       (RSZ-0064).
+     - high
+     - Open. Moving the tree's buffers by pocket after the tree (layout-19c,
+       layout-19d) and the repair buffers by pocket before the placement
+       repair (layout-22) cost 2 to 2.6 ns of setup; neither is kept. The
+       tree builder skips a net that already holds a buffer (CTS-0105), so
+       the pockets cannot be given their own trees by inserting a buffer
+       ahead of it.
+     - ``runs/layout-19.rst``, ``runs/layout-20.rst``, ``runs/layout-22.rst``

@@ -243,8 +243,7 @@ exclusive regions, which every later legalization keeps. Any other cell
 that the second global placement left in a channel is moved out past the
 mouth then, and only the buffers, inverters, delay cells and ties that the
 flow adds in a channel join its region before each legalization
-(``flow/tile_fences.tcl``). The clock buffers whose loads all stand in one
-channel are moved into it after the tree (``flow/repair_steps.tcl``).
+(``flow/tile_fences.tcl``).
 
 The tiles of the two arms are laid out differently, each so that its channel
 opens toward the hub:
@@ -347,6 +346,12 @@ layout-14 and layout-17), not from the mouth. The channels stay at 88
 rows: the two south tile rows take 2 x (2 x 136.97 + 332.64) + 1.92 =
 1,215.08 um of the arm's 1,375.92 um core height, and leave 160.84 um below
 the notch.
+
+Most of the excess over the ports' count came from the flat synthesis
+(Pipeline, above). With each tile mapped as a module, 293 nets
+join a tile to the rest, the route trial of run layout-19 left no overflow
+in the north-west arm, and its global route stage reached zero overflow
+with the tree in (``runs/layout-19.rst``).
 
 Pin edges and the gcell grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

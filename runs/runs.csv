@@ -65,3 +65,13 @@ layout-17 placed,2026-12-24,fd30c3b (north-west channels 133.44 um; south channe
 layout-18 placed,2026-12-24,759fb55 (north-west channels 133.44 um; chain removal; south 88 rows),placement + route trial,-0.208,-9.4,not run,2339 (trial),not run,,north-west 502 at the mouths (no pin-edge column); south 1837 upright over the macro rows
 layout-14 grt30,2026-12-24,layout-14 tree + global route stage with 30 iterations + bounded setup repair (experiment),global route stage (stopped in hold repair),-5.751,-3037.2,-3.605 (flow; stopped),3638 (stage),not run,,30 iterations leave 3638 and detours cost 6.7 ns setup and 4.1 ns hold
 layout-18 grt30,2026-12-24,layout-18 tree + global route stage with 30 iterations + bounded setup repair (experiment),tree + global route stage (stopped in hold repair),-8.448,,-2.918 (flow; before hold repair),5305 (stage; all north-west),not run,,north-west mouths bind after the tree: 218 clock nets cross them; south routed round by iteration 15
+layout-19 placed,2026-12-24,7208db2 (bank tiles mapped as modules; hub cells moved out of the channel strips),placement + route trial,-0.786,-193.2,not run,1144 (trial),not run,,north-west 0; south 1144 upright over the macro rows; fill staging spread over the hub sets WNS
+layout-19 grt20,2026-12-24,layout-19 tree (without the clock-buffer move) + global route stage with 20 iterations (experiment),tree + global route stage,-0.757,,-0.281 (flow; RSZ-0064),0 (stage),not run,,zero overflow after 16 extra iterations; tile 5 hold from a clock net routed round the south macro row
+layout-19b grt20,2026-12-24,layout-19 placement + 7208db2 tree (north-west clock-buffer move) + global route stage with 20 iterations (experiment),tree + global route stage (stopped in hold repair),-1.569,,-2.443 (flow; before hold repair),0 (stage),not run,,south clock nets still cross the macro rows
+layout-19b cts,2026-12-24,layout-19 placement + 7208db2 tree (clock buffers moved into the north-west channels) (experiment),tree,-0.992,,0.019 (flow),not run,not run,,move kept for the stage's global route only; see layout-19b grt20
+layout-19c cts,2026-12-24,layout-19 placement + tree with clock buffers moved by pocket (experiment),tree,-1.122,,-0.919 (flow),not run,not run,,south buffers sent to the west end also for loads in the east strip; rejected
+layout-19d cts,2026-12-24,layout-19 placement + tree with clock and repair buffers moved by pocket (experiment),tree,-2.780,-1045.2,-0.209 (flow),not run,not run,,FIFO-to-staging paths lose 2 ns; rejected
+layout-20 placed,2026-12-24,7208db2 + fill staging held beside the notch corner (experiment),placement + route trial,-0.745,-9.8,not run,3379 (trial),not run,,fill paths -0.811 to -0.151; hub units displaced in front of the upper south channel; rejected
+layout-21 placed,2026-12-24,layout-20 with the staging block in the east strip + repair buffers moved by pocket (experiment),placement (failed at legalization),,,not run,not run,not run,,DPL-0017 in tile 3's channel after 7471 cells joined the regions
+layout-22 placed,2026-12-24,layout-20 + repair buffers moved by pocket + third repair without buffering (experiment),placement,-3.324,-600.0,not run,not run,not run,,moving repair buffers by pocket rejected
+layout-23 placed,2026-12-24,layout-20 + third repair without buffering (experiment),placement + route trial + tree,-1.025,-36.0,0.015 (flow),3435 (trial),not run,,placed -0.695 (TNS -10.9) with no chain left; global route at 20 iterations ends with congestion; staging block rejected

@@ -25,27 +25,29 @@ of commit 6ba33fa, flow of commit ad0a7f3, `runs/layout-6.rst`), whose whole
 `signoff run signoff/sos.toml --record` at commit 6ac3591 ended SIGNOFF OPEN
 (`runs/layout-6-signoff.txt`, `runs/signoff.csv`); it is still the latest
 routed database. The RTL has since been pipelined for the long wires and the
-floorplan laid out again. The current flow (run layout-18: RTL of commit
-9e5e2c1, flow of commit 759fb55, `runs/layout-18.rst`) has been taken
-through placement, the clock tree and global routing; no detailed route of
-it exists yet.
+floorplan laid out again. The current flow has been taken through placement,
+the clock tree and global routing: run layout-19 (RTL of commit 9e5e2c1,
+flow of commit 7208db2, `runs/layout-19.rst`) is the first whose global
+route ends with no overflow with the tree in; runs layout-20 to layout-23
+(`runs/layout-20.rst` to `runs/layout-23.rst`) followed. No detailed route
+of the pipelined RTL exists yet.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Main clock, slow corner (1.08 V, 125 C) | 7.30 ns, setup slack >= 0 | routed: WNS -6.363 ns (sign-off, 5,572 endpoints; -0.662 ns at typ). Current flow: -0.208 ns placed (TNS -9.4 ns), -0.478 ns after the tree and its repair (flow estimates, open) | layout-6; layout-18 (commit 759fb55) |
+| Main clock, slow corner (1.08 V, 125 C) | 7.30 ns, setup slack >= 0 | routed: WNS -6.363 ns (sign-off, 5,572 endpoints; -0.662 ns at typ). Current flow (flow estimates, open): layout-19 -0.786 ns placed (TNS -193.2 ns), -0.819 ns after the tree's repair, -0.757 ns at the global route stage; layout-23 -0.695 ns placed (TNS -10.9 ns), -1.025 ns after the tree's repair | layout-6; layout-19 (commit 7208db2), layout-23 |
 | Channel clock | 15.625 ns | worst slack +7.97 ns after placement | place-2 |
-| Hold at slow and fast | >= 0 | -0.056 ns slow (3 SRAM inputs), -0.030 ns fast (1 endpoint), routed and extracted (open). Current flow: +0.035 ns after the tree's repair (flow estimate); -0.355 ns after the global route stage's hold repair in layout-14 (scan inputs at fast, not traced) | layout-6; layout-18, layout-14 |
+| Hold at slow and fast | >= 0 | -0.056 ns slow (3 SRAM inputs), -0.030 ns fast (1 endpoint), routed and extracted (open). Current flow: +0.015 ns after the tree's repair; -0.281 ns after the global route stage's hold repair (RSZ-0064; tile 5 at fast, from a clock net that global routing took round the south macro row) (open) | layout-6; layout-19 |
 | Clock tree | fanout <= 8, one clk leaf of <= 7 sinks for rev B | every leaf <= 7 sinks. Current flow (`make clock-report`, placement parasitics, slow): clk registers 2.382 ns mean, 1.142 ns spread; SRAMs 1.988 ns mean, clocked 0.5 ns ahead by plan; clock nets over 8 sinks split after the tree | layout-11 |
 | Throughput, 4 iterations | `set_cycles` <= 2,191 | 2,053 (rev A), 2,118 (rev B, early stall set, 24-cycle column latency), RTL benches | bench workload, early_stall |
 | Read latency | at most 6 cycles | 6 cycles, asserted on every read (5 before the pipelining) | bench, all runs |
 | Window depth | 2 to 6 | 5 (rev A 2,053, rev B 2,123 cycles in the model at latency 6) | `runs/depth_study.rst` |
-| Size | about 32,000 instances (estimate); ceiling 64,000 | 68,381 cells without buffers and ties after synthesis, 13,800 flops | layout-7 synthesis |
+| Size | about 32,000 instances (estimate); ceiling 64,000 | 68,808 cells without buffers and ties after synthesis, 13,627 flops (tiles mapped as modules) | layout-19 synthesis |
 | Standard-cell area | | 1,823,927 um2 after synthesis with buffers (pipelined RTL); 1.812e6 um2 routed (layout-6) | layout-7, layout-6 |
 | Macro area | >= 1.54 mm2 | 1,540,266 um2 (16 macros) | layout-4 |
 | Outline | L, box 1.2:1, north-east quarter notched; die area <= 9.24e6 um2 | 3327.36 x 2774.52 um (1.199:1, 9.232e6 um2), fixed | all runs since ddcdbd9 |
 | Scan chains | <= 700 flops, one domain a chain; a clk chain <= 699 for rev B | 18 clk chains of 691, 2 chan_clk chains of 585 (pipelined RTL); `make scan-shift` passes on layout-6's final netlist | layout-7; layout-6 |
-| Global route | no overflow | routed base: 2,834 (layout-6). Current flow: 2,339 in the trial of the placed database (5 iterations, Metal2 open; layout-11: 3,832); after the tree 5,305 with 30 iterations, all at the north-west mouths (layout-18), 7,133 with 5 (layout-14) (open) | layout-6; layout-18, layout-14 |
-| Nets over a macro | none needed | 5,389 in the trial of layout-18 (4,848 in layout-11's); 5,946 in layout-6's | layout-18, layout-6 |
+| Global route | no overflow | routed base: 2,834 (layout-6). Current flow: 0 after the tree with 20 congestion iterations (first route 4 minutes); the trial of the placed database (5 iterations) overflows by 1,144, all in the south arm (layout-19). The committed flow still runs 5 iterations | layout-6; layout-19 |
+| Nets over a macro | none needed | 5,210 in the trial of layout-19 (5,389 in layout-18's); 5,946 in layout-6's | layout-19, layout-6 |
 | Coverage | 90% of lines and branches | 100% and 100% | RTL of 9e5e2c1 |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | RTL of 9e5e2c1 |
 | Static IR drop | <= 3% per rail | sign-off's static drop passes; the flow's own analysis gives 2.35% on VDD and 2.11% on VSS | layout-6 |
@@ -79,7 +81,9 @@ Closed:
 * The interface specification (`doc/interface.rst`), the plan
   (`doc/specification.rst`) and the review table (`doc/design_review.rst`:
   DR-01 to DR-14, R2-1 to R2-4, the routed runs' findings R3-1 to R3-9 and
-  the review of the revised floorplan and pipeline R4-1 to R4-8).
+  the review of the revised floorplan and pipeline R4-1 to R4-8; the
+  placement and global-route findings R5-1 to R5-6, of which R5-3, R5-4 and
+  R5-6 are open).
 * The Murphi models pass at depths 1 and 2 and in rev B (`runs/model-1.rst`).
   Their pipeline model has a read latency of 1 that stands in for the
   block's and was not changed with it.
@@ -111,8 +115,18 @@ Closed:
   0.5 um (`flow/pin_gcells.tcl`; the floorplan stops otherwise, and read
   -0.11 um on layout-14's floorplan), and placement repair takes out chains
   of four or more repair buffers and repairs again (layout-15's placement:
-  -1.617 to -1.096 ns). Run layout-18 places at -0.208 ns
-  (`runs/layout-18.rst`).
+  -1.617 to -1.096 ns), then takes out any chain left and repairs once more
+  without buffering (layout-23: no chain left). The tree stage does the
+  same after its repair; that step was measured in a separate session
+  (-1.025 to -0.892 ns on layout-23's tree) and has not yet run in the
+  flow. Run layout-18 places at -0.208 ns (`runs/layout-18.rst`).
+* Each bank tile is mapped by synthesis as a module of its own and
+  flattened before the netlist is written, so 293 nets join a tile to the
+  rest (721 to 832 before), and hub cells that global placement leaves in a
+  channel strip are moved out past the mouth (`runs/layout-19.rst`, R5-5).
+  The north-west arm's trial overflow went from 502 to 0, and the global
+  route stage ends with no overflow with the tree in. The synthesized
+  netlist passes sign-off's gate-level simulation in all seven runs.
 * The clock tree stage hangs the SRAM clock pins 0.5 ns ahead of the
   registers, splits clock nets of more than 8 sinks, and legalizes the
   tree's buffers (`runs/layout-11.rst`).
@@ -136,24 +150,28 @@ Open:
   SIGNOFF OPEN; every failing item stands in `signoff/pending` with its
   figure: setup -6.363 ns, hold, clock slew, electrical, 1,316 antenna
   nets, 96 LVS shorts, DRC markers and 1,401 routing markers.
-* The pipelined RTL has not been routed in detail. The current flow
-  (run layout-18, commit 759fb55) places at -0.208 ns (TNS -9.4 ns) and
-  reads -0.478 ns setup and +0.035 ns hold after the tree and its repair
-  (`runs/layout-18.rst`). Its global-route trial (5 congestion iterations)
-  overflows by 2,339: 502 upright at the north-west mouths and 1,837 upright
-  over the south macro rows, from nets that join the upper south channel to
-  the strip above it (76) and the two south channels to each other (66),
-  and from hub nets that go round a full mouth. With the tree in, 218 clock
-  nets cross the north-west mouths (9 before it), and the global route
-  stage ends with 5,305 overflow there after 30 congestion iterations,
-  with -9.121 ns setup and -2.918 ns hold from the detours; the south arm
-  is routed round by the 15th iteration. Since commit fd30c3b no
-  SRAM pin edge lies across a gcell boundary (`flow/pin_gcells.tcl`); that
-  had made about 200 of the north-west overflow. Taller south channels (95
-  and 98 rows) and moving the other cells out of the channel strips were
-  tried and not kept (`runs/layout-15.rst`, `runs/layout-16.rst`,
-  `runs/layout-17.rst`). No detailed routing starts before the global route
-  is clean, and detailed routing with Metal2 fully used has not been run.
+* The pipelined RTL has not been routed in detail. Run layout-19 (commit
+  7208db2) reaches zero global-route overflow with the tree in, but reads
+  -0.757 ns setup and, after its hold repair, -0.281 ns hold
+  (`runs/layout-19.rst`), against the bar of about -0.2 ns and hold met
+  with margin. The worst paths run from the FIFO's read pointer and the
+  fill's set registers to the 1,024 staging flops spread over the hub, and
+  from the scheduler's grant copies to the windows. Holding the staging
+  flops in one block beside the notch corner took the fill's placed paths
+  from -0.811 to -0.151 ns, but displaced the hub units in front of the
+  upper south channel, and the trial's south overflow went from 1,144 to
+  3,009 (layout-20, layout-23). The tree's repair strings chains of
+  repair buffers (24 on one path of layout-23, 2.8 ns).
+* Clock and repair nets that join the two south channels, or a channel and
+  the strip above it, cross a macro row, where no upright track is free
+  (R5-3, R5-6). The global router takes them round by the west mouth; a
+  tree net of layout-19 so made tile 5 miss hold by 0.74 ns at the fast
+  corner. Moving the tree's or the repair buffers by pocket after the tree
+  or before the placement repair cost 2 to 2.6 ns of setup
+  (`runs/layout-20.rst`, `runs/layout-22.rst`) and is not kept.
+* The committed flow runs 5 congestion iterations at the global route
+  stage; layout-19's zero overflow needed 16 more, given on make's command
+  line.
 * Timing-driven global placement no longer stops, but its first design
   repair had not ended after 20 minutes, so it is off.
 * Antenna repair stays off while global routing overflows (1,316 nets over
