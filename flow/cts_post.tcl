@@ -31,18 +31,6 @@ puts "Clock tree: WNS [format %.3f [sta::worst_slack -max]] ns, hold WNS [format
 # them (2.3 ns) in front of a fill clock gate.
 set_dont_use sg13g2_buf_1
 repair_timing_helper
-
-# Take out the chains of repair buffers and repair setup without buffers
-# On layout-23's tree the repair left 8 chains, 16 buffers of one on the
-# worst path. Taken out, with a setup repair by sizing, swapping and cloning
-# alone, WNS went from -1.025 to -0.892 ns and TNS from -36.0 to -16.6 ns,
-# and hold stayed (experiment in an OpenROAD session on the stage's
-# database).
-source flow/remove_chains.tcl
-if {[remove_rebuffer_chains [ord::get_db_block] 4] > 0} {
-  estimate_parasitics -placement
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffering
-}
 detailed_placement
 check_placement -verbose
 global_connect

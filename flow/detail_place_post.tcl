@@ -38,17 +38,6 @@ if {[remove_rebuffer_chains $block 4] > 0} {
   puts "Placement repair: [llength [rebuffer_chains $block 4]] chains of four or more left"
 }
 
-# Take out the chains that the second repair strung and repair without buffers
-# The second repair of layout-20's placement left 8 chains, one of 24
-# buffers (2.8 ns) on its worst path. Taking them out and repairing by
-# sizing, swapping and cloning alone took WNS from -0.745 to -0.611 ns in
-# an OpenROAD session, and left no chain in the flow run layout-23.
-if {[remove_rebuffer_chains $block 4] > 0} {
-  estimate_parasitics -placement
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -verbose
-  puts "Placement repair: [llength [rebuffer_chains $block 4]] chains of four or more left after the repair without buffers"
-}
-
 # Legalize with the flops held where the chains were stitched
 # A flop that repair resized may move, because its wider cell can overlap a
 # neighbour. Every other flop stays on its site.

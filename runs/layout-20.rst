@@ -69,4 +69,5 @@ Fixes that followed
   their loads, at its mouth, before the placement repair (layout-22; not
   in layout-23).
 * After the second placement repair, any chain left is taken out and the
-  repair runs once more without buffering (layout-22 and layout-23).
+  repair runs once more without buffering (layout-22 and layout-23; taken
+  out of the flow again after ``runs/layout-24.rst``).

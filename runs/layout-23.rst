@@ -17,10 +17,11 @@ north-west / south / hub            0 / 1,144 / 0   133 / 3,009 /   142 / 3,080 
 tree, after its repair              -0.819, +0.015  not run         -1.025, +0.015
 ==================================  ==============  ==============  ==============
 
-A global route of layout-23's placed database with 20 congestion
-iterations (an OpenROAD session with the stage's layer settings) still
-ended with congestion (GRT-0115), where layout-19's tree database had
-reached none.
+Global routes with 20 congestion iterations, in OpenROAD sessions with the
+stage's layer settings, ended with congestion (GRT-0115) on both
+layout-23's placed database and its tree database. The tree database's
+route took about 35 minutes (layout-19's: 4 minutes, no overflow), and its
+detours left -5.988 ns setup and -3.566 ns hold at fast.
 
 After the tree the worst groups were the scheduler's grant copies to the
 windows (-1.025 ns, 10 endpoints), ``col_rq_valid`` to the scheduler
@@ -33,13 +34,12 @@ chained repair buffers that the tree's repair had strung.
 Taking those chains out of the tree database and repairing setup again
 without buffering took WNS from -1.025 to -0.892 ns and TNS from -36.0 to
 -16.6 ns, with hold unchanged (an OpenROAD session on the stage's
-database). That step is now in the tree stage's hook
-(``flow/cts_post.tcl``); no flow run has used it yet.
+database).
 
 Decision
 --------
 
 The staging block is not kept: it fixes the fill's paths but moves the hub
 units in front of the upper south channel, and global routing no longer
-converges. The third placement repair stays. The committed flow is
-layout-19's with the two chain repairs.
+converges. The third placement repair and the tree-stage step were put in
+the flow and taken out again after layout-24 (``runs/layout-24.rst``).

@@ -75,3 +75,4 @@ layout-20 placed,2026-12-24,7208db2 + fill staging held beside the notch corner 
 layout-21 placed,2026-12-24,layout-20 with the staging block in the east strip + repair buffers moved by pocket (experiment),placement (failed at legalization),,,not run,not run,not run,,DPL-0017 in tile 3's channel after 7471 cells joined the regions
 layout-22 placed,2026-12-24,layout-20 + repair buffers moved by pocket + third repair without buffering (experiment),placement,-3.324,-600.0,not run,not run,not run,,moving repair buffers by pocket rejected
 layout-23 placed,2026-12-24,layout-20 + third repair without buffering (experiment),placement + route trial + tree,-1.025,-36.0,0.015 (flow),3435 (trial),not run,,placed -0.695 (TNS -10.9) with no chain left; global route at 20 iterations ends with congestion; staging block rejected
+layout-24 placed,2026-12-25,a4d43e9 on layout-19's synthesis (chain repairs without buffering) (experiment),placement,-1.548,-170.8,not run,not run,not run,,the chains taken out carried the fill's select wires; both chain steps taken out of the flow again

@@ -27,10 +27,11 @@ of commit 6ba33fa, flow of commit ad0a7f3, `runs/layout-6.rst`), whose whole
 routed database. The RTL has since been pipelined for the long wires and the
 floorplan laid out again. The current flow has been taken through placement,
 the clock tree and global routing: run layout-19 (RTL of commit 9e5e2c1,
-flow of commit 7208db2, `runs/layout-19.rst`) is the first whose global
-route ends with no overflow with the tree in; runs layout-20 to layout-23
-(`runs/layout-20.rst` to `runs/layout-23.rst`) followed. No detailed route
-of the pipelined RTL exists yet.
+flow of commit 7208db2 without its clock-buffer move, which is the
+committed flow, `runs/layout-19.rst`) is the first whose global route ends
+with no overflow with the tree in. Runs layout-20 to layout-24
+(`runs/layout-20.rst` to `runs/layout-24.rst`) followed and were not kept.
+No detailed route of the pipelined RTL exists yet.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -115,11 +116,8 @@ Closed:
   0.5 um (`flow/pin_gcells.tcl`; the floorplan stops otherwise, and read
   -0.11 um on layout-14's floorplan), and placement repair takes out chains
   of four or more repair buffers and repairs again (layout-15's placement:
-  -1.617 to -1.096 ns), then takes out any chain left and repairs once more
-  without buffering (layout-23: no chain left). The tree stage does the
-  same after its repair; that step was measured in a separate session
-  (-1.025 to -0.892 ns on layout-23's tree) and has not yet run in the
-  flow. Run layout-18 places at -0.208 ns (`runs/layout-18.rst`).
+  -1.617 to -1.096 ns). Run layout-18 places at -0.208 ns
+  (`runs/layout-18.rst`).
 * Each bank tile is mapped by synthesis as a module of its own and
   flattened before the netlist is written, so 293 nets join a tile to the
   rest (721 to 832 before), and hub cells that global placement leaves in a
@@ -160,8 +158,11 @@ Open:
   flops in one block beside the notch corner took the fill's placed paths
   from -0.811 to -0.151 ns, but displaced the hub units in front of the
   upper south channel, and the trial's south overflow went from 1,144 to
-  3,009 (layout-20, layout-23). The tree's repair strings chains of
-  repair buffers (24 on one path of layout-23, 2.8 ns).
+  3,009 (layout-20, layout-23). The repairs string chains of repair
+  buffers (24 on one path of layout-23, 2.8 ns); taking the chains left
+  after the second repair out and repairing without buffering gained
+  0.05 ns on layout-23's placement and lost 0.76 ns on layout-19's netlist
+  (`runs/layout-24.rst`), so it is not in the flow.
 * Clock and repair nets that join the two south channels, or a channel and
   the strip above it, cross a macro row, where no upright track is free
   (R5-3, R5-6). The global router takes them round by the west mouth; a
