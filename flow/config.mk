@@ -108,14 +108,15 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/global_route_post.tcl
-# Global routing still overflows over the macros, so it is allowed to end
-# with overflow and detailed routing shows where it stays. Five iterations
-# left less overflow than thirty (run layout-3). Antenna repair here
-# reroutes each changed net incrementally, which ran for over an hour after
-# 929 diodes without ending while the overflow stayed, so it is skipped, and
-# so is the stage's timing repair, to bound the run. Hold is repaired in the
-# stage's POST hook instead.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
+# With the tiles mapped as modules, global routing of the tree database
+# ended with no overflow after 16 of 20 congestion iterations, in 4 minutes
+# (run layout-19). It is still allowed to end with overflow, so that a run
+# that misses shows where. Antenna repair here reroutes each changed net
+# incrementally, which ran for over an hour after 929 diodes without ending
+# while the overflow stayed, so it is skipped, and so is the stage's timing
+# repair, to bound the run. Hold is repaired in the stage's POST hook
+# instead.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 # Antenna repair stays off while global routing overflows. In runs layout-5
 # and layout-6 the stage's repair inserted 1,344 diodes and then stopped

@@ -77,7 +77,7 @@ Global route stage
 ------------------
 
 Run with 20 congestion iterations (``GLOBAL_ROUTE_ARGS`` on make's command
-line; the committed flow keeps 5). The first route ended with no overflow
+line; the flow then gave 5, and gives 20 since this run). The first route ended with no overflow
 after 16 of its extra iterations, in 4 minutes:
 
 ::

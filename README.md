@@ -47,7 +47,7 @@ No detailed route of the pipelined RTL exists yet.
 | Macro area | >= 1.54 mm2 | 1,540,266 um2 (16 macros) | layout-4 |
 | Outline | L, box 1.2:1, north-east quarter notched; die area <= 9.24e6 um2 | 3327.36 x 2774.52 um (1.199:1, 9.232e6 um2), fixed | all runs since ddcdbd9 |
 | Scan chains | <= 700 flops, one domain a chain; a clk chain <= 699 for rev B | 18 clk chains of 691, 2 chan_clk chains of 585 (pipelined RTL); `make scan-shift` passes on layout-6's final netlist | layout-7; layout-6 |
-| Global route | no overflow | routed base: 2,834 (layout-6). Current flow: 0 after the tree with 20 congestion iterations (first route 4 minutes); the trial of the placed database (5 iterations) overflows by 1,144, all in the south arm (layout-19). The committed flow still runs 5 iterations | layout-6; layout-19 |
+| Global route | no overflow | routed base: 2,834 (layout-6). Current flow: 0 after the tree with 20 congestion iterations (first route 4 minutes); the trial of the placed database (5 iterations) overflows by 1,144, all in the south arm (layout-19) | layout-6; layout-19 |
 | Nets over a macro | none needed | 5,210 in the trial of layout-19 (5,389 in layout-18's); 5,946 in layout-6's | layout-19, layout-6 |
 | Coverage | 90% of lines and branches | 100% and 100% | RTL of 9e5e2c1 |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | RTL of 9e5e2c1 |
@@ -148,8 +148,10 @@ Open:
   SIGNOFF OPEN; every failing item stands in `signoff/pending` with its
   figure: setup -6.363 ns, hold, clock slew, electrical, 1,316 antenna
   nets, 96 LVS shorts, DRC markers and 1,401 routing markers.
-* The pipelined RTL has not been routed in detail. Run layout-19 (commit
-  7208db2) reaches zero global-route overflow with the tree in, but reads
+* The pipelined RTL has not been routed in detail. Run layout-19 (the
+  committed flow, with 20 congestion iterations, which the flow now gives
+  the global route stage) reaches zero global-route overflow with the tree
+  in, but reads
   -0.757 ns setup and, after its hold repair, -0.281 ns hold
   (`runs/layout-19.rst`), against the bar of about -0.2 ns and hold met
   with margin. The worst paths run from the FIFO's read pointer and the
@@ -170,9 +172,6 @@ Open:
   corner. Moving the tree's or the repair buffers by pocket after the tree
   or before the placement repair cost 2 to 2.6 ns of setup
   (`runs/layout-20.rst`, `runs/layout-22.rst`) and is not kept.
-* The committed flow runs 5 congestion iterations at the global route
-  stage; layout-19's zero overflow needed 16 more, given on make's command
-  line.
 * Timing-driven global placement no longer stops, but its first design
   repair had not ended after 20 minutes, so it is off.
 * Antenna repair stays off while global routing overflows (1,316 nets over
