@@ -85,6 +85,17 @@ i + 5, so beat k can be presented from cycle i(k) + 6. The eight read
 credits still cover every beat in flight, so the readout keeps its rate
 of one beat a cycle.
 
+The fill registers each beat after the track gather and the lane rotation,
+together with the word enables (``shift_value_q``, ``shift_enable_q``), and
+the staging words shift in the next cycle. The 1,024 staging flops stand
+between the FIFO and the tiles that their banks feed, so without this
+register the FIFO's read select, the gather and the rotation shared one
+cycle with the wire to the farthest staging word (run layout-19: -0.819 ns
+from the FIFO read pointer and -0.811 ns from ``set_tracks_q`` after the
+clock tree). A buffer whose last beat is taken in cycle t can issue from
+cycle t + 2, one cycle later than before. The fill is paced by the
+detector stream, so the set's completion moves by at most that cycle.
+
 ==============================  ==============================  ==========================
 Wire                            From                            To
 ==============================  ==============================  ==========================

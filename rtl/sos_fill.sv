@@ -158,6 +158,34 @@ module sos_fill (
     end
   end
 
+  // Register the beat's lanes and word enables. The staging words spread
+  // over the hub toward their banks, so the FIFO read and the lane rotation
+  // end in these flops beside the FIFO, and the words shift a cycle later.
+  logic [7:0][15:0]     shift_value_q;
+  logic [7:0][1:0]      shift_tracks_q;
+  logic [1:0][1:0][7:0] shift_enable_q;
+  logic                 complete_q;
+
+  always_ff @(posedge clk) begin
+    if (take_beat) begin
+      shift_value_q <= rotated;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      shift_tracks_q <= {8{TRACKS_16}};
+      shift_enable_q <= '0;
+      complete_q     <= 1'b0;
+    end else begin
+      shift_tracks_q <= {8{set_tracks_q}};
+      complete_q     <= take_beat && buffer_complete;
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        shift_enable_q[buffer] <= (take_beat && fill_index == 1'(buffer)) ? word_enable : '0;
+      end
+    end
+  end
+
   // Shift the new values into the staging words
   wire [7:0][3:0][31:0] stage_word;
 
@@ -170,16 +198,16 @@ module sos_fill (
 
         sos_cg u_cg (
           .clk    (clk),
-          .enable (take_beat && fill_index == 1'(buffer) && word_enable[phase][bank]),
+          .enable (shift_enable_q[buffer][phase][bank]),
           .scan_en(scan_en),
           .gclk   (word_clk)
         );
 
         always_comb begin
-          case (set_tracks_q)
-            TRACKS_16: word_next = {rotated[bank][4*phase +: 4], word_q[31:4]};
-            TRACKS_8:  word_next = {rotated[bank][7:0], word_q[31:8]};
-            default:   word_next = {rotated[bank][15:0], word_q[31:16]};
+          case (shift_tracks_q[bank])
+            TRACKS_16: word_next = {shift_value_q[bank][4*phase +: 4], word_q[31:4]};
+            TRACKS_8:  word_next = {shift_value_q[bank][7:0], word_q[31:8]};
+            default:   word_next = {shift_value_q[bank][15:0], word_q[31:16]};
           endcase
         end
 
@@ -238,7 +266,9 @@ module sos_fill (
     endcase
   end
 
-  assign issue = count_q != 2'd0 && !fill_done && (!ro_needed || ro_count > {1'b0, limit});
+  // A buffer completed in the previous cycle is in the staging words one
+  // cycle later, so it cannot issue yet when it is the only one queued.
+  assign issue = count_q != 2'd0 && !(count_q == 2'd1 && complete_q) && !fill_done && (!ro_needed || ro_count > {1'b0, limit});
 
   for (genvar bank = 0; bank < 8; bank++) begin : g_issue_bank
     logic [2:0]       lane;
