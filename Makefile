@@ -20,7 +20,7 @@ TYP_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.li
 
 CHECK_ENV = LIBERTY="$(CELL_LIBS) $(SRAM_LIBS)" FLOW_SDC=constraints/sos_flow.sdc
 
-.PHONY: ci synth floorplan place cts route gds views ci-place ci-flow report check-floorplan check-floorplan-fails check-grid-fails early clean-flow clock-report clock-report-fails signoff
+.PHONY: ci synth floorplan place cts route route-eco gds views ci-place ci-flow report check-floorplan check-floorplan-fails check-grid-fails early clean-flow clock-report clock-report-fails signoff
 
 # Flow stages
 synth:
@@ -41,7 +41,28 @@ cts: place
 route: cts
 	$(ORFS) route
 
-gds: route
+# Repair on the routed database, as a stage of its own
+# It starts from the detailed route that the route stage keeps
+# (flow/detail_route_post.tcl), so it runs again alone when that changes.
+# Its detailed route replaces 5_2_route.odb, and the fill cells are placed
+# again from there.
+ROUTE_ECO_ITERATIONS ?= 24
+route-eco: $(RESULTS)/route_eco.done
+
+$(RESULTS)/route_eco.done: $(RESULTS)/5_2_route_drt.odb flow/route_eco.tcl flow/route_eco_drt.tcl
+	mkdir -p $(LOGS) $(REPORTS)
+	ECO_START=$(RESULTS)/5_2_route_drt.odb ECO_OUT=$(RESULTS)/5_2_route_eco_grt.odb SLOW_LIBS="$(CELL_LIBS) $(SRAM_LIBS)" \
+	  FAST_LIBS="$(FAST_LIBS)" FLOW_SDC=constraints/sos_flow.sdc FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) flow/route_eco.tcl > $(LOGS)/5_2_route_eco.log 2>&1 || { tail -n 20 $(LOGS)/5_2_route_eco.log; exit 1; }
+	grep '^Route ECO:' $(LOGS)/5_2_route_eco.log
+	ECO_START=$(RESULTS)/5_2_route_eco_grt.odb ECO_OUT=$(RESULTS)/5_2_route.odb ECO_REPORTS=$(REPORTS) \
+	  ECO_ROUTE_ITERATIONS=$(ROUTE_ECO_ITERATIONS) \
+	  $(OPENROAD) flow/route_eco_drt.tcl > $(LOGS)/5_2_route_eco_drt.log 2>&1 || { tail -n 20 $(LOGS)/5_2_route_eco_drt.log; exit 1; }
+	grep -E '^Route ECO:|Number of violations' $(LOGS)/5_2_route_eco_drt.log | tail -n 3
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+gds: route route-eco
 	$(ORFS) finish
 
 # Hand-off views

@@ -194,6 +194,21 @@ can join any ``clk`` leaf near the scheduler. Buffers of the trunk are at most
 600 um apart, which put the registers' mean insertion delay at 2.3 to 2.4 ns
 at slow (runs cts-1 and layout-11), against 3.5 ns with the stock distance.
 
+No vertical layer passes over a south macro, so a clock net whose sinks lie
+in two south bands (the two tile channels and the strip below the notch) is
+routed round by the bands' west end. On layout-19 such a net clocked tile
+5's registers 0.9 ns after their neighbours. Each south band therefore has
+its own clock root, a buffer at the band's west end that takes every
+``clk`` register and clock gate of the band, and the tree builder is given
+every clock net by name. Hung from the main tree's leaves, the band trees
+ended 0.8 ns late (layout-19f), so each band root is then moved up its
+chain of drivers to the net whose arrival, plus the band tree's own delay,
+is nearest the median arrival of the other registers. The move adds the
+wire from the new tap to the band's west end, which the estimate leaves
+out, so on layout-19g the tile bands' registers still end 0.3 to 0.5 ns
+after the median of all registers (2.82 to 3.02 ns against 2.54 ns at
+slow), though within 0.2 ns of each other.
+
 The SRAM clock pins are clocked 0.5 ns ahead of the registers' mean. At slow
 the SRAM's data and write-enable inputs need 0.95 ns of hold and allow
 -0.83 ns of setup, and a read takes 5.7 ns to the tile's capture flop, so

@@ -50,7 +50,11 @@ export POST_PDN_TCL = flow/pdn_check.tcl
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/global_place_skip_io_post.tcl
+export PRE_GLOBAL_PLACE_TCL = flow/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = flow/global_place_post.tcl
+# The ports are buffered in the PRE hook instead, so that the buffers can be
+# held at their pins (flow/port_buffers.tcl).
+export DONT_BUFFER_PORTS = 1
 export PRE_RESIZE_TCL = flow/resize_pre.tcl
 # Repair and clock buffers that stand in a tile channel join its fence
 # before each legalization.
@@ -113,22 +117,25 @@ export POST_GLOBAL_ROUTE_TCL = flow/global_route_post.tcl
 # (run layout-19). It is still allowed to end with overflow, so that a run
 # that misses shows where. Antenna repair here reroutes each changed net
 # incrementally, which ran for over an hour after 929 diodes without ending
-# while the overflow stayed, so it is skipped, and so is the stage's timing
-# repair, to bound the run. Hold is repaired in the stage's POST hook
-# instead.
+# while the overflow stayed, so it is skipped. The stage's own timing
+# repair runs inside the incremental router, which stopped with GRT-0229 on
+# layout-19g, so it is skipped too, and the POST hook repairs setup and
+# hold instead.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
-# Antenna repair stays off while global routing overflows. In runs layout-5
-# and layout-6 the stage's repair inserted 1,344 diodes and then stopped
-# with GRT-0232 (congestion too high) in its own incremental route, after 80
-# minutes. Layout-4 left 1,085 nets over the rule.
+# Antenna repair in the global route stage stays off: in runs layout-5 and
+# layout-6 it inserted 1,344 diodes and then stopped with GRT-0232
+# (congestion too high) in its own incremental route, after 80 minutes.
+# Antennas are repaired after detailed routing instead, where each round of
+# diodes is followed by another detailed route.
 export SKIP_ANTENNA_REPAIR = 1
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-# Detailed routing is bounded to reach a GDS while the overflow stays. Its
-# first passes took 15 to 20 minutes on 9 threads with 60,000 to 97,000
-# violations open, and the fourth left 4,705 (run layout-3), so eight passes
-# are run.
-export DETAILED_ROUTE_END_ITERATION = 7
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+# Detailed routing runs to at most 24 passes. Layout-6 started over 2,834
+# global-route overflows and left 1,504 violations after 8 passes; with no
+# overflow (layout-19) it is given 24.
+export DETAILED_ROUTE_END_ITERATION = 24
+export POST_DETAIL_ROUTE_TCL = flow/detail_route_post.tcl
 
 # Finishing
 # Fill without decap cells, which break the kit's rules beside some cells.

@@ -14,6 +14,11 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Bring the south band trees level with the main tree
+source flow/clock_bands.tcl
+balance_band_clocks [ord::get_db_block]
+estimate_parasitics -placement
+
 # Clock the SRAMs 0.5 ns ahead of the registers
 # Balanced, the SRAM data inputs needed about 1 ns of hold delay, and hold
 # repair put a 1.02 ns delay cell on a tile register that also starts a

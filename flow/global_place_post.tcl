@@ -2,9 +2,11 @@
 
 set block [ord::get_db_block]
 
-# Release the hub copies for legalization
+# Release the hub copies and port buffers for legalization
 source flow/hub_copies.tcl
 release_hub_copies $block
+source flow/port_buffers.tcl
+release_port_buffers $block
 
 # Release the tile cells into their channels' regions
 source flow/tile_fences.tcl

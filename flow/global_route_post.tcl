@@ -1,21 +1,34 @@
-# Hold repair after global routing
+# Repair after global routing
 
-# Repair hold with the global routes' parasitics
-# The stage's own repair is skipped: on the tree database of run layout-3 its
-# setup pass ran for over half an hour and left WNS at -1.714 ns. Without any
-# repair here, the SRAM data inputs missed hold by up to 0.16 ns after
-# routing, so hold alone is repaired at both corners.
-puts "Global route: setup WNS [format %.3f [sta::worst_slack -max]] ns, hold WNS [format %.3f [sta::worst_slack -min]] ns before hold repair"
+# Repair setup with the global routes' parasitics
+# On layout-19's global-route database the setup repair took WNS from
+# -0.757 to -0.032 ns with about 60 buffers and 70 resized cells, in minutes
+# (run layout-19i). Inside this version's incremental router it stopped
+# with GRT-0229 (edge usage 65535, an underflow) on layout-19g, so setup is
+# repaired on the first route's parasitics and every net is then routed
+# again.
+puts "Global route: setup WNS [format %.3f [sta::worst_slack -max]] ns, hold WNS [format %.3f [sta::worst_slack -min]] ns before repair"
+set_dont_use sg13g2_buf_1
+repair_design -verbose
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+detailed_placement
+check_placement -verbose
+global_connect
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+estimate_parasitics -global_routing
+puts "Global route: setup WNS [format %.3f [sta::worst_slack -max]] ns, hold WNS [format %.3f [sta::worst_slack -min]] ns after setup repair"
+
+# Repair hold to a margin of 0.10 ns
+# In run layout-4 hold at slow fell from +0.025 ns here to -0.106 ns after
+# detailed routing.
 global_route -start_incremental
-# Repair to a margin of 0.10 ns: in run layout-4 hold at slow fell from
-# +0.025 ns here to -0.106 ns after detailed routing.
 repair_timing -hold -hold_margin 0.10 -verbose
 detailed_placement
 check_placement -verbose
 global_connect
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt
 estimate_parasitics -global_routing
-puts "Global route: setup WNS [format %.3f [sta::worst_slack -max]] ns, hold WNS [format %.3f [sta::worst_slack -min]] ns after hold repair"
+puts "Global route: setup WNS [format %.3f [sta::worst_slack -max]] ns, hold WNS [format %.3f [sta::worst_slack -min]] ns after repair"
 # Give every clock net the wide rule for detailed routing
 # The tree builder gives its rule only to the root nets of each tree. The
 # gated clock of the fill's bank-5 issue registers then routed at minimum
