@@ -11,7 +11,8 @@ round (R3-1 to R3-9) comes from the reports of the first routed runs
 (layout-4 to layout-6), and the fourth (R4-1 to R4-8) from a review of the
 revised floorplan and pipeline that worked its cases from the requirements
 and the specification alone. The fifth (R5-1 to R5-6) comes from the
-placement and global-route runs layout-14 to layout-19.
+placement and global-route runs layout-14 to layout-19, and the sixth (R6-1
+to R6-4) from runs layout-19g to layout-28.
 
 .. list-table::
    :header-rows: 1
@@ -390,10 +391,63 @@ placement and global-route runs layout-14 to layout-19.
        by 0.74 ns at the fast corner; the hold repair stopped at -0.281 ns
        (RSZ-0064).
      - high
-     - Open. Moving the tree's buffers by pocket after the tree (layout-19c,
-       layout-19d) and the repair buffers by pocket before the placement
-       repair (layout-22) cost 2 to 2.6 ns of setup; neither is kept. The
-       tree builder skips a net that already holds a buffer (CTS-0105), so
-       the pockets cannot be given their own trees by inserting a buffer
-       ahead of it.
-     - ``runs/layout-19.rst``, ``runs/layout-20.rst``, ``runs/layout-22.rst``
+     - Fixed in part. Each south band has its own clock root at its west
+       end and the tree builder is given every clock net
+       (``flow/clock_bands.tcl``), so no tree net joins two bands; the band
+       roots are moved up their driver chains toward the other registers'
+       median. Layout-19g: tree -0.871 ns, global route stage -0.614 ns
+       setup and -0.197 ns hold (layout-19: -0.757, -0.281). Open: the tile
+       bands still end 0.3 to 0.5 ns after the median. Moving the tree's
+       buffers by pocket (layout-19c, layout-19d, layout-22) and
+       ``-balance_levels`` (layout-19e) were not kept.
+     - ``runs/layout-19.rst``, ``runs/layout-19g.rst``, ``runs/layout-22.rst``
+   * - R6-1
+     - The fill's 1,024 staging flops spread over the hub toward the banks
+       that they feed, and the FIFO's read select, the track gather and the
+       lane rotation shared one cycle with the wire to the farthest of them:
+       -0.819 ns from ``u_fifo.read_bin_q`` and -0.811 ns from
+       ``u_fill.set_tracks_q`` on layout-19's tree.
+     - high
+     - The fill registers the rotated beat and the word enables beside the
+       FIFO, and the staging words shift a cycle later (commit 051d2b7). A
+       buffer completed in cycle t issues from t + 2. Testbench 7 of 7,
+       depth-2 runs and model cross-check pass.
+     - ``runs/layout-25.rst`` (no staging word among the failing endpoints)
+   * - R6-2
+     - Placed by wire length alone, a port's input buffer and first gates can
+       go to the hub with the logic that they also feed: layout-25 placed the
+       ``hd_ready`` buffer 1.7 mm from its east pin, and the input's paths to
+       the output registers beside that pin missed by 1.950 ns. With the
+       buffers held, the hard-decision queue's control still stood at the hub
+       (-0.960 ns on layout-26's tree).
+     - high
+     - Every port buffer, and the register that drives each functional
+       output, is held beside its pin through the second global placement
+       (``flow/port_buffers.tcl``). Layout-26 (buffers only) placed at
+       -0.263 ns, TNS -0.5 ns. Holding also the registers that drive the
+       scan outputs drew the chains' last registers to the west edge
+       (layout-27); scan outputs are left out since.
+     - ``runs/layout-25.rst``, ``runs/layout-26.rst``
+   * - R6-3
+     - The global route stage repaired hold only. On layout-19's global routes
+       the setup repair took -0.757 ns to -0.032 ns with about 60 buffers
+       (layout-19i), so the stage had left most of its setup miss unrepaired.
+       The installed router's incremental mode stopped twice with GRT-0183
+       (heap underflow) at the end of that repair on a database read from
+       disk, and once with GRT-0229 (edge usage 65535) inside it (layout-19g).
+     - high
+     - The stage repairs setup on the first route's parasitics and routes
+       every net again before the hold repair. Routed again, layout-19g read
+       -0.506 ns where the repair's estimate had ended at -0.078 ns; the gap
+       is open. The routed-database repair stage (``make route-eco``) routes
+       every net again when the incremental route stops.
+     - ``runs/layout-19i.rst``, ``runs/layout-19g.rst``
+   * - R6-4
+     - The first detailed-route pass of layout-19 (zero global-route overflow)
+       left 353,550 violations, 139,373 of them Metal2 shorts and 68,090
+       Metal2 spacing, and took 1 h 31 min on 8 threads.
+     - high
+     - Open. The run was stopped in its second pass. Where the Metal2 load
+       lies has not been mapped; the global route keeps all of Metal2's
+       tracks.
+     - ``runs/layout-19r.rst``

@@ -76,3 +76,12 @@ layout-21 placed,2026-12-24,layout-20 with the staging block in the east strip +
 layout-22 placed,2026-12-24,layout-20 + repair buffers moved by pocket + third repair without buffering (experiment),placement,-3.324,-600.0,not run,not run,not run,,moving repair buffers by pocket rejected
 layout-23 placed,2026-12-24,layout-20 + third repair without buffering (experiment),placement + route trial + tree,-1.025,-36.0,0.015 (flow),3435 (trial),not run,,placed -0.695 (TNS -10.9) with no chain left; global route at 20 iterations ends with congestion; staging block rejected
 layout-24 placed,2026-12-25,a4d43e9 on layout-19's synthesis (chain repairs without buffering) (experiment),placement,-1.548,-170.8,not run,not run,not run,,the chains taken out carried the fill's select wires; both chain steps taken out of the flow again
+layout-19e tree,2026-12-25,layout-19's placement + -balance_levels and cluster diameter 60 (experiment),clock tree,-1.137,,0.024 (flow),not run,not run,,rejected: -0.819 ns without
+layout-19f tree,2026-12-25,layout-19's placement + south band clock roots hung from the main tree's leaves (experiment),clock tree,-1.344,,0.095 (flow),not run,not run,,band trees 0.8 ns late
+layout-19g,2026-12-25,layout-19's placement + band roots moved up their chains + setup repair in the global route stage (fce96cc),clock tree + global route,-0.614,,-0.197 (flow),0,not run,,tree -0.871 ns; first route -0.594 ns; GRT-0229 in the incremental router on the first try
+layout-19i,2026-12-25,flow/route_eco.tcl on layout-19's global-route database (experiment),global route repair,-0.032,0.0,-0.168 (fast),,not run,,setup -0.757 ns before; incremental route ended with GRT-0183; -0.284 ns after routing every net again
+layout-19r,2026-12-25,layout-19's global-route database + detailed route to 24 passes (stopped),detailed route (1 pass),-0.757,,-0.281 (flow),0,353550 (router),,stopped in its second pass; no database written
+layout-25 placed,2026-12-25,051d2b7 (fill beat register) + band roots,placement + tree,-1.950,-93.0,0.034 (flow),not run,not run,,tree -2.208 ns; hd_ready buffer placed 1.7 mm from its pin; global route stopped
+layout-26 placed,2026-12-25,layout-25 + port buffers held at their pins,placement + tree,-0.263,-0.5,0.028 (flow),9 (global route),not run,,tree -1.165 ns; global route -6.564 ns after setup repair; stopped
+layout-27 placed,2026-12-25,layout-26 + output registers held at their pins (scan outputs included),placement + tree + global route,-0.147,-0.4,-0.290 (flow),0,not run,,tree -0.403 ns; chain tail registers drawn to the scan_out pins
+layout-28,2026-12-25,fce96cc on 051d2b7's synthesis (port buffers and output registers at their pins; band clock roots; setup repair after global routing),placement + tree + global route,-0.500,,-1.216 (before hold repair),0,not run,,placed -0.270 (TNS -1.2); tree -0.614 ns; hold repair slow (see runs/layout-28.rst)

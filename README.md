@@ -26,18 +26,18 @@ of commit 6ba33fa, flow of commit ad0a7f3, `runs/layout-6.rst`), whose whole
 (`runs/layout-6-signoff.txt`, `runs/signoff.csv`); it is still the latest
 routed database. The RTL has since been pipelined for the long wires and the
 floorplan laid out again. The current flow has been taken through placement,
-the clock tree and global routing: run layout-19 (RTL of commit 9e5e2c1,
-flow of commit 7208db2 without its clock-buffer move, which is the
-committed flow, `runs/layout-19.rst`) is the first whose global route ends
-with no overflow with the tree in. Runs layout-20 to layout-24
-(`runs/layout-20.rst` to `runs/layout-24.rst`) followed and were not kept.
-No detailed route of the pipelined RTL exists yet.
+the clock tree and global routing. Run layout-28 (RTL of commit 051d2b7,
+flow of commit fce96cc, `runs/layout-28.rst`) is the current flow's run: it
+places at -0.270 ns (TNS -1.2 ns) and reads -0.614 ns after the tree's
+repair, against -0.786 ns and -0.819 ns for layout-19 (`runs/layout-19.rst`).
+A detailed route of layout-19 was started and stopped after its first pass
+(`runs/layout-19r.rst`). No detailed route of the pipelined RTL exists yet.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Main clock, slow corner (1.08 V, 125 C) | 7.30 ns, setup slack >= 0 | routed: WNS -6.363 ns (sign-off, 5,572 endpoints; -0.662 ns at typ). Current flow (flow estimates, open): layout-19 -0.786 ns placed (TNS -193.2 ns), -0.819 ns after the tree's repair, -0.757 ns at the global route stage; layout-23 -0.695 ns placed (TNS -10.9 ns), -1.025 ns after the tree's repair | layout-6; layout-19 (commit 7208db2), layout-23 |
+| Main clock, slow corner (1.08 V, 125 C) | 7.30 ns, setup slack >= 0 | routed: WNS -6.363 ns (sign-off, 5,572 endpoints; -0.662 ns at typ). Current flow (flow estimates, open): layout-28 -0.270 ns placed (TNS -1.2 ns), -0.614 ns after the tree's repair, global route stage: see `runs/layout-28.rst`; layout-19g -0.614 ns at the global route stage after its repair | layout-6; layout-28, layout-19g (commit fce96cc) |
 | Channel clock | 15.625 ns | worst slack +7.97 ns after placement | place-2 |
-| Hold at slow and fast | >= 0 | -0.056 ns slow (3 SRAM inputs), -0.030 ns fast (1 endpoint), routed and extracted (open). Current flow: +0.015 ns after the tree's repair; -0.281 ns after the global route stage's hold repair (RSZ-0064; tile 5 at fast, from a clock net that global routing took round the south macro row) (open) | layout-6; layout-19 |
+| Hold at slow and fast | >= 0 | -0.056 ns slow (3 SRAM inputs), -0.030 ns fast (1 endpoint), routed and extracted (open). Current flow: +0.031 ns after layout-28's tree repair; -0.197 ns after layout-19g's global route stage (RSZ-0064) (open) | layout-6; layout-28, layout-19g |
 | Clock tree | fanout <= 8, one clk leaf of <= 7 sinks for rev B | every leaf <= 7 sinks. Current flow (`make clock-report`, placement parasitics, slow): clk registers 2.382 ns mean, 1.142 ns spread; SRAMs 1.988 ns mean, clocked 0.5 ns ahead by plan; clock nets over 8 sinks split after the tree | layout-11 |
 | Throughput, 4 iterations | `set_cycles` <= 2,191 | 2,053 (rev A), 2,118 (rev B, early stall set, 24-cycle column latency), RTL benches | bench workload, early_stall |
 | Read latency | at most 6 cycles | 6 cycles, asserted on every read (5 before the pipelining) | bench, all runs |
@@ -83,8 +83,8 @@ Closed:
   (`doc/specification.rst`) and the review table (`doc/design_review.rst`:
   DR-01 to DR-14, R2-1 to R2-4, the routed runs' findings R3-1 to R3-9 and
   the review of the revised floorplan and pipeline R4-1 to R4-8; the
-  placement and global-route findings R5-1 to R5-6, of which R5-3, R5-4 and
-  R5-6 are open).
+  placement and global-route findings R5-1 to R5-6 and R6-1 to R6-4, of
+  which R5-3, R5-4, R5-6, R6-3 and R6-4 are open).
 * The Murphi models pass at depths 1 and 2 and in rev B (`runs/model-1.rst`).
   Their pipeline model has a read latency of 1 that stands in for the
   block's and was not changed with it.
@@ -127,7 +127,18 @@ Closed:
   netlist passes sign-off's gate-level simulation in all seven runs.
 * The clock tree stage hangs the SRAM clock pins 0.5 ns ahead of the
   registers, splits clock nets of more than 8 sinks, and legalizes the
-  tree's buffers (`runs/layout-11.rst`).
+  tree's buffers (`runs/layout-11.rst`). Each south band has its own clock
+  root, so no tree net joins two bands across a macro row (R5-6 in part,
+  `runs/layout-19g.rst`).
+* The fill registers each rotated beat before the 1,024 staging flops
+  (commit 051d2b7, R6-1): no staging word is among the failing endpoints
+  since (`runs/layout-25.rst`). Testbench 7 of 7 and 8 of 8 with the rev B
+  patch, depth-2 runs and `make model-xcheck` pass.
+* Every port buffer, and the register that drives each functional output,
+  is held beside its pin through the second global placement (R6-2,
+  `runs/layout-26.rst`); layout-28 places at -0.270 ns, TNS -1.2 ns.
+* The global route stage repairs setup as well as hold (R6-3,
+  `runs/layout-19i.rst`).
 * `make wire-delay` measures the buffered wire at slow: 0.19 ns/mm on
   Metal5, 0.24 on Metal4, 0.34 on Metal3 (sg13g2_buf_16 every 1 mm).
   `make route-trial` reports a placed database's global-route overflow by
@@ -148,34 +159,28 @@ Open:
   SIGNOFF OPEN; every failing item stands in `signoff/pending` with its
   figure: setup -6.363 ns, hold, clock slew, electrical, 1,316 antenna
   nets, 96 LVS shorts, DRC markers and 1,401 routing markers.
-* The pipelined RTL has not been routed in detail. Run layout-19 (the
-  committed flow, with 20 congestion iterations, which the flow now gives
-  the global route stage) reaches zero global-route overflow with the tree
-  in, but reads
-  -0.757 ns setup and, after its hold repair, -0.281 ns hold
-  (`runs/layout-19.rst`), against the bar of about -0.2 ns and hold met
-  with margin. The worst paths run from the FIFO's read pointer and the
-  fill's set registers to the 1,024 staging flops spread over the hub, and
-  from the scheduler's grant copies to the windows. Holding the staging
-  flops in one block beside the notch corner took the fill's placed paths
-  from -0.811 to -0.151 ns, but displaced the hub units in front of the
-  upper south channel, and the trial's south overflow went from 1,144 to
-  3,009 (layout-20, layout-23). The repairs string chains of repair
-  buffers (24 on one path of layout-23, 2.8 ns); taking the chains left
-  after the second repair out and repairing without buffering gained
-  0.05 ns on layout-23's placement and lost 0.76 ns on layout-19's netlist
-  (`runs/layout-24.rst`), so it is not in the flow.
-* Clock and repair nets that join the two south channels, or a channel and
-  the strip above it, cross a macro row, where no upright track is free
-  (R5-3, R5-6). The global router takes them round by the west mouth; a
-  tree net of layout-19 so made tile 5 miss hold by 0.74 ns at the fast
-  corner. Moving the tree's or the repair buffers by pocket after the tree
-  or before the placement repair cost 2 to 2.6 ns of setup
-  (`runs/layout-20.rst`, `runs/layout-22.rst`) and is not kept.
+* The pipelined RTL has not been routed in detail. The current flow's run,
+  layout-28, reaches the global route stage (`runs/layout-28.rst`); the bar
+  for detailed routing is about -0.2 ns of setup there and hold met with
+  margin. The first detailed-route pass of layout-19 took 1.5 hours and
+  left 353,550 violations, nearly all Metal2 shorts and spacing (R6-4,
+  `runs/layout-19r.rst`); where that load lies is not yet mapped.
+* The global route stage's setup repair runs outside the incremental
+  router, which stopped with GRT-0229 and GRT-0183 (R6-3), and every net is
+  then routed again; on layout-19g that moved the design from the repair's
+  estimate of -0.078 ns to -0.506 ns. The hold repair after it stops with
+  RSZ-0064.
+* Repair nets that join a south band to another cross a macro row (R5-3):
+  on layout-27 a placement-repair buffer of the FIFO's read path stood in
+  the upper tile channel, and the route went round by the west end
+  (-2.5 ns before the stage's repair). The south tile bands' clocks end 0.3
+  to 0.5 ns after the other registers' median (R5-6).
+* The repair stage on the routed database (`make route-eco`) has run only
+  on a global-route database (layout-19i).
 * Timing-driven global placement no longer stops, but its first design
   repair had not ended after 20 minutes, so it is off.
-* Antenna repair stays off while global routing overflows (1,316 nets over
-  the rule on layout-6).
+* Antenna repair runs after detailed routing (up to three rounds), which
+  has not run yet; layout-6 had 1,316 nets over the rule.
 * The clock nets' double-width rule is now set after global routing
   (commit 46f0455), since this version's global router dropped it net by
   net where it overflowed (GRT-0273) and restarted its overflow loop each
@@ -210,6 +215,7 @@ Open:
 | `make xcheck` | four-state simulation in Icarus: no control output unknown after reset |
 | `make model` | the Murphi models (needs rumur; outside CI) |
 | `make synth floorplan place cts route gds` | the flow stages, databases in `build/flow` |
+| `make route-eco` | repair of slew, capacitance, setup and hold on the detailed route that the route stage keeps (`5_2_route_drt.odb`), then its detailed route, antenna rounds and fill; `make gds` runs it |
 | `make views`, `make views-eco` | the hand-off views of rev A and rev B in `build/views/`: GDS, netlist, LEF abstract, a timing model and SPEF for each corner, the SDC of each mode |
 | `make route-trial` | global-route trial of a placed database (`TRIAL_DATABASE=`); `scripts/congestion_nets.py` and `scripts/congestion_map.py` then class its overflow by net and draw it |
 | `make wire-delay` | buffered wire delay per mm at slow on Metal3 to Metal5 |
