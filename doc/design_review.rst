@@ -396,11 +396,14 @@ to R6-4) from runs layout-19g to layout-28.
        (``flow/clock_bands.tcl``), so no tree net joins two bands; the band
        roots are moved up their driver chains toward the other registers'
        median. Layout-19g: tree -0.871 ns, global route stage -0.614 ns
-       setup and -0.197 ns hold (layout-19: -0.757, -0.281). Open: the tile
-       bands still end 0.3 to 0.5 ns after the median. Moving the tree's
+       setup and -0.197 ns hold (layout-19: -0.757, -0.281). Moved one
+       measured step at a time, the bands end 0.05 to 0.25 ns after the
+       others (layout-28b's tree, -0.257 ns), at 0.41 ns more insertion
+       delay. Open: its global route was not run. Moving the tree's
        buffers by pocket (layout-19c, layout-19d, layout-22) and
        ``-balance_levels`` (layout-19e) were not kept.
-     - ``runs/layout-19.rst``, ``runs/layout-19g.rst``, ``runs/layout-22.rst``
+     - ``runs/layout-19.rst``, ``runs/layout-19g.rst``, ``runs/layout-22.rst``,
+       ``runs/layout-28.rst``
    * - R6-1
      - The fill's 1,024 staging flops spread over the hub toward the banks
        that they feed, and the FIFO's read select, the track gather and the

@@ -202,12 +202,12 @@ its own clock root, a buffer at the band's west end that takes every
 ``clk`` register and clock gate of the band, and the tree builder is given
 every clock net by name. Hung from the main tree's leaves, the band trees
 ended 0.8 ns late (layout-19f), so each band root is then moved up its
-chain of drivers to the net whose arrival, plus the band tree's own delay,
-is nearest the median arrival of the other registers. The move adds the
-wire from the new tap to the band's west end, which the estimate leaves
-out, so on layout-19g the tile bands' registers still end 0.3 to 0.5 ns
-after the median of all registers (2.82 to 3.02 ns against 2.54 ns at
-slow), though within 0.2 ns of each other.
+chain of drivers one step at a time, with the arrivals measured again after
+each step, and stops where the band's median arrival is nearest the median
+of the other registers. On layout-28b's tree the bands then end 0.05 to
+0.25 ns after the other registers. Each step hangs the band's wire on a
+higher net of the main tree, which raised the registers' median insertion
+delay from 2.34 to 2.76 ns at slow.
 
 The SRAM clock pins are clocked 0.5 ns ahead of the registers' mean. At slow
 the SRAM's data and write-enable inputs need 0.95 ns of hold and allow

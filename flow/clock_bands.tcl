@@ -71,10 +71,13 @@ proc ::clock_pin_nets {block} {
 
 # Tap each band root where the main tree is early enough
 # The band trees end about 0.8 ns after the main tree when their roots hang
-# from its leaves (run layout-19f), so each root moves up its chain of
-# drivers to the net whose arrival, plus the band tree's own delay, comes
-# nearest the median arrival of the other registers.
-proc ::balance_band_clocks {block} {
+# from its leaves (run layout-19f). Each root moves up its chain of drivers
+# one step at a time, with the arrivals measured again after each step,
+# because the step also adds the wire from the new tap to the band's west
+# end. It stops where the band's median arrival is nearest the median of
+# the other registers. Computed in one step from the arrivals before the
+# move, the bands still ended 0.3 to 0.5 ns late (layout-19g, layout-28).
+proc ::band_medians {} {
   set band_arrivals [dict create]
   set other {}
   foreach pin [all_registers -clock clk -clock_pins] {
@@ -88,20 +91,26 @@ proc ::balance_band_clocks {block} {
     }
   }
   set other [lsort -real $other]
-  set target [lindex $other [expr {[llength $other] / 2}]]
+  set medians [dict create "" [lindex $other [expr {[llength $other] / 2}]]]
   dict for {root arrivals} $band_arrivals {
     set arrivals [lsort -real $arrivals]
-    set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-    set buffer [$block findInst $root]
-    set input [$buffer findITerm A]
-    set start [get_property [get_pins $root/A] arrival_max_rise]
-    set wanted [expr {$start - ($median - $target)}]
+    dict set medians $root [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  }
+  return $medians
+}
 
-    # Walk up the drivers of the root's input
-    set net [$input getNet]
-    set chosen $net
-    set chosen_arrival $start
-    while {1} {
+proc ::balance_band_clocks {block} {
+  set medians [band_medians]
+  foreach root [dict keys $medians] {
+    if {$root eq ""} continue
+    set input [[$block findInst $root] findITerm A]
+    set start_net [$input getNet]
+    set start_error [expr {[dict get $medians $root] - [dict get $medians ""]}]
+    set error $start_error
+    set steps 0
+    while {$error > 0.05 && $steps < 12} {
+      # Find the driver of the root's present net
+      set net [$input getNet]
       set driver ""
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { set driver $iterm }
@@ -109,17 +118,26 @@ proc ::balance_band_clocks {block} {
       if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
       set upper [[[$driver getInst] findITerm A] getNet]
       if {$upper eq "NULL"} break
-      set upper_arrival [get_property [get_pins "[[$driver getInst] getName]/A"] arrival_max_rise]
-      if {abs($upper_arrival - $wanted) >= abs($chosen_arrival - $wanted)} break
-      set chosen $upper
-      set chosen_arrival $upper_arrival
-      set net $upper
-    }
-    if {$chosen ne [$input getNet]} {
-      set old [$input getNet]
+
+      # Try one step up and keep it if the band comes nearer
       $input disconnect
-      $input connect $chosen
-      # Remove the buffers left without loads
+      $input connect $upper
+      estimate_parasitics -placement
+      set trial [band_medians]
+      set trial_error [expr {[dict get $trial $root] - [dict get $trial ""]}]
+      if {abs($trial_error) >= abs($error)} {
+        $input disconnect
+        $input connect $net
+        estimate_parasitics -placement
+        break
+      }
+      set error $trial_error
+      incr steps
+    }
+
+    # Remove the buffers left without loads
+    set old $start_net
+    if {$old ne [$input getNet]} {
       while {[llength [$old getITerms]] == 1 && ![llength [$old getBTerms]]} {
         set left [[lindex [$old getITerms] 0] getInst]
         set above [[$left findITerm A] getNet]
@@ -129,8 +147,8 @@ proc ::balance_band_clocks {block} {
         set old $above
       }
     }
-    puts [format "Clock bands: %s at %.3f ns, band median %.3f ns against %.3f ns, input moved to %.3f ns (wanted %.3f ns)" \
-      $root $start $median $target $chosen_arrival $wanted]
+    puts [format "Clock bands: %s moved up %d steps, band median %+.3f ns against the other registers' (%+.3f ns before)" \
+      $root $steps $error $start_error]
   }
 }
 
