@@ -29,15 +29,17 @@ floorplan laid out again. The current flow has been taken through placement,
 the clock tree and global routing. Run layout-28 (RTL of commit 051d2b7,
 flow of commit fce96cc, `runs/layout-28.rst`) is the current flow's run: it
 places at -0.270 ns (TNS -1.2 ns) and reads -0.614 ns after the tree's
-repair, against -0.786 ns and -0.819 ns for layout-19 (`runs/layout-19.rst`).
+repair, against -0.786 ns and -0.819 ns for layout-19 (`runs/layout-19.rst`),
+but its global route stage ends at -0.788 ns setup and -0.765 ns hold, no
+better than layout-19's -0.757 and -0.281 ns.
 A detailed route of layout-19 was started and stopped after its first pass
 (`runs/layout-19r.rst`). No detailed route of the pipelined RTL exists yet.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Main clock, slow corner (1.08 V, 125 C) | 7.30 ns, setup slack >= 0 | routed: WNS -6.363 ns (sign-off, 5,572 endpoints; -0.662 ns at typ). Current flow (flow estimates, open): layout-28 -0.270 ns placed (TNS -1.2 ns), -0.614 ns after the tree's repair, global route stage: see `runs/layout-28.rst`; layout-19g -0.614 ns at the global route stage after its repair | layout-6; layout-28, layout-19g (commit fce96cc) |
+| Main clock, slow corner (1.08 V, 125 C) | 7.30 ns, setup slack >= 0 | routed: WNS -6.363 ns (sign-off, 5,572 endpoints; -0.662 ns at typ). Current flow (flow estimates, open): layout-28 -0.270 ns placed (TNS -1.2 ns), -0.614 ns after the tree's repair, -0.788 ns at the global route stage after its repair; layout-19g -0.614 ns there; layout-28b's tree (flow of commit 1284095) -0.257 ns | layout-6; layout-28, layout-19g (commit fce96cc) |
 | Channel clock | 15.625 ns | worst slack +7.97 ns after placement | place-2 |
-| Hold at slow and fast | >= 0 | -0.056 ns slow (3 SRAM inputs), -0.030 ns fast (1 endpoint), routed and extracted (open). Current flow: +0.031 ns after layout-28's tree repair; -0.197 ns after layout-19g's global route stage (RSZ-0064) (open) | layout-6; layout-28, layout-19g |
+| Hold at slow and fast | >= 0 | -0.056 ns slow (3 SRAM inputs), -0.030 ns fast (1 endpoint), routed and extracted (open). Current flow: +0.031 ns after layout-28's tree repair; -0.765 ns after its global route stage (RSZ-0064, scan inputs of `u_hd.sign_lanes`); -0.197 ns on layout-19g (open) | layout-6; layout-28, layout-19g |
 | Clock tree | fanout <= 8, one clk leaf of <= 7 sinks for rev B | every leaf <= 7 sinks. Current flow (`make clock-report`, placement parasitics, slow): clk registers 2.382 ns mean, 1.142 ns spread; SRAMs 1.988 ns mean, clocked 0.5 ns ahead by plan; clock nets over 8 sinks split after the tree | layout-11 |
 | Throughput, 4 iterations | `set_cycles` <= 2,191 | 2,053 (rev A), 2,118 (rev B, early stall set, 24-cycle column latency), RTL benches | bench workload, early_stall |
 | Read latency | at most 6 cycles | 6 cycles, asserted on every read (5 before the pipelining) | bench, all runs |
@@ -160,9 +162,11 @@ Open:
   figure: setup -6.363 ns, hold, clock slew, electrical, 1,316 antenna
   nets, 96 LVS shorts, DRC markers and 1,401 routing markers.
 * The pipelined RTL has not been routed in detail. The current flow's run,
-  layout-28, reaches the global route stage (`runs/layout-28.rst`); the bar
-  for detailed routing is about -0.2 ns of setup there and hold met with
-  margin. The first detailed-route pass of layout-19 took 1.5 hours and
+  layout-28, ends its global route stage at -0.788 ns setup and -0.765 ns
+  hold (`runs/layout-28.rst`), against the bar of about -0.2 ns and hold
+  met with margin. Its output registers now stand at their pins and need
+  hold delay on every output, and the south bands' and the readout's
+  clocks end late, so hold repair stops (RSZ-0064). The first detailed-route pass of layout-19 took 1.5 hours and
   left 353,550 violations, nearly all Metal2 shorts and spacing (R6-4,
   `runs/layout-19r.rst`); where that load lies is not yet mapped.
 * The global route stage's setup repair runs outside the incremental
