@@ -399,7 +399,8 @@ to R6-4) from runs layout-19g to layout-28.
        setup and -0.197 ns hold (layout-19: -0.757, -0.281). Moved one
        measured step at a time, the bands end 0.05 to 0.25 ns after the
        others (layout-28b's tree, -0.257 ns), at 0.41 ns more insertion
-       delay. Open: its global route was not run. Moving the tree's
+       delay. Open: its global route stage read -0.791 ns on the first route
+       and -0.849 ns after the setup repair; its hold repair did not finish. Moving the tree's
        buffers by pocket (layout-19c, layout-19d, layout-22) and
        ``-balance_levels`` (layout-19e) were not kept.
      - ``runs/layout-19.rst``, ``runs/layout-19g.rst``, ``runs/layout-22.rst``,
@@ -441,8 +442,8 @@ to R6-4) from runs layout-19g to layout-28.
      - high
      - The stage repairs setup on the first route's parasitics and routes
        every net again before the hold repair. Routed again, layout-19g read
-       -0.506 ns where the repair's estimate had ended at -0.078 ns; the gap
-       is open. The routed-database repair stage (``make route-eco``) routes
+       -0.506 ns where the repair's estimate had ended at -0.078 ns, and
+       layout-28b went from -0.791 to -0.849 ns; the gap is open. The routed-database repair stage (``make route-eco``) routes
        every net again when the incremental route stops.
      - ``runs/layout-19i.rst``, ``runs/layout-19g.rst``
    * - R6-4

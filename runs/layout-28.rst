@@ -58,7 +58,13 @@ tree WNS, hold after repair (flow)  -0.614, +0.031  -0.257, +0.034
 
 The bands come within 0.25 ns of the other registers, but each step hangs
 the band's wire on a higher net of the main tree, and the registers'
-median insertion delay rose by 0.41 ns. The global route stage was not run
-on layout-28b. Layout-27's global route stage was stopped in its hold
+median insertion delay rose by 0.41 ns. Layout-28b's global route stage
+(10 threads) had no overflow and read -0.791 ns setup and -0.990 ns hold on
+its first route (layout-28: -1.503, -0.986), then -0.849 ns and -1.192 ns
+after the setup repair and the new route of every net: on this database
+routing again cost more than the repair gained. Its hold repair was at
+-0.732 ns (TNS -7.9 ns, again the scan inputs of ``u_hd.sign_lanes``)
+after 840 iterations when the session's runs were stopped; the stage did
+not finish. Layout-27's global route stage was stopped in its hold
 repair (-0.852 ns on ``g_tile[7].u_tile.fill_addr_q[7]`` after 1,400
 iterations).

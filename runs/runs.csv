@@ -85,4 +85,4 @@ layout-25 placed,2026-12-25,051d2b7 (fill beat register) + band roots,placement 
 layout-26 placed,2026-12-25,layout-25 + port buffers held at their pins,placement + tree,-0.263,-0.5,0.028 (flow),9 (global route),not run,,tree -1.165 ns; global route -6.564 ns after setup repair; stopped
 layout-27 placed,2026-12-25,layout-26 + output registers held at their pins (scan outputs included),placement + tree + global route,-0.147,-0.4,-0.290 (flow),0,not run,,tree -0.403 ns; chain tail registers drawn to the scan_out pins
 layout-28,2026-12-25,fce96cc on 051d2b7's synthesis (port buffers and output registers at their pins; band clock roots; setup repair after global routing),placement + tree + global route,-0.788,,-0.765 (flow),0,not run,,placed -0.270 (TNS -1.2); tree -0.614 ns; -0.500 ns after setup repair; hold repair stopped with RSZ-0064
-layout-28b tree,2026-12-25,layout-28's placement + band roots moved one measured step at a time,clock tree,-0.257,,0.034 (flow),not run,not run,,band medians +0.05 to +0.25 ns from the others; register median insertion delay +0.41 ns
+layout-28b,2026-12-25,layout-28's placement + band roots moved one measured step at a time (1284095),clock tree + global route (stopped in hold repair),-0.849,,-0.732 (hold repair running),0,not run,,tree -0.257 ns; first route -0.791 ns; band medians +0.05 to +0.25 ns from the others; register median insertion delay +0.41 ns

@@ -37,7 +37,7 @@ A detailed route of layout-19 was started and stopped after its first pass
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Main clock, slow corner (1.08 V, 125 C) | 7.30 ns, setup slack >= 0 | routed: WNS -6.363 ns (sign-off, 5,572 endpoints; -0.662 ns at typ). Current flow (flow estimates, open): layout-28 -0.270 ns placed (TNS -1.2 ns), -0.614 ns after the tree's repair, -0.788 ns at the global route stage after its repair; layout-19g -0.614 ns there; layout-28b's tree (flow of commit 1284095) -0.257 ns | layout-6; layout-28, layout-19g (commit fce96cc) |
+| Main clock, slow corner (1.08 V, 125 C) | 7.30 ns, setup slack >= 0 | routed: WNS -6.363 ns (sign-off, 5,572 endpoints; -0.662 ns at typ). Current flow (flow estimates, open): layout-28 -0.270 ns placed (TNS -1.2 ns), -0.614 ns after the tree's repair, -0.788 ns at the global route stage after its repair; layout-19g -0.614 ns there; layout-28b (flow of commit 1284095) -0.257 ns after the tree's repair, -0.849 ns after the global route stage's setup repair (its hold repair did not finish) | layout-6; layout-28, layout-19g (commit fce96cc) |
 | Channel clock | 15.625 ns | worst slack +7.97 ns after placement | place-2 |
 | Hold at slow and fast | >= 0 | -0.056 ns slow (3 SRAM inputs), -0.030 ns fast (1 endpoint), routed and extracted (open). Current flow: +0.031 ns after layout-28's tree repair; -0.765 ns after its global route stage (RSZ-0064, scan inputs of `u_hd.sign_lanes`); -0.197 ns on layout-19g (open) | layout-6; layout-28, layout-19g |
 | Clock tree | fanout <= 8, one clk leaf of <= 7 sinks for rev B | every leaf <= 7 sinks. Current flow (`make clock-report`, placement parasitics, slow): clk registers 2.382 ns mean, 1.142 ns spread; SRAMs 1.988 ns mean, clocked 0.5 ns ahead by plan; clock nets over 8 sinks split after the tree | layout-11 |
@@ -172,8 +172,8 @@ Open:
 * The global route stage's setup repair runs outside the incremental
   router, which stopped with GRT-0229 and GRT-0183 (R6-3), and every net is
   then routed again; on layout-19g that moved the design from the repair's
-  estimate of -0.078 ns to -0.506 ns. The hold repair after it stops with
-  RSZ-0064.
+  estimate of -0.078 ns to -0.506 ns, and layout-28b from -0.791 to
+  -0.849 ns. The hold repair after it stops with RSZ-0064.
 * Repair nets that join a south band to another cross a macro row (R5-3):
   on layout-27 a placement-repair buffer of the FIFO's read path stood in
   the upper tile channel, and the route went round by the west end
