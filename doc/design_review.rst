@@ -443,8 +443,9 @@ to R6-4) from runs layout-19g to layout-28.
      - The stage repairs setup on the first route's parasitics and routes
        every net again before the hold repair. Routed again, layout-19g read
        -0.506 ns where the repair's estimate had ended at -0.078 ns, and
-       layout-28b went from -0.791 to -0.849 ns; the gap is open. The routed-database repair stage (``make route-eco``) routes
-       every net again when the incremental route stops.
+       layout-28b went from -0.791 to -0.849 ns; the gap is open. The
+       routed-database repair stage (``make route-eco``) routes every net
+       again when the incremental route stops.
      - ``runs/layout-19i.rst``, ``runs/layout-19g.rst``
    * - R6-4
      - The first detailed-route pass of layout-19 (zero global-route overflow)
