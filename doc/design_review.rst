@@ -12,7 +12,7 @@ round (R3-1 to R3-9) comes from the reports of the first routed runs
 revised floorplan and pipeline that worked its cases from the requirements
 and the specification alone. The fifth (R5-1 to R5-6) comes from the
 placement and global-route runs layout-14 to layout-19, and the sixth (R6-1
-to R6-4) from runs layout-19g to layout-28.
+to R6-5) from runs layout-19g to layout-29.
 
 .. list-table::
    :header-rows: 1
@@ -438,21 +438,41 @@ to R6-4) from runs layout-19g to layout-28.
        (layout-19i), so the stage had left most of its setup miss unrepaired.
        The installed router's incremental mode stopped twice with GRT-0183
        (heap underflow) at the end of that repair on a database read from
-       disk, and once with GRT-0229 (edge usage 65535) inside it (layout-19g).
+       disk, and once with GRT-0229 (edge usage 65535) when the repair ran
+       outside an incremental session (layout-19g). Repaired outside one and
+       routed again in full, layout-28b went from -0.791 to -0.849 ns.
      - high
-     - The stage repairs setup on the first route's parasitics and routes
-       every net again before the hold repair. Routed again, layout-19g read
-       -0.506 ns where the repair's estimate had ended at -0.078 ns, and
-       layout-28b went from -0.791 to -0.849 ns; the gap is open. The
-       routed-database repair stage (``make route-eco``) routes every net
-       again when the incremental route stops.
-     - ``runs/layout-19i.rst``, ``runs/layout-19g.rst``
+     - The stage repairs setup inside an incremental session and routes every
+       net again only where the incremental route stops
+       (``flow/global_route_post.tcl``). Layout-29 went from -0.791 to
+       -0.186 ns and layout-29c to -0.164 ns, and neither incremental route
+       stopped.
+     - ``runs/layout-19i.rst``, ``runs/layout-19g.rst``,
+       ``runs/layout-29.rst``
    * - R6-4
      - The first detailed-route pass of layout-19 (zero global-route overflow)
        left 353,550 violations, 139,373 of them Metal2 shorts and 68,090
        Metal2 spacing, and took 1 h 31 min on 8 threads.
      - high
-     - Open. The run was stopped in its second pass. Where the Metal2 load
-       lies has not been mapped; the global route keeps all of Metal2's
-       tracks.
-     - ``runs/layout-19r.rst``
+     - Open. Layout-28's first pass left 339,211 (layout-28d). The global
+       route has zero overflow only because it takes every Metal2 and Metal4
+       track. With the kit's notes' reserve (Metal2 0.65, Metal3 0.5, above
+       0.15) the same database overflows by 27,983, at the four north-west
+       channels' mouths, at the hub's corner beside the south mouths, and
+       over macros and the notch where the router is pushed. The channel
+       mouths are too narrow for their nets with pin access left free; the
+       fix is in the floorplan and has not been made.
+     - ``runs/layout-19r.rst``, ``runs/layout-28d.rst``
+   * - R6-5
+     - The global route stage's hold repair stopped with RSZ-0064 after
+       about 2,300 iterations on scan inputs behind late gated clocks
+       (``u_hd.sign_lanes``, -0.330 ns on layout-29), whose setup slack was
+       over 2 ns. Legalizing every cell afterwards moved cells by 1.6 um on
+       average and up to 174 um, and setup went from -0.186 to -0.683 ns and
+       hold from +0.058 to -0.215 ns (layout-29).
+     - high
+     - Delay cells at the pin for misses deeper than 0.2 ns before the
+       repair and for what it leaves after (``flow/route_repair.tcl``), and
+       only new and resized cells are legalized, in the global route stage
+       and the routed-database repair.
+     - ``runs/layout-29.rst`` (layout-29c)

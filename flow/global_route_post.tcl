@@ -1,34 +1,73 @@
 # Repair after global routing
 
-# Repair setup with the global routes' parasitics
-# On layout-19's global-route database the setup repair took WNS from
-# -0.757 to -0.032 ns with about 60 buffers and 70 resized cells, in minutes
-# (run layout-19i). Inside this version's incremental router it stopped
-# with GRT-0229 (edge usage 65535, an underflow) on layout-19g, so setup is
-# repaired on the first route's parasitics and every net is then routed
-# again.
-puts "Global route: setup WNS [format %.3f [sta::worst_slack -max]] ns, hold WNS [format %.3f [sta::worst_slack -min]] ns before repair"
+set block [ord::get_db_block]
+
+proc report_route_slack {label} {
+  puts [format "Global route: setup WNS %.3f ns, TNS %.1f ns, hold WNS %.3f ns %s" \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] $label]
+}
+
+# End an incremental route, or route every net again where it stops
+# This version's incremental router stopped with GRT-0183 (heap underflow)
+# at the end of a repair on layout-19's database, and its router updates
+# during a repair outside an incremental session stopped with GRT-0229
+# (edge usage 65535) on layout-19g's. The repair is kept either way, and a
+# full route then replaces the broken one.
+proc finish_incremental_route {label} {
+  if {[catch {global_route -end_incremental} message]} {
+    puts "Global route: the incremental route after $label stopped ($message), so every net is routed again"
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  }
+  estimate_parasitics -global_routing
+}
+
+source flow/route_repair.tcl
+
+report_route_slack "before repair"
 set_dont_use sg13g2_buf_1
+
+# Repair setup inside the incremental router
+# Repaired on the routes' own parasitics in an incremental session, setup
+# went from -0.757 to -0.032 ns on layout-19's database (run layout-19i).
+# Repaired outside one and routed again in full, layout-19g kept only
+# -0.594 to -0.506 ns.
+set masters [cell_masters $block]
+global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
-detailed_placement
-check_placement -verbose
-global_connect
-global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-estimate_parasitics -global_routing
-puts "Global route: setup WNS [format %.3f [sta::worst_slack -max]] ns, hold WNS [format %.3f [sta::worst_slack -min]] ns after setup repair"
+
+# Take out long chains of repair buffers and repair again
+# Layout-28's route kept a chain of 13 sg13g2_buf_2 rebuffers (1.8 ns)
+# between hd_ready and u_hd.hd_last.
+source flow/remove_chains.tcl
+if {[remove_rebuffer_chains $block 4] > 0} {
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+}
+legalize_repair $block $masters
+finish_incremental_route "setup repair"
+report_route_slack "after setup repair"
 
 # Repair hold to a margin of 0.10 ns
 # In run layout-4 hold at slow fell from +0.025 ns here to -0.106 ns after
-# detailed routing.
+# detailed routing. The misses deeper than 0.2 ns first get delay cells at
+# their pins: repair_timing stopped with RSZ-0064 on layout-28 at -0.765 ns,
+# after working for over 1,000 iterations on the scan inputs of
+# u_hd.sign_lanes, whose gated clock comes late, although their setup slack
+# was over 2 ns. Each round puts one delay cell in front of every endpoint
+# under the margin whose setup slack covers the cell's delay at the slow
+# corner.
+set masters [cell_masters $block]
 global_route -start_incremental
+mend_hold_endpoints -0.2 1.5 4
 repair_timing -hold -hold_margin 0.10 -verbose
-detailed_placement
-check_placement -verbose
-global_connect
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt
-estimate_parasitics -global_routing
-puts "Global route: setup WNS [format %.3f [sta::worst_slack -max]] ns, hold WNS [format %.3f [sta::worst_slack -min]] ns after repair"
+report_route_slack "after hold repair"
+
+# Mend the hold misses that repair leaves with delay cells at the pin
+mend_hold_endpoints 0.05 1.5 4
+legalize_repair $block $masters
+finish_incremental_route "hold repair"
+report_route_slack "after repair"
+
 # Give every clock net the wide rule for detailed routing
 # The tree builder gives its rule only to the root nets of each tree. The
 # gated clock of the fill's bank-5 issue registers then routed at minimum

@@ -62,21 +62,23 @@ proc net_signatures {block} {
 
 report_slack "before repair:"
 set before [net_signatures $block]
+source flow/route_repair.tcl
+set masters [cell_masters $block]
 
 # Repair slew, capacitance and fanout
 repair_design -verbose
 
 # Repair setup at slow, then hold at both corners
-# The size-1 buffer stays out, as in the earlier stages.
+# The size-1 buffer stays out, as in the earlier stages. Hold misses that
+# repair leaves get delay cells at their pins, as in the global route stage.
 set_dont_use sg13g2_buf_1
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
+mend_hold_endpoints 0.02 1.5 4
 report_slack "after repair:"
 
 # Legalize the new and resized cells
-detailed_placement
-check_placement -verbose
-global_connect
+legalize_repair $block $masters
 
 # Remove the detailed wires of every net that changed
 set after [net_signatures $block]
