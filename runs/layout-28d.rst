@@ -50,6 +50,10 @@ north-west channels (x near 250, 580, 1,080 and 1,410 um, 200 to 330 a
 gcell bin of 166 x 139 um) and at the hub's north-east corner beside the
 south arm's mouths (x = 1,330 to 1,660 um, y = 695 to 1,250 um).
 
+``runs/layout-28d-reserve-congestion.png`` draws it (``scripts/congestion_map.py``
+on that route's report and layout-28's cells): green is cell density, red
+the overflow.
+
 Diagnosis: the zero overflow of the current global route comes from taking
 every Metal2 and Metal4 track, including the tracks that the detailed
 router needs for pin access, and that is the likely cause of the Metal2
@@ -60,5 +64,9 @@ router writes its marker report only at the end of a run.
 
 The second pass was running when this record was written. No routed
 database was written. A placement at a lower target density (layout-30,
-0.60 against 0.70) was started to see whether spreading the hub's cells
-eases the hub's north-east corner; it cannot widen the channels.
+0.60 against 0.70, otherwise the flow of commit 18bf943) was started to see
+whether spreading the hub's cells eases the hub's north-east corner; it
+cannot widen the channels. It stopped at detailed placement with
+``[ERROR DPL-0017] cannot place instance
+g_tile\[2\].u_tile.u_sram_set1.u_macro_11343``, a macro that the flow
+holds fixed; the cause was not traced and the run was not repeated.

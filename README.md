@@ -26,20 +26,22 @@ of commit 6ba33fa, flow of commit ad0a7f3, `runs/layout-6.rst`), whose whole
 (`runs/layout-6-signoff.txt`, `runs/signoff.csv`); it is still the latest
 routed database. The RTL has since been pipelined for the long wires and the
 floorplan laid out again. The current flow has been taken through placement,
-the clock tree and global routing. Run layout-28 (RTL of commit 051d2b7,
-flow of commit fce96cc, `runs/layout-28.rst`) is the current flow's run: it
-places at -0.270 ns (TNS -1.2 ns) and reads -0.614 ns after the tree's
-repair, against -0.786 ns and -0.819 ns for layout-19 (`runs/layout-19.rst`),
-but its global route stage ends at -0.788 ns setup and -0.765 ns hold, no
-better than layout-19's -0.757 and -0.281 ns.
-A detailed route of layout-19 was started and stopped after its first pass
-(`runs/layout-19r.rst`). No detailed route of the pipelined RTL exists yet.
+the clock tree and global routing. Run layout-29c (flow of commit 18bf943
+on layout-28b's tree, RTL of commit 051d2b7, `runs/layout-29.rst`) is the
+current flow's run: its global route stage repairs setup inside the
+incremental router and ends at -0.183 ns setup and -0.141 ns hold, against
+-0.849 ns setup for layout-28b's repair outside it. The first
+detailed-route pass of layout-28's global route left 339,211 violations
+(`runs/layout-28d.rst`): the global route has no overflow only because it
+takes every Metal2 and Metal4 track, and the tile channels' mouths are too
+narrow once pin access is left free (R6-4). No detailed route of the
+pipelined RTL exists yet.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Main clock, slow corner (1.08 V, 125 C) | 7.30 ns, setup slack >= 0 | routed: WNS -6.363 ns (sign-off, 5,572 endpoints; -0.662 ns at typ). Current flow (flow estimates, open): layout-28 -0.270 ns placed (TNS -1.2 ns), -0.614 ns after the tree's repair, -0.788 ns at the global route stage after its repair; layout-19g -0.614 ns there; layout-28b (flow of commit 1284095) -0.257 ns after the tree's repair, -0.849 ns after the global route stage's setup repair (its hold repair did not finish) | layout-6; layout-28, layout-19g (commit fce96cc) |
+| Main clock, slow corner (1.08 V, 125 C) | 7.30 ns, setup slack >= 0 | routed: WNS -6.363 ns (sign-off, 5,572 endpoints; -0.662 ns at typ). Current flow (flow estimates, open): layout-28 -0.270 ns placed (TNS -1.2 ns); layout-28b -0.257 ns after the tree's repair; layout-29c -0.164 ns after the global route stage's setup repair and -0.183 ns (TNS -2.9 ns) at the stage's end (-0.297 ns read back from its database) | layout-6; layout-28, layout-28b (commit 1284095), layout-29c (commit 18bf943) |
 | Channel clock | 15.625 ns | worst slack +7.97 ns after placement | place-2 |
-| Hold at slow and fast | >= 0 | -0.056 ns slow (3 SRAM inputs), -0.030 ns fast (1 endpoint), routed and extracted (open). Current flow: +0.031 ns after layout-28's tree repair; -0.765 ns after its global route stage (RSZ-0064, scan inputs of `u_hd.sign_lanes`); -0.197 ns on layout-19g (open) | layout-6; layout-28, layout-19g |
+| Hold at slow and fast | >= 0 | -0.056 ns slow (3 SRAM inputs), -0.030 ns fast (1 endpoint), routed and extracted (open). Current flow: +0.034 ns after layout-28b's tree repair; -0.141 ns at the end of layout-29c's global route stage (+0.025 ns slow, +0.036 ns fast read back from its database; open) | layout-6; layout-28b, layout-29c |
 | Clock tree | fanout <= 8, one clk leaf of <= 7 sinks for rev B | every leaf <= 7 sinks. Current flow (`make clock-report`, placement parasitics, slow): clk registers 2.382 ns mean, 1.142 ns spread; SRAMs 1.988 ns mean, clocked 0.5 ns ahead by plan; clock nets over 8 sinks split after the tree | layout-11 |
 | Throughput, 4 iterations | `set_cycles` <= 2,191 | 2,053 (rev A), 2,118 (rev B, early stall set, 24-cycle column latency), RTL benches | bench workload, early_stall |
 | Read latency | at most 6 cycles | 6 cycles, asserted on every read (5 before the pipelining) | bench, all runs |
@@ -49,7 +51,8 @@ A detailed route of layout-19 was started and stopped after its first pass
 | Macro area | >= 1.54 mm2 | 1,540,266 um2 (16 macros) | layout-4 |
 | Outline | L, box 1.2:1, north-east quarter notched; die area <= 9.24e6 um2 | 3327.36 x 2774.52 um (1.199:1, 9.232e6 um2), fixed | all runs since ddcdbd9 |
 | Scan chains | <= 700 flops, one domain a chain; a clk chain <= 699 for rev B | 18 clk chains of 691, 2 chan_clk chains of 585 (pipelined RTL); `make scan-shift` passes on layout-6's final netlist | layout-7; layout-6 |
-| Global route | no overflow | routed base: 2,834 (layout-6). Current flow: 0 after the tree with 20 congestion iterations (first route 4 minutes); the trial of the placed database (5 iterations) overflows by 1,144, all in the south arm (layout-19) | layout-6; layout-19 |
+| Global route | no overflow | routed base: 2,834 (layout-6). Current flow: 0 with every Metal2 and Metal4 track given to the global router (layout-29c); 27,983 with the kit notes' reserve for pin access (Metal2 0.65, Metal3 0.5, above 0.15) on layout-28's database, at the tile channels' mouths (open, R6-4) | layout-6; layout-29c, layout-28d |
+| Detailed route, first pass | | 339,211 violations, 136,845 of them Metal2 shorts, 1 h 20 min on 8 threads (layout-28's global route; open) | layout-28d |
 | Nets over a macro | none needed | 5,210 in the trial of layout-19 (5,389 in layout-18's); 5,946 in layout-6's | layout-19, layout-6 |
 | Coverage | 90% of lines and branches | 100% and 100% | RTL of 9e5e2c1 |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | RTL of 9e5e2c1 |
@@ -85,8 +88,8 @@ Closed:
   (`doc/specification.rst`) and the review table (`doc/design_review.rst`:
   DR-01 to DR-14, R2-1 to R2-4, the routed runs' findings R3-1 to R3-9 and
   the review of the revised floorplan and pipeline R4-1 to R4-8; the
-  placement and global-route findings R5-1 to R5-6 and R6-1 to R6-4, of
-  which R5-3, R5-4, R5-6, R6-3 and R6-4 are open).
+  placement and global-route findings R5-1 to R5-6 and R6-1 to R6-5, of
+  which R5-3, R5-4, R5-6 and R6-4 are open and R6-5 in part).
 * The Murphi models pass at depths 1 and 2 and in rev B (`runs/model-1.rst`).
   Their pipeline model has a read latency of 1 that stands in for the
   block's and was not changed with it.
@@ -139,8 +142,13 @@ Closed:
 * Every port buffer, and the register that drives each functional output,
   is held beside its pin through the second global placement (R6-2,
   `runs/layout-26.rst`); layout-28 places at -0.270 ns, TNS -1.2 ns.
-* The global route stage repairs setup as well as hold (R6-3,
-  `runs/layout-19i.rst`).
+* The global route stage repairs setup inside an incremental global route
+  and routes every net again only where that route stops (R6-3): layout-29
+  went from -0.791 to -0.186 ns there, layout-29c to -0.164 ns, and
+  neither incremental route stopped (`runs/layout-29.rst`). After each
+  repair only the new and resized cells are legalized, and hold misses that
+  `repair_timing` leaves get delay cells at their pins (R6-5,
+  `flow/route_repair.tcl`, also used by `make route-eco`).
 * `make wire-delay` measures the buffered wire at slow: 0.19 ns/mm on
   Metal5, 0.24 on Metal4, 0.34 on Metal3 (sg13g2_buf_16 every 1 mm).
   `make route-trial` reports a placed database's global-route overflow by
@@ -161,19 +169,23 @@ Open:
   SIGNOFF OPEN; every failing item stands in `signoff/pending` with its
   figure: setup -6.363 ns, hold, clock slew, electrical, 1,316 antenna
   nets, 96 LVS shorts, DRC markers and 1,401 routing markers.
-* The pipelined RTL has not been routed in detail. The current flow's run,
-  layout-28, ends its global route stage at -0.788 ns setup and -0.765 ns
-  hold (`runs/layout-28.rst`), against the bar of about -0.2 ns and hold
-  met with margin. Its output registers now stand at their pins and need
-  hold delay on every output, and the south bands' and the readout's
-  clocks end late, so hold repair stops (RSZ-0064). The first detailed-route pass of layout-19 took 1.5 hours and
-  left 353,550 violations, nearly all Metal2 shorts and spacing (R6-4,
-  `runs/layout-19r.rst`); where that load lies is not yet mapped.
-* The global route stage's setup repair runs outside the incremental
-  router, which stopped with GRT-0229 and GRT-0183 (R6-3), and every net is
-  then routed again; on layout-19g that moved the design from the repair's
-  estimate of -0.078 ns to -0.506 ns, and layout-28b from -0.791 to
-  -0.849 ns. The hold repair after it stops with RSZ-0064.
+* The pipelined RTL has not been routed in detail. Layout-29c's global
+  route stage ends at -0.183 ns setup, which meets the bar of about
+  -0.2 ns, and -0.141 ns hold, which does not: the delay cells that
+  legalization moves furthest lose the hold repair's margin
+  (`runs/layout-29.rst`). The stage's figures and those read back from its
+  database differ (-0.297 ns setup, +0.025 ns hold) for a cause not yet
+  found. Each hold repair spends about 45 minutes on one or two scan
+  inputs behind late gated clocks before RSZ-0064.
+* Detailed routing overloads Metal2 (R6-4): the first pass of layout-28's
+  global route left 339,211 violations, and with the kit notes' reserve for
+  pin access the same database overflows by 27,983 at the four north-west
+  channels' mouths, at the hub's corner beside the south mouths, and over
+  macros and the notch where the router is pushed
+  (`runs/layout-28d.rst`, `runs/layout-28d-reserve-congestion.png`). The
+  channels are too narrow at their mouths; the floorplan fix has not been
+  made. A placement at a target density of 0.60 (layout-30) stopped with
+  DPL-0017 on a macro, not traced.
 * Repair nets that join a south band to another cross a macro row (R5-3):
   on layout-27 a placement-repair buffer of the FIFO's read path stood in
   the upper tile channel, and the route went round by the west end
