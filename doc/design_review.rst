@@ -456,13 +456,17 @@ to R6-5) from runs layout-19g to layout-29.
      - high
      - Open. Layout-28's first pass left 339,211 (layout-28d). The global
        route has zero overflow only because it takes every Metal2 and Metal4
-       track. With the kit's notes' reserve (Metal2 0.65, Metal3 0.5, above
+       track. With the reserve from ``signoff help closing`` (Metal2 0.65, Metal3 0.5, above
        0.15) the same database overflows by 27,983, at the four north-west
        channels' mouths, at the hub's corner beside the south mouths, and
        over macros and the notch where the router is pushed. The channel
        mouths are too narrow for their nets with pin access left free; the
-       fix is in the floorplan and has not been made.
-     - ``runs/layout-19r.rst``, ``runs/layout-28d.rst``
+       fix is in the floorplan and has not been made. Half of Metal2 and
+       Metal3 kept back over the hub alone routes with no overflow and cut
+       the first pass from 345,241 to 294,348 violations, moving shorts to
+       Metal4 and Metal5 (layout-29r); it is not in the flow.
+     - ``runs/layout-19r.rst``, ``runs/layout-28d.rst``,
+       ``runs/layout-29r.rst``
    * - R6-5
      - The global route stage's hold repair stopped with RSZ-0064 after
        about 2,300 iterations on scan inputs behind late gated clocks

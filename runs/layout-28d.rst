@@ -1,5 +1,5 @@
-Run layout-28d: first detailed-route pass of layout-28, and its Metal2 load
-===========================================================================
+Run layout-28d: first detailed-route passes of layout-28, and the Metal2 load
+=============================================================================
 
 Layout-28d runs the detailed router on layout-28's global-route database
 (flow of commit fce96cc, zero overflow) for its first two passes only
@@ -7,7 +7,7 @@ Layout-28d runs the detailed router on layout-28's global-route database
 off), on 8 threads. Its purpose was to see whether the Metal2 load that
 stopped layout-19r (R6-4) is still there with layout-28's placement, and
 where it lies. A second check routes the same database globally with the
-layer adjustments that the kit's notes give for a fast detailed route
+layer adjustments that ``signoff help closing`` gives for a fast detailed route
 (Metal2 0.65, Metal3 0.5, Metal4 and Metal5 0.15), one thread, 30
 congestion iterations, with the clock nets' wide rule off.
 
@@ -27,7 +27,7 @@ violations, nearly as many as layout-19r's 353,550:
   Total wire length on LAYER Metal4 = 2356603 um.
 
 The global route that the pass follows keeps every Metal2 and Metal4 track
-and 70% of Metal3 (``flow/global_route_pre.tcl``). With the kit's notes'
+and 70% of Metal3 (``flow/global_route_pre.tcl``). With those
 adjustments the same database does not route:
 
 ========  ===========  ===========  ==============
@@ -57,13 +57,20 @@ the overflow.
 Diagnosis: the zero overflow of the current global route comes from taking
 every Metal2 and Metal4 track, including the tracks that the detailed
 router needs for pin access, and that is the likely cause of the Metal2
-shorts and spacing. The shortage lies at the tile channels' mouths, where
-every tile net runs, and no layer setting alone removes it. Whether the
-router's markers lie at the same mouths has not been mapped, since the
-router writes its marker report only at the end of a run.
+shorts and spacing. With the reserve, the shortage lies at the tile channels'
+mouths, where every tile net runs, and there no layer setting alone
+removes it. The markers of the second pass (below) show the hub's rows
+short as well.
 
-The second pass was running when this record was written. No routed
-database was written. A placement at a lower target density (layout-30,
+The second pass ended at 238,137 violations, after about another 1 h 25 min;
+the run took 2 h 59 min in all and wrote a database that is not clean. The
+router's marker report holds only the first 10,000 shorts and 10,000
+spacing markers (81% on Metal2), and all of those lie west of
+x = 1,660 um: over the whole hub, 40 to 450 in each bin of 166 x 139 um,
+and up to 1,222 a bin in the lowest 420 um of the north-west channels.
+So the Metal2 load is not only at the mouths; the hub's cell rows are
+short of Metal2 for pin access as well. The south arm is not in the
+sample, so its share is unknown. A placement at a lower target density (layout-30,
 0.60 against 0.70, otherwise the flow of commit 18bf943) was started to see
 whether spreading the hub's cells eases the hub's north-east corner; it
 cannot widen the channels. It stopped at detailed placement with

@@ -86,7 +86,9 @@ layout-26 placed,2026-12-25,layout-25 + port buffers held at their pins,placemen
 layout-27 placed,2026-12-25,layout-26 + output registers held at their pins (scan outputs included),placement + tree + global route,-0.147,-0.4,-0.290 (flow),0,not run,,tree -0.403 ns; chain tail registers drawn to the scan_out pins
 layout-28,2026-12-25,fce96cc on 051d2b7's synthesis (port buffers and output registers at their pins; band clock roots; setup repair after global routing),placement + tree + global route,-0.788,,-0.765 (flow),0,not run,,placed -0.270 (TNS -1.2); tree -0.614 ns; -0.500 ns after setup repair; hold repair stopped with RSZ-0064
 layout-28b,2026-12-25,layout-28's placement + band roots moved one measured step at a time (1284095),clock tree + global route (stopped in hold repair),-0.849,,-0.732 (hold repair running),0,not run,,tree -0.257 ns; first route -0.791 ns; band medians +0.05 to +0.25 ns from the others; register median insertion delay +0.41 ns
-layout-28d,2026-12-25,layout-28's global route (fce96cc),detailed route passes 0-1 (trial),,,,0 (27983 with the kit notes' layer reserve),339211 after pass 0,,Metal2 shorts 136845; reserve overflow at the tile channel mouths and over macros and the notch
+layout-28d,2026-12-25,layout-28's global route (fce96cc),detailed route passes 0-1 (trial),,,,0 (27983 with the layer reserve from signoff help closing),339211 after pass 0,,Metal2 shorts 136845; reserve overflow at the tile channel mouths and over macros and the notch
 layout-29,2026-12-25,layout-28b's tree + setup repair inside the incremental route and delay cells for hold (18bf943 without held legalization),global route stage,-0.683,-7.9,-0.215 (flow),0,not run,,-0.186 after setup repair; legalizing every cell after hold repair lost the repair
 layout-29c,2026-12-25,layout-28b's tree + 18bf943 (held legalization; delay cells before and after hold repair),global route stage,-0.183,-2.9,-0.141 (flow),0,not run,,-0.164 after setup repair; read back -0.297 setup and +0.025 hold
 layout-30,2026-12-25,layout-28b's floorplan + PLACE_DENSITY 0.60,placement (stopped),,,,,,,DPL-0017 on a fixed macro at detailed placement; not traced
+layout-29n,2026-12-25,layout-29c's global route (18bf943),detailed route pass 0 (trial; stopped after it),-0.297 (read back),-1.6,0.025 (read back),0,345241 after pass 0,,1 h 51 min on 7 threads; Metal2 shorts 139313
+layout-29r,2026-12-25,layout-29c's database routed again with Metal2 and Metal3 half kept back in the hub,global route + detailed route pass 0 (trial; stopped after it),-0.730 (read back; no repair),-8.1,-0.289 fast (read back),0,294348 after pass 0,,1 h 31 min on 7 threads; Metal2 shorts 88891; Metal4 and Metal5 shorts doubled

@@ -51,8 +51,8 @@ pipelined RTL exists yet.
 | Macro area | >= 1.54 mm2 | 1,540,266 um2 (16 macros) | layout-4 |
 | Outline | L, box 1.2:1, north-east quarter notched; die area <= 9.24e6 um2 | 3327.36 x 2774.52 um (1.199:1, 9.232e6 um2), fixed | all runs since ddcdbd9 |
 | Scan chains | <= 700 flops, one domain a chain; a clk chain <= 699 for rev B | 18 clk chains of 691, 2 chan_clk chains of 585 (pipelined RTL); `make scan-shift` passes on layout-6's final netlist | layout-7; layout-6 |
-| Global route | no overflow | routed base: 2,834 (layout-6). Current flow: 0 with every Metal2 and Metal4 track given to the global router (layout-29c); 27,983 with the kit notes' reserve for pin access (Metal2 0.65, Metal3 0.5, above 0.15) on layout-28's database, at the tile channels' mouths (open, R6-4) | layout-6; layout-29c, layout-28d |
-| Detailed route, first pass | | 339,211 violations, 136,845 of them Metal2 shorts, 1 h 20 min on 8 threads (layout-28's global route; open) | layout-28d |
+| Global route | no overflow | routed base: 2,834 (layout-6). Current flow: 0 with every Metal2 and Metal4 track given to the global router (layout-29c); 27,983 with the reserve for pin access from `signoff help closing` (Metal2 0.65, Metal3 0.5, above 0.15) on layout-28's database, at the tile channels' mouths (open, R6-4) | layout-6; layout-29c, layout-28d |
+| Detailed route, first pass | | 339,211 violations, 136,845 of them Metal2 shorts, 1 h 20 min on 8 threads (layout-28's global route); 345,241 on layout-29c's (1 h 51 min, 7 threads), 294,348 with Metal2 and Metal3 half kept back in the hub (1 h 31 min); open | layout-28d, layout-29n, layout-29r |
 | Nets over a macro | none needed | 5,210 in the trial of layout-19 (5,389 in layout-18's); 5,946 in layout-6's | layout-19, layout-6 |
 | Coverage | 90% of lines and branches | 100% and 100% | RTL of 9e5e2c1 |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | RTL of 9e5e2c1 |
@@ -178,13 +178,17 @@ Open:
   found. Each hold repair spends about 45 minutes on one or two scan
   inputs behind late gated clocks before RSZ-0064.
 * Detailed routing overloads Metal2 (R6-4): the first pass of layout-28's
-  global route left 339,211 violations, and with the kit notes' reserve for
-  pin access the same database overflows by 27,983 at the four north-west
-  channels' mouths, at the hub's corner beside the south mouths, and over
-  macros and the notch where the router is pushed
+  global route left 339,211 violations, and with the reserve for pin
+  access from `signoff help closing` the same database overflows by 27,983
+  at the four north-west channels' mouths, at the hub's corner beside the
+  south mouths, and over macros and the notch where the router is pushed
   (`runs/layout-28d.rst`, `runs/layout-28d-reserve-congestion.png`). The
   channels are too narrow at their mouths; the floorplan fix has not been
-  made. A placement at a target density of 0.60 (layout-30) stopped with
+  made. Half of Metal2 and Metal3 kept back over the hub's rows alone
+  routes with no overflow and gives 15% fewer first-pass violations
+  (294,348 against 345,241) in an 18% shorter pass, but doubles the shorts
+  on Metal4 and Metal5 (layout-29r, `runs/layout-29r.rst`); it is not in
+  the flow. A first pass takes 1.5 to 2 hours on 7 threads. A placement at a target density of 0.60 (layout-30) stopped with
   DPL-0017 on a macro, not traced.
 * Repair nets that join a south band to another cross a macro row (R5-3):
   on layout-27 a placement-repair buffer of the FIFO's read path stood in
