@@ -16,10 +16,64 @@ proc report_route_slack {label} {
 proc finish_incremental_route {label} {
   if {[catch {global_route -end_incremental} message]} {
     puts "Global route: the incremental route after $label stopped ($message), so every net is routed again"
-    global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+    route_every_net
   }
   estimate_parasitics -global_routing
 }
+
+# Route every net again, with the clock nets' wide rule taken off for the
+# route and put back after it (see below)
+proc route_every_net {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  assign_ndr -ndr clock_double -all_clocks
+}
+
+# Run a repair inside an incremental session, once more after a full route
+# where the router stops during it
+# On layout-32's database the router stopped inside the setup repair's
+# second pass with GRT-0229 (vertical edge usage 65535 at a gcell beside
+# the south arm's west macros), which ended the stage. The repair's cells
+# stay; every net is routed again and the repair runs once more in a new
+# session, where a second stop ends the stage. The broken session is not
+# ended: its -end_incremental stopped the program on an assertion in the
+# router's congestion report (layout-32).
+proc repair_inside_route {label body} {
+  global_route -start_incremental
+  if {![catch {uplevel 1 $body} message]} {
+    return
+  }
+  puts "Global route: the router stopped during $label ($message), so every net is routed again and the repair runs once more"
+  # Close the repair's database journal, which the error left open: with it
+  # open, taking a clock net's rule off stopped the program (layout-32).
+  odb::dbDatabase_endEco [ord::get_db_block]
+  route_every_net
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  uplevel 1 $body
+}
+
+# Give every clock net the wide rule before any repair
+# The tree builder gives its rule only to the root nets of each tree. The
+# gated clock of the fill's bank-5 issue registers then routed at minimum
+# width and read 627 ps of slew at typ (run layout-6), so every clock net,
+# the gated ones too, gets twice the width and spacing. The rule is set
+# after the first global route: with it on all 4,060 clock nets, this
+# version's global router dropped it net by net where it overflowed
+# (GRT-0273) and restarted its overflow loop after each, and had not ended
+# after 50 minutes (run layout-11). It is set before the repairs, since the
+# parasitic estimate follows the rule's width: set after them, the clock
+# arrivals moved and layout-29c's database read -0.297 ns setup and +0.036
+# ns hold at fast where the stage had ended at -0.183 and -0.141 ns (run
+# layout-29c, read back with and without the rule).
+create_ndr -name clock_double -width {Metal1:Metal5 *2} -spacing {Metal1:Metal5 *2}
+assign_ndr -ndr clock_double -all_clocks
+puts "Global route: [llength [sta::find_all_clk_nets]] clock nets with the double-width rule"
+estimate_parasitics -global_routing
 
 source flow/route_repair.tcl
 
@@ -30,20 +84,19 @@ set_dont_use sg13g2_buf_1
 # Repaired on the routes' own parasitics in an incremental session, setup
 # went from -0.757 to -0.032 ns on layout-19's database (run layout-19i).
 # Repaired outside one and routed again in full, layout-19g kept only
-# -0.594 to -0.506 ns.
-set masters [cell_masters $block]
-global_route -start_incremental
-repair_design -verbose
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
-
-# Take out long chains of repair buffers and repair again
-# Layout-28's route kept a chain of 13 sg13g2_buf_2 rebuffers (1.8 ns)
-# between hd_ready and u_hd.hd_last.
+# -0.594 to -0.506 ns. Long chains of repair buffers are taken out and
+# setup repaired again: layout-28's route kept a chain of 13 sg13g2_buf_2
+# rebuffers (1.8 ns) between hd_ready and u_hd.hd_last.
 source flow/remove_chains.tcl
-if {[remove_rebuffer_chains $block 4] > 0} {
+set masters [cell_masters $block]
+repair_inside_route "setup repair" {
+  repair_design -verbose
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+  if {[remove_rebuffer_chains $block 4] > 0} {
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+  }
+  legalize_repair $block $masters
 }
-legalize_repair $block $masters
 finish_incremental_route "setup repair"
 report_route_slack "after setup repair"
 
@@ -56,28 +109,16 @@ report_route_slack "after setup repair"
 # was over 2 ns. Each round puts one delay cell in front of every endpoint
 # under the margin whose setup slack covers the cell's delay at the slow
 # corner.
+# After it, the misses that repair leaves get delay cells at the pin too.
 set masters [cell_masters $block]
-global_route -start_incremental
-mend_hold_endpoints -0.2 1.5 4
-repair_timing -hold -hold_margin 0.10 -verbose
-report_route_slack "after hold repair"
-
-# Mend the hold misses that repair leaves with delay cells at the pin
-mend_hold_endpoints 0.05 1.5 4
-legalize_repair $block $masters
+repair_inside_route "hold repair" {
+  mend_hold_endpoints -0.2 1.5 4
+  repair_timing -hold -hold_margin 0.10 -verbose
+  report_route_slack "after hold repair"
+  mend_hold_endpoints 0.05 1.5 4
+  legalize_repair $block $masters
+}
 finish_incremental_route "hold repair"
 report_route_slack "after repair"
 
-# Give every clock net the wide rule for detailed routing
-# The tree builder gives its rule only to the root nets of each tree. The
-# gated clock of the fill's bank-5 issue registers then routed at minimum
-# width and read 627 ps of slew at typ (run layout-6), so every clock net,
-# the gated ones too, gets twice the width and spacing. The rule is set
-# after global routing: with it on all 4,060 clock nets, this version's
-# global router dropped it net by net where it overflowed (GRT-0273) and
-# restarted its overflow loop after each, and had not ended after 50
-# minutes (run layout-11).
-create_ndr -name clock_double -width {Metal1:Metal5 *2} -spacing {Metal1:Metal5 *2}
-assign_ndr -ndr clock_double -all_clocks
-puts "Global route: [llength [sta::find_all_clk_nets]] clock nets with the double-width rule"
 write_guides $::env(RESULTS_DIR)/route.guide
