@@ -12,7 +12,7 @@ round (R3-1 to R3-9) comes from the reports of the first routed runs
 revised floorplan and pipeline that worked its cases from the requirements
 and the specification alone. The fifth (R5-1 to R5-6) comes from the
 placement and global-route runs layout-14 to layout-19, and the sixth (R6-1
-to R6-5) from runs layout-19g to layout-29.
+to R6-7) from runs layout-19g to layout-33.
 
 .. list-table::
    :header-rows: 1
@@ -465,8 +465,19 @@ to R6-5) from runs layout-19g to layout-29.
        Metal3 kept back over the hub alone routes with no overflow and cut
        the first pass from 345,241 to 294,348 violations, moving shorts to
        Metal4 and Metal5 (layout-29r); it is not in the flow.
+       The hub's rows are 60% full on average, but global placement at a
+       target density of 0.70 leaves 16% of the hub empty and 54% of its
+       50 um squares over 70% full, and the markers grow with a square's
+       density. Placed at 0.52 with the hub reserve set before the first
+       route, the first pass left 231,834 violations in 53 min on 8 threads
+       (layout-31), and the second pass 123,238, at a cost in setup
+       (-0.545 ns at the global route stage's end against -0.167 ns). With
+       the north-west tiles 87 rows higher as well (layout-32, a trial
+       against the floorplan's rule) the first pass left 186,275. Not in the
+       flow, since both miss the stage's setup bar; no detailed route has
+       run to its end.
      - ``runs/layout-19r.rst``, ``runs/layout-28d.rst``,
-       ``runs/layout-29r.rst``
+       ``runs/layout-29r.rst``, ``runs/layout-31.rst``
    * - R6-5
      - The global route stage's hold repair stopped with RSZ-0064 after
        about 2,300 iterations on scan inputs behind late gated clocks
@@ -479,4 +490,32 @@ to R6-5) from runs layout-19g to layout-29.
        repair and for what it leaves after (``flow/route_repair.tcl``), and
        only new and resized cells are legalized, in the global route stage
        and the routed-database repair.
-     - ``runs/layout-29.rst`` (layout-29c)
+     - ``runs/layout-29.rst`` (layout-29c), ``runs/layout-33.rst``
+   * - R6-6
+     - The global route stage's figures and those read back from its
+       database disagreed: layout-29c ended at -0.183 ns setup and
+       -0.141 ns hold and read back -0.297 ns and +0.036 ns. The stage gave
+       every clock net the double-width rule after its last report, and the
+       parasitic estimate follows the rule, so the repairs saw clock wires
+       of minimum width. Read back with the rule taken off, layout-29c gave
+       the stage's own figures.
+     - high
+     - The rule is set after the first global route and before any repair
+       (``flow/global_route_post.tcl``). Layout-33, on layout-28b's tree,
+       ends at -0.167 ns setup and +0.079 ns hold, and reads back the same;
+       the stage took 40 min against 82, since the hold repair no longer
+       works on misses that the wide clock wires do not have.
+     - ``runs/layout-33.rst``
+   * - R6-7
+     - On layout-32's database the global router stopped with GRT-0229
+       (vertical edge usage 65535 at one gcell beside the south arm's west
+       macros) inside the setup repair's second pass, which ended the
+       stage. Ending the broken incremental session then stopped the
+       program on an assertion, and taking a clock net's rule off with the
+       repair's database journal left open stopped it too.
+     - medium
+     - On such a stop the hook closes the journal, routes every net again
+       and repeats the repair once (``repair_inside_route``). On layout-32's
+       fourth run the router stopped at the same point, and the stage went
+       on that way to -0.411 ns setup and +0.091 ns hold.
+     - ``runs/layout-31.rst`` (layout-32)

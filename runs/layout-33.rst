@@ -9,13 +9,13 @@ follows a net's rule. Read back from layout-29c's ``5_1_grt.odb`` with the
 rule and again with the rule taken off the same 3,820 nets (both corners,
 global-route parasitics, one session, 2026-12-25):
 
-=========================  ==================  ==================  ==================
-layout-29c, read back      setup WNS, TNS (ns)  hold slow (ns)      hold fast (ns)
-=========================  ==================  ==================  ==================
-with the rule              -0.297, -1.6         +0.025              +0.036
-rule taken off             -0.183, -2.9         +0.136              -0.141
-stage's own last report    -0.183, -2.9         --                  -0.141
-=========================  ==================  ==================  ==================
+=========================  ====================  ==============  ==============
+layout-29c, read back      setup WNS, TNS (ns)   hold slow (ns)  hold fast (ns)
+=========================  ====================  ==============  ==============
+with the rule              -0.297, -1.6          +0.025          +0.036
+rule taken off             -0.183, -2.9          +0.136          -0.141
+stage's own last report    -0.183, -2.9          --              -0.141
+=========================  ====================  ==============  ==============
 
 With the rule off the read-back equals the stage's figures, so the
 difference was the rule alone: the stage repaired setup and hold against
@@ -43,8 +43,8 @@ hold repair                                 RSZ-0064 at     RSZ-0064 at
 cells legalized after hold repair           3,116           1,290
 stage end setup WNS, TNS (ns)               -0.183, -2.9    -0.167, -0.2
 stage end hold WNS (ns)                     -0.141          +0.079
-read back: setup; hold slow, fast (ns)      -0.297; +0.025, -0.167; +0.144,
-                                            +0.036          +0.079
+read back: setup (ns)                       -0.297          -0.167
+read back: hold slow, fast (ns)             +0.025, +0.036  +0.144, +0.079
 stage time                                  82 min          40 min
 ==========================================  ==============  ==============
 

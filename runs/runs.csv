@@ -92,3 +92,6 @@ layout-29c,2026-12-25,layout-28b's tree + 18bf943 (held legalization; delay cell
 layout-30,2026-12-25,layout-28b's floorplan + PLACE_DENSITY 0.60,placement (stopped),,,,,,,DPL-0017 on a fixed macro at detailed placement; not traced
 layout-29n,2026-12-25,layout-29c's global route (18bf943),detailed route pass 0 (trial; stopped after it),-0.297 (read back),-1.6,0.025 (read back),0,345241 after pass 0,,1 h 51 min on 7 threads; Metal2 shorts 139313
 layout-29r,2026-12-25,layout-29c's database routed again with Metal2 and Metal3 half kept back in the hub,global route + detailed route pass 0 (trial; stopped after it),-0.730 (read back; no repair),-8.1,-0.289 fast (read back),0,294348 after pass 0,,1 h 31 min on 7 threads; Metal2 shorts 88891; Metal4 and Metal5 shorts doubled
+layout-33,2026-12-25,layout-28b's tree + b1df5f2's clock-rule order (without its retry wrapper),global route stage,-0.167,-0.2,0.079 (flow; read back the same),0,not run,,82 -> 40 min stage; hold repair 1160 iterations; layout-29c read back with the rule off gives its stage figures
+layout-31,2026-12-25,layout-28's floorplan + PLACE_DENSITY 0.52 + hub reserve set before the first route + b1df5f2's clock-rule order (without its retry wrapper),placement + tree + global route stage + detailed route passes,-0.545,-0.9,0.076 (flow),0,231834 after pass 0; 123238 after pass 1; 110101 after pass 2; 62033 after pass 3,,placed -0.948 (TNS -14.3); pass 0 53 min on 8 threads; three endpoints miss (sched rq_ready x2; fill)
+layout-32,2026-12-25,layout-31 with the north-west tiles 87 rows higher and PLACE_DENSITY 0.50 (trial floorplan); b1df5f2's hook in draft (same steps),placement + tree + global route stage + detailed route pass 0,-0.411,-3.0,0.091 (flow),0,186275 after pass 0,,placed -1.036 (TNS -11.5); GRT-0229 in the setup repair on four runs; the fourth routed every net again and went on

@@ -26,22 +26,24 @@ of commit 6ba33fa, flow of commit ad0a7f3, `runs/layout-6.rst`), whose whole
 (`runs/layout-6-signoff.txt`, `runs/signoff.csv`); it is still the latest
 routed database. The RTL has since been pipelined for the long wires and the
 floorplan laid out again. The current flow has been taken through placement,
-the clock tree and global routing. Run layout-29c (flow of commit 18bf943
-on layout-28b's tree, RTL of commit 051d2b7, `runs/layout-29.rst`) is the
-current flow's run: its global route stage repairs setup inside the
-incremental router and ends at -0.183 ns setup and -0.141 ns hold, against
--0.849 ns setup for layout-28b's repair outside it. The first
-detailed-route pass of layout-28's global route left 339,211 violations
-(`runs/layout-28d.rst`): the global route has no overflow only because it
-takes every Metal2 and Metal4 track, and the tile channels' mouths are too
-narrow once pin access is left free (R6-4). No detailed route of the
-pipelined RTL exists yet.
+the clock tree and global routing. Run layout-33 (flow of commit b1df5f2's
+clock-rule order on layout-28b's tree, RTL of commit 051d2b7,
+`runs/layout-33.rst`) is the current flow's run: its global route stage
+sets the clock nets' wide rule before its repairs and ends at -0.167 ns
+setup (TNS -0.2 ns) and +0.079 ns hold, with no overflow, and its database
+reads back the same. The detailed router's first pass on this placement
+leaves about 345,000 violations (layout-29n, R6-4). Spreading the hub's
+cells (placement density 0.52) with half of Metal2 and Metal3 kept back in
+the hub for the global route cut that to 231,834 and the next pass to
+123,238 (layout-31, `runs/layout-31.rst`), but the stage then ends at
+-0.545 ns setup; that placement is a trial and not in the flow. No detailed
+route of the pipelined RTL has run to its end.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Main clock, slow corner (1.08 V, 125 C) | 7.30 ns, setup slack >= 0 | routed: WNS -6.363 ns (sign-off, 5,572 endpoints; -0.662 ns at typ). Current flow (flow estimates, open): layout-28 -0.270 ns placed (TNS -1.2 ns); layout-28b -0.257 ns after the tree's repair; layout-29c -0.164 ns after the global route stage's setup repair and -0.183 ns (TNS -2.9 ns) at the stage's end (-0.297 ns read back from its database) | layout-6; layout-28, layout-28b (commit 1284095), layout-29c (commit 18bf943) |
+| Main clock, slow corner (1.08 V, 125 C) | 7.30 ns, setup slack >= 0 | routed: WNS -6.363 ns (sign-off, 5,572 endpoints; -0.662 ns at typ). Current flow (flow estimates, open): layout-28 -0.270 ns placed (TNS -1.2 ns); layout-28b -0.257 ns after the tree's repair; layout-29c -0.183 ns (TNS -2.9 ns) at the global route stage's end, -0.297 ns read back (the clock rule set after the repairs, R6-6); layout-33 -0.167 ns (TNS -0.2 ns) at the stage's end and read back; layout-31 (density 0.52, trial) -0.545 ns | layout-6; layout-28, layout-28b (commit 1284095), layout-29c (commit 18bf943), layout-33 (commit b1df5f2), layout-31 |
 | Channel clock | 15.625 ns | worst slack +7.97 ns after placement | place-2 |
-| Hold at slow and fast | >= 0 | -0.056 ns slow (3 SRAM inputs), -0.030 ns fast (1 endpoint), routed and extracted (open). Current flow: +0.034 ns after layout-28b's tree repair; -0.141 ns at the end of layout-29c's global route stage (+0.025 ns slow, +0.036 ns fast read back from its database; open) | layout-6; layout-28b, layout-29c |
+| Hold at slow and fast | >= 0 | -0.056 ns slow (3 SRAM inputs), -0.030 ns fast (1 endpoint), routed and extracted (open). Current flow: +0.034 ns after layout-28b's tree repair; +0.079 ns fast, +0.144 ns slow at the end of layout-33's global route stage and read back (margin 0.10 ns not kept; open) | layout-6; layout-28b, layout-33 |
 | Clock tree | fanout <= 8, one clk leaf of <= 7 sinks for rev B | every leaf <= 7 sinks. Current flow (`make clock-report`, placement parasitics, slow): clk registers 2.382 ns mean, 1.142 ns spread; SRAMs 1.988 ns mean, clocked 0.5 ns ahead by plan; clock nets over 8 sinks split after the tree | layout-11 |
 | Throughput, 4 iterations | `set_cycles` <= 2,191 | 2,053 (rev A), 2,118 (rev B, early stall set, 24-cycle column latency), RTL benches | bench workload, early_stall |
 | Read latency | at most 6 cycles | 6 cycles, asserted on every read (5 before the pipelining) | bench, all runs |
@@ -51,8 +53,8 @@ pipelined RTL exists yet.
 | Macro area | >= 1.54 mm2 | 1,540,266 um2 (16 macros) | layout-4 |
 | Outline | L, box 1.2:1, north-east quarter notched; die area <= 9.24e6 um2 | 3327.36 x 2774.52 um (1.199:1, 9.232e6 um2), fixed | all runs since ddcdbd9 |
 | Scan chains | <= 700 flops, one domain a chain; a clk chain <= 699 for rev B | 18 clk chains of 691, 2 chan_clk chains of 585 (pipelined RTL); `make scan-shift` passes on layout-6's final netlist | layout-7; layout-6 |
-| Global route | no overflow | routed base: 2,834 (layout-6). Current flow: 0 with every Metal2 and Metal4 track given to the global router (layout-29c); 27,983 with the reserve for pin access from `signoff help closing` (Metal2 0.65, Metal3 0.5, above 0.15) on layout-28's database, at the tile channels' mouths (open, R6-4) | layout-6; layout-29c, layout-28d |
-| Detailed route, first pass | | 339,211 violations, 136,845 of them Metal2 shorts, 1 h 20 min on 8 threads (layout-28's global route); 345,241 on layout-29c's (1 h 51 min, 7 threads), 294,348 with Metal2 and Metal3 half kept back in the hub (1 h 31 min); open | layout-28d, layout-29n, layout-29r |
+| Global route | no overflow | routed base: 2,834 (layout-6). Current flow: 0 with every Metal2 and Metal4 track given to the global router (layout-29c, layout-33); 0 with half of Metal2 and Metal3 kept back in the hub and placement density 0.52 (layout-31, trial); 27,983 with the reserve for pin access from `signoff help closing` (Metal2 0.65, Metal3 0.5, above 0.15) on layout-28's database, at the tile channels' mouths (open, R6-4) | layout-6; layout-29c, layout-28d |
+| Detailed route, first pass | | 339,211 violations, 136,845 of them Metal2 shorts, 1 h 20 min on 8 threads (layout-28's global route); 345,241 on layout-29c's (1 h 51 min, 7 threads), 294,348 with Metal2 and Metal3 half kept back in the hub (1 h 31 min); 231,834 with that and placement density 0.52, then 123,238 after the second pass (53 and 35 min on 8 and 10 threads; trial); open | layout-28d, layout-29n, layout-29r, layout-31 |
 | Nets over a macro | none needed | 5,210 in the trial of layout-19 (5,389 in layout-18's); 5,946 in layout-6's | layout-19, layout-6 |
 | Coverage | 90% of lines and branches | 100% and 100% | RTL of 9e5e2c1 |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | RTL of 9e5e2c1 |
@@ -88,7 +90,7 @@ Closed:
   (`doc/specification.rst`) and the review table (`doc/design_review.rst`:
   DR-01 to DR-14, R2-1 to R2-4, the routed runs' findings R3-1 to R3-9 and
   the review of the revised floorplan and pipeline R4-1 to R4-8; the
-  placement and global-route findings R5-1 to R5-6 and R6-1 to R6-5, of
+  placement and global-route findings R5-1 to R5-6 and R6-1 to R6-7, of
   which R5-3, R5-4, R5-6 and R6-4 are open and R6-5 in part).
 * The Murphi models pass at depths 1 and 2 and in rev B (`runs/model-1.rst`).
   Their pipeline model has a read latency of 1 that stands in for the
@@ -149,6 +151,13 @@ Closed:
   repair only the new and resized cells are legalized, and hold misses that
   `repair_timing` leaves get delay cells at their pins (R6-5,
   `flow/route_repair.tcl`, also used by `make route-eco`).
+* The global route stage sets the clock nets' wide rule before its repairs
+  (R6-6): the stage's figures and those read back from its database now
+  agree (layout-33: -0.167 ns setup, +0.079 ns hold), and the hold repair
+  no longer spends 45 minutes on misses that the wide clock wires do not
+  have (stage 40 min against 82). Where the router stops inside a repair,
+  the stage routes every net again and repeats the repair (R6-7; layout-32
+  went on past GRT-0229 that way).
 * `make wire-delay` measures the buffered wire at slow: 0.19 ns/mm on
   Metal5, 0.24 on Metal4, 0.34 on Metal3 (sg13g2_buf_16 every 1 mm).
   `make route-trial` reports a placed database's global-route overflow by
@@ -169,27 +178,30 @@ Open:
   SIGNOFF OPEN; every failing item stands in `signoff/pending` with its
   figure: setup -6.363 ns, hold, clock slew, electrical, 1,316 antenna
   nets, 96 LVS shorts, DRC markers and 1,401 routing markers.
-* The pipelined RTL has not been routed in detail. Layout-29c's global
-  route stage ends at -0.183 ns setup, which meets the bar of about
-  -0.2 ns, and -0.141 ns hold, which does not: the delay cells that
-  legalization moves furthest lose the hold repair's margin
-  (`runs/layout-29.rst`). The stage's figures and those read back from its
-  database differ (-0.297 ns setup, +0.025 ns hold) for a cause not yet
-  found. Each hold repair spends about 45 minutes on one or two scan
-  inputs behind late gated clocks before RSZ-0064.
-* Detailed routing overloads Metal2 (R6-4): the first pass of layout-28's
-  global route left 339,211 violations, and with the reserve for pin
-  access from `signoff help closing` the same database overflows by 27,983
-  at the four north-west channels' mouths, at the hub's corner beside the
-  south mouths, and over macros and the notch where the router is pushed
-  (`runs/layout-28d.rst`, `runs/layout-28d-reserve-congestion.png`). The
-  channels are too narrow at their mouths; the floorplan fix has not been
-  made. Half of Metal2 and Metal3 kept back over the hub's rows alone
-  routes with no overflow and gives 15% fewer first-pass violations
-  (294,348 against 345,241) in an 18% shorter pass, but doubles the shorts
-  on Metal4 and Metal5 (layout-29r, `runs/layout-29r.rst`); it is not in
-  the flow. A first pass takes 1.5 to 2 hours on 7 threads. A placement at a target density of 0.60 (layout-30) stopped with
-  DPL-0017 on a macro, not traced.
+* The pipelined RTL has not been routed in detail. Layout-33's global
+  route stage meets the bars for it (-0.167 ns setup, +0.079 ns hold, no
+  overflow), but hold keeps less than its 0.10 ns margin, and the one
+  endpoint under zero is `u_sched.col_rq_ready`, about 20 gates of the
+  scheduler's ready logic and a wire to the port register at its pin.
+* Detailed routing overloads Metal2 (R6-4). On layout-28's placement the
+  first pass leaves 339,211 to 345,241 violations (layout-28d, layout-29n)
+  and takes 1.5 to 2 hours on 7 to 8 threads; with the reserve for pin
+  access from `signoff help closing` the same global route overflows by
+  27,983 at the tile channels' mouths (`runs/layout-28d.rst`). The hub's
+  rows are 60% full on average, but placement at a density of 0.70 leaves
+  a sixth of the hub empty and over half of it more than 70% full, and
+  the markers grow with the density (`runs/layout-31.rst`). Placed at 0.52
+  with half of Metal2 and Metal3 kept back over the hub for the global
+  route (layout-31), the first pass leaves 231,834 and the second 123,238,
+  but the stage ends at -0.545 ns setup (`u_sched.col_rq_ready` and
+  `row_rq_ready`), so that placement is not in the flow. Layout-32 (the
+  north-west tiles 87 rows higher, density 0.50, a trial against the
+  floorplan's own rule) leaves 186,275 after the first pass and ends the
+  stage at -0.411 ns (the fill's control). Layout-31's passes 1 to 3 left
+  123,238, 110,101 and 62,033 (49 min for the last on 10 threads); no run has gone to the end of detailed
+  routing. A placement at density 0.60 (layout-30) stopped
+  with DPL-0017 on a tie cell at a channel's corner; the runs at 0.52 and
+  0.50 did not.
 * Repair nets that join a south band to another cross a macro row (R5-3):
   on layout-27 a placement-repair buffer of the FIFO's read path stood in
   the upper tile channel, and the route went round by the west end
@@ -201,11 +213,11 @@ Open:
   repair had not ended after 20 minutes, so it is off.
 * Antenna repair runs after detailed routing (up to three rounds), which
   has not run yet; layout-6 had 1,316 nets over the rule.
-* The clock nets' double-width rule is now set after global routing
-  (commit 46f0455), since this version's global router dropped it net by
-  net where it overflowed (GRT-0273) and restarted its overflow loop each
-  time. Global routing therefore does not reserve the wider tracks, and the
-  detailed router's handling of them is not yet seen.
+* The clock nets' double-width rule is set after the first global route
+  (commit 46f0455, and before the repairs since b1df5f2), since this
+  version's global router dropped it net by net where it overflowed
+  (GRT-0273) and restarted its overflow loop each time. The global route
+  therefore does not reserve the wider tracks.
 * Rev B's detailed route, final report, GDS and whole sign-off have not been
   run; its views wait for that database. A new mutant survives in the
   pipelined RTL (`g_grant_copy[6].row_rd_q` without its reset), and the
