@@ -243,6 +243,7 @@ module sos_fill (
   logic [2:0] issue_rotate;
   logic [7:0] limit;
   logic       issue;
+  logic       free;
 
   assign head_tracks = meta_tracks_q[head_q];
   assign head_block  = meta_block_q[head_q];
@@ -278,6 +279,23 @@ module sos_fill (
     logic [3:0][31:0] bank_words;
     logic [7:0]       address_q;
     logic [31:0]      data_q;
+    logic             head_copy_q;
+    logic             phase_copy_q;
+
+    // Copy the queue head and phase for this bank's word select
+    // The single head register drove the 256 word selects of all banks as
+    // well as the issue control, and placed 1 mm and more from both; its
+    // path to fill_done was the worst before placement repair (-8.586 ns).
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_sync_n) begin
+      if (!rst_sync_n) begin
+        head_copy_q  <= 1'b0;
+        phase_copy_q <= 1'b0;
+      end else begin
+        head_copy_q  <= head_q ^ free;
+        phase_copy_q <= phase_q ^ issue;
+      end
+    end
 
     assign lane       = 3'(bank) - issue_rotate;
     assign bank_words = stage_word[bank];
@@ -309,7 +327,7 @@ module sos_fill (
 
     always_ff @(posedge out_clk) begin
       address_q <= address;
-      data_q    <= bank_words[{head_q, phase_q}];
+      data_q    <= bank_words[{head_copy_q, phase_copy_q}];
     end
 
     assign fill_wr_addr[8*bank +: 8]  = address_q;
@@ -318,10 +336,11 @@ module sos_fill (
 
   // Advance the queue. A flush leaves staged buffers of the dropped set in
   // place: they issue ahead of the next set, which rewrites every word.
-  logic free;
-
   assign free = issue && phase_q;
 
+  // Keep the queue registers apart from the banks' copies, which synthesis
+  // would otherwise take for them
+  (* keep *)
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
       head_q  <= 1'b0;

@@ -178,44 +178,24 @@ module sos_sched #(
   // column valid off the wide next-state logic.
   flags_t      flags_pair_q [2];
   flags_t      flags;
-  logic [15:0] col_read_copies;
+  logic [17:0] col_read_copies;
 
   // Pick each flag bit with one of sixteen copies of the registered accept,
-  // so that no copy drives more than a few selects
+  // so that no copy drives more than a few selects. The last two copies
+  // select the readys.
   for (genvar i = 0; i < $bits(flags_t); i++) begin : g_flags_bit
     assign flags[i] = col_read_copies[i % 16] ? flags_pair_q[1][i] : flags_pair_q[0][i];
   end
 
-  logic [7:0] row_held_q;
-  logic [7:0] row_held_ahead_q;
-  logic [7:0] row_marked_q;
-  logic [7:0] row_marked_ahead_q;
   logic [7:0] row_head_held_q;
   logic [7:0] row_head_marked_q;
-  logic [7:0] col_held_q;
-  logic [7:0] col_held_ahead_q;
-  logic [7:0] col_marked_q;
-  logic [7:0] col_marked_ahead_q;
   logic [7:0] col_head_held_q;
   logic [7:0] col_head_marked_q;
-  logic [2:0] occupancy_q [8];
 
-  assign row_held_q = flags.row_held;
-  assign row_held_ahead_q = flags.row_held_ahead;
-  assign row_marked_q = flags.row_marked;
-  assign row_marked_ahead_q = flags.row_marked_ahead;
   assign row_head_held_q = flags.row_head_held;
   assign row_head_marked_q = flags.row_head_marked;
-  assign col_held_q = flags.col_held;
-  assign col_held_ahead_q = flags.col_held_ahead;
-  assign col_marked_q = flags.col_marked;
-  assign col_marked_ahead_q = flags.col_marked_ahead;
   assign col_head_held_q = flags.col_head_held;
   assign col_head_marked_q = flags.col_head_marked;
-
-  for (genvar b = 0; b < 8; b++) begin : g_occupancy
-    assign occupancy_q[b] = flags.occupancy[b];
-  end
 
   logic [2:0] depth_limit;
   assign depth_limit = 3'(WIN_DEPTH);
@@ -240,11 +220,15 @@ module sos_sched #(
   logic col_wb_accept;
   logic row_has_wb;
   logic col_has_wb;
+  logic row_rq_ready_copy;
+  logic col_rq_ready_copy;
+  logic row_wb_ready_copy;
+  logic col_wb_ready_copy;
 
-  assign row_accept = row_rq_valid & row_rq_ready;
-  assign col_accept = col_rq_valid & col_rq_ready;
-  assign row_wb_accept = row_wb_valid & row_wb_ready;
-  assign col_wb_accept = col_wb_valid & col_wb_ready;
+  assign row_accept = row_rq_valid & row_rq_ready_copy;
+  assign col_accept = col_rq_valid & col_rq_ready_copy;
+  assign row_wb_accept = row_wb_valid & row_wb_ready_copy;
+  assign col_wb_accept = col_wb_valid & col_wb_ready_copy;
   assign row_has_wb = row_buffered_q != 2'd0;
   assign col_has_wb = col_buffered_q != 2'd0;
 
@@ -278,13 +262,8 @@ module sos_sched #(
   end
 
   logic [7:0] share_pos_pos;
-  logic [7:0] share_ahead_pos;
-  logic [7:0] share_pos_ahead;
-  logic [7:0] share_ahead_ahead;
   logic [7:0] share_pos_head;
-  logic [7:0] share_ahead_head;
   logic [7:0] share_head_pos;
-  logic [7:0] share_head_ahead;
   logic [7:0] share_head_head;
   logic [7:0] share_two_pos;
   logic [7:0] share_two_head;
@@ -296,13 +275,8 @@ module sos_sched #(
   logic [7:0] share_head_step;
 
   assign share_pos_pos = flags.pos_pos;
-  assign share_ahead_pos = flags.ahead_pos;
-  assign share_pos_ahead = flags.pos_ahead;
-  assign share_ahead_ahead = flags.ahead_ahead;
   assign share_pos_head = flags.pos_head;
-  assign share_ahead_head = flags.ahead_head;
   assign share_head_pos = flags.head_pos;
-  assign share_head_ahead = flags.head_ahead;
   assign share_head_head = flags.head_head;
   assign share_two_pos = share_table[AT_TWO][AT_POS];
   assign share_two_head = share_table[AT_TWO][AT_HEAD];
@@ -430,14 +404,14 @@ module sos_sched #(
   assign col_credit_sum = col_credit_q + 6'(col_return_q[5]);
 
   // Evaluate each accept combination
-  logic [3:0] row_fit_alone;
-  logic [3:0] row_fit_shared;
-  logic [3:0] col_fit_alone;
-  logic [3:0] col_fit_shared;
-  logic [3:0] row_ready_alone;
-  logic [3:0] row_ready_shared;
-  logic [3:0] col_ready_alone;
-  logic [3:0] col_ready_shared;
+  logic [3:0] row_fit_alone [2];
+  logic [3:0] row_fit_shared [2];
+  logic [3:0] col_fit_alone [2];
+  logic [3:0] col_fit_shared [2];
+  logic [3:0] row_ready_alone [2];
+  logic [3:0] row_ready_shared [2];
+  logic [3:0] col_ready_alone [2];
+  logic [3:0] col_ready_shared [2];
   logic [1:0] row_kept [4];
   logic [1:0] col_kept [4];
   logic [5:0] row_open_next [4];
@@ -459,6 +433,139 @@ module sos_sched #(
   logic [7:0] same_next [4];
   logic [2:0] occupancy_next [4][8];
 
+  // Apply the window rule to the picked flags for the next state, and to
+  // both registered flag sets for the readys. The readys take the
+  // registered column accept at their last select instead of at the flags:
+  // with the select first, the ready path began with the accept copies'
+  // fanout and ran through the whole rule to the port flop (run layout-31,
+  // u_sched.col_rq_ready -0.55 ns at global route).
+  logic [7:0] take_joint_next [4];
+
+  for (genvar view = 0; view < 3; view++) begin : g_view
+    flags_t rule_flags;
+
+    if (view == 0) begin : g_picked
+      assign rule_flags = flags;
+    end else begin : g_registered
+      assign rule_flags = flags_pair_q[view - 1];
+    end
+
+    for (genvar choice = 0; choice < 4; choice++) begin : g_rule
+      localparam bit ROW_READ = (choice % 2) == 1;
+      localparam bit COL_READ = (choice / 2) == 1;
+
+      logic [7:0] row_wb_banks;
+      logic [7:0] col_wb_banks;
+      logic [7:0] take_row;
+      logic [7:0] take_col;
+      logic [7:0] take_joint;
+      logic [7:0] free_row;
+      logic [7:0] free_col;
+      logic [7:0] row_held;
+      logic [7:0] row_marked;
+      logic [7:0] row_vs_head;
+      logic [7:0] row_vs_pos;
+      logic [7:0] row_need_here;
+      logic [7:0] row_keep_here;
+      logic [7:0] col_held;
+      logic [7:0] col_marked;
+      logic [7:0] col_vs_head;
+      logic [7:0] col_vs_pos;
+      logic [7:0] col_need_here;
+      logic [7:0] col_keep_here;
+
+      // Use the per-bank copies of the write-back flags in the window rule
+      if (ROW_READ) begin : g_row_wb_none
+        assign row_wb_banks = 8'h00;
+      end else begin : g_row_wb_copy
+        assign row_wb_banks = row_wb_copies[COL_READ];
+      end
+
+      if (COL_READ) begin : g_col_wb_none
+        assign col_wb_banks = 8'h00;
+      end else begin : g_col_wb_copy
+        assign col_wb_banks = col_wb_copies[ROW_READ];
+      end
+
+      // Count entries taken and freed
+      assign take_row = ROW_READ ? rule_flags.row_held & ~(col_wb_banks & rule_flags.pos_head) : 8'h00;
+      assign take_col = COL_READ ? rule_flags.col_held & ~(row_wb_banks & rule_flags.head_pos) : 8'h00;
+      assign take_joint = (ROW_READ && COL_READ) ? rule_flags.pos_pos : 8'h00;
+      assign free_row = row_wb_banks & rule_flags.row_head_marked & (~rule_flags.row_head_held | (col_wb_banks & rule_flags.head_head));
+      assign free_col = col_wb_banks & rule_flags.col_head_marked & ~rule_flags.col_head_held;
+
+      // Check the next row read
+      assign row_held = ROW_READ ? rule_flags.row_held_ahead : rule_flags.row_held;
+      assign row_marked = ROW_READ ? rule_flags.row_marked_ahead : rule_flags.row_marked;
+      assign row_vs_head = ROW_READ ? rule_flags.ahead_head : rule_flags.pos_head;
+      assign row_vs_pos = ROW_READ ? rule_flags.ahead_pos : rule_flags.pos_pos;
+      assign row_need_here = row_held & ~(col_wb_banks & row_vs_head) | ({8{COL_READ}} & row_vs_pos);
+      assign row_keep_here = row_marked & ~({8{COL_READ}} & row_vs_pos);
+
+      // Check the next column read
+      assign col_held = COL_READ ? rule_flags.col_held_ahead : rule_flags.col_held;
+      assign col_marked = COL_READ ? rule_flags.col_marked_ahead : rule_flags.col_marked;
+      assign col_vs_head = COL_READ ? rule_flags.head_ahead : rule_flags.head_pos;
+      assign col_vs_pos = COL_READ ? rule_flags.pos_ahead : rule_flags.pos_pos;
+      assign col_need_here = col_held & ~(row_wb_banks & col_vs_head) | ({8{ROW_READ}} & col_vs_pos);
+      assign col_keep_here = col_marked & ~({8{ROW_READ}} & col_vs_pos);
+
+      // Count each bank's entries after this cycle's takes and frees
+      logic [7:0][3:0] count;
+
+      for (genvar b = 0; b < 8; b++) begin : g_count
+        assign count[b] = 4'(rule_flags.occupancy[b]) + 4'(take_row[b]) + 4'(take_col[b]) + 4'(take_joint[b]) - 4'(free_row[b]) - 4'(free_col[b]);
+      end
+
+      // Hand the picked view to the next state and the registered views to
+      // the readys
+      if (view == 0) begin : g_next
+        assign take_row_next[choice] = take_row;
+        assign take_col_next[choice] = take_col;
+        assign take_joint_next[choice] = take_joint;
+        assign row_need[choice] = row_need_here;
+        assign row_mark_keep[choice] = row_keep_here;
+        assign col_need[choice] = col_need_here;
+        assign col_mark_keep[choice] = col_keep_here;
+        for (genvar b = 0; b < 8; b++) begin : g_occupancy
+          assign occupancy_next[choice][b] = count[b][2:0];
+        end
+      end else begin : g_fit
+        logic [7:0] joint;
+        logic [7:0] row_block;
+        logic [7:0] col_block;
+        logic [7:0] row_room_alone;
+        logic [7:0] col_room_alone;
+        logic [7:0] shared_room;
+
+        if (ROW_READ && COL_READ) begin : g_joint_aa
+          assign joint = rule_flags.ahead_ahead;
+        end else if (ROW_READ) begin : g_joint_ap
+          assign joint = rule_flags.ahead_pos;
+        end else if (COL_READ) begin : g_joint_pa
+          assign joint = rule_flags.pos_ahead;
+        end else begin : g_joint_pp
+          assign joint = rule_flags.pos_pos;
+        end
+
+        // Apply the window rule. Either side can go first, and the sum with
+        // the first side's reservation is the same for both.
+        for (genvar b = 0; b < 8; b++) begin : g_bank
+          assign row_room_alone[b] = count[b] + 4'(row_need_here[b]) <= 4'(depth_limit);
+          assign col_room_alone[b] = count[b] + 4'(col_need_here[b]) <= 4'(depth_limit);
+          assign shared_room[b] = count[b] + 4'(col_need_here[b]) + 4'(row_need_here[b]) + 4'(joint[b]) <= 4'(depth_limit);
+        end
+
+        assign row_block = row_need_here & row_keep_here;
+        assign col_block = col_need_here & col_keep_here;
+        assign row_fit_alone[view - 1][choice] = (&row_room_alone) & ~(|row_block);
+        assign row_fit_shared[view - 1][choice] = (&shared_room) & ~(|row_block);
+        assign col_fit_alone[view - 1][choice] = (&col_room_alone) & ~(|col_block);
+        assign col_fit_shared[view - 1][choice] = (&shared_room) & ~(|col_block);
+      end
+    end
+  end
+
   for (genvar choice = 0; choice < 4; choice++) begin : g_choice
     localparam bit ROW_READ = (choice % 2) == 1;
     localparam bit COL_READ = (choice / 2) == 1;
@@ -468,52 +575,14 @@ module sos_sched #(
     logic [7:0] take_row;
     logic [7:0] take_col;
     logic [7:0] take_joint;
-    logic [7:0] free_row;
-    logic [7:0] free_col;
-    logic [7:0] row_held;
-    logic [7:0] row_marked;
-    logic [7:0] row_vs_head;
-    logic [7:0] row_vs_pos;
-    logic [7:0] col_held;
-    logic [7:0] col_marked;
-    logic [7:0] col_vs_head;
-    logic [7:0] col_vs_pos;
-    logic [7:0] joint;
-    logic [7:0] row_block;
-    logic [7:0] col_block;
-    logic [7:0] row_room_alone;
-    logic [7:0] col_room_alone;
-    logic [7:0] shared_room;
     logic       row_left;
     logic       col_left;
 
-    logic [7:0] row_wb_banks;
-    logic [7:0] col_wb_banks;
-
     assign row_wb = row_has_wb & ~ROW_READ;
     assign col_wb = col_has_wb & ~COL_READ;
-
-    // Use the per-bank copies of the write-back flags in the window rule
-    if (ROW_READ) begin : g_row_wb_none
-      assign row_wb_banks = 8'h00;
-    end else begin : g_row_wb_copy
-      assign row_wb_banks = row_wb_copies[COL_READ];
-    end
-
-    if (COL_READ) begin : g_col_wb_none
-      assign col_wb_banks = 8'h00;
-    end else begin : g_col_wb_copy
-      assign col_wb_banks = col_wb_copies[ROW_READ];
-    end
-
-    // Count entries taken and freed
-    assign take_row = ROW_READ ? row_held_q & ~(col_wb_banks & share_pos_head) : 8'h00;
-    assign take_col = COL_READ ? col_held_q & ~(row_wb_banks & share_head_pos) : 8'h00;
-    assign take_joint = (ROW_READ && COL_READ) ? share_pos_pos : 8'h00;
-    assign free_row = row_wb_banks & row_head_marked_q & (~row_head_held_q | (col_wb_banks & share_head_head));
-    assign free_col = col_wb_banks & col_head_marked_q & ~col_head_held_q;
-    assign take_row_next[choice] = take_row;
-    assign take_col_next[choice] = take_col;
+    assign take_row = take_row_next[choice];
+    assign take_col = take_col_next[choice];
+    assign take_joint = take_joint_next[choice];
 
     if (ROW_READ && COL_READ) begin : g_same_rr
       assign same_next[choice] = share_pos_pos;
@@ -524,50 +593,6 @@ module sos_sched #(
     end else begin : g_same_ww
       assign same_next[choice] = share_head_head;
     end
-
-    // Check the next row read
-    assign row_held = ROW_READ ? row_held_ahead_q : row_held_q;
-    assign row_marked = ROW_READ ? row_marked_ahead_q : row_marked_q;
-    assign row_vs_head = ROW_READ ? share_ahead_head : share_pos_head;
-    assign row_vs_pos = ROW_READ ? share_ahead_pos : share_pos_pos;
-    assign row_need[choice] = row_held & ~(col_wb_banks & row_vs_head) | ({8{COL_READ}} & row_vs_pos);
-    assign row_mark_keep[choice] = row_marked & ~({8{COL_READ}} & row_vs_pos);
-    assign row_block = row_need[choice] & row_mark_keep[choice];
-
-    // Check the next column read
-    assign col_held = COL_READ ? col_held_ahead_q : col_held_q;
-    assign col_marked = COL_READ ? col_marked_ahead_q : col_marked_q;
-    assign col_vs_head = COL_READ ? share_head_ahead : share_head_pos;
-    assign col_vs_pos = COL_READ ? share_pos_ahead : share_pos_pos;
-    assign col_need[choice] = col_held & ~(row_wb_banks & col_vs_head) | ({8{ROW_READ}} & col_vs_pos);
-    assign col_mark_keep[choice] = col_marked & ~({8{ROW_READ}} & col_vs_pos);
-    assign col_block = col_need[choice] & col_mark_keep[choice];
-
-    if (ROW_READ && COL_READ) begin : g_joint_aa
-      assign joint = share_ahead_ahead;
-    end else if (ROW_READ) begin : g_joint_ap
-      assign joint = share_ahead_pos;
-    end else if (COL_READ) begin : g_joint_pa
-      assign joint = share_pos_ahead;
-    end else begin : g_joint_pp
-      assign joint = share_pos_pos;
-    end
-
-    // Apply the window rule. Either side can go first, and the sum with the
-    // first side's reservation is the same for both.
-    for (genvar b = 0; b < 8; b++) begin : g_bank
-      logic [3:0] count;
-      assign count = 4'(occupancy_q[b]) + 4'(take_row[b]) + 4'(take_col[b]) + 4'(take_joint[b]) - 4'(free_row[b]) - 4'(free_col[b]);
-      assign occupancy_next[choice][b] = count[2:0];
-      assign row_room_alone[b] = count + 4'(row_need[choice][b]) <= 4'(depth_limit);
-      assign col_room_alone[b] = count + 4'(col_need[choice][b]) <= 4'(depth_limit);
-      assign shared_room[b] = count + 4'(col_need[choice][b]) + 4'(row_need[choice][b]) + 4'(joint[b]) <= 4'(depth_limit);
-    end
-
-    assign row_fit_alone[choice] = (&row_room_alone) & ~(|row_block);
-    assign row_fit_shared[choice] = (&shared_room) & ~(|row_block);
-    assign col_fit_alone[choice] = (&col_room_alone) & ~(|col_block);
-    assign col_fit_shared[choice] = (&shared_room) & ~(|col_block);
 
     // Shift the look-ahead flags on a read. Without a read they take the
     // need of the combination that reads.
@@ -621,10 +646,13 @@ module sos_sched #(
     assign col_open_next[choice] = col_open_q + 6'(COL_READ) - 6'(col_wb);
     assign row_kept[choice] = row_buffered_q - 2'(row_wb);
     assign col_kept[choice] = col_buffered_q - 2'(col_wb);
-    assign row_ready_alone[choice] = active_q & row_left & (row_open_next[choice] < 6'(ROW_TRACK)) & row_fit_alone[choice];
-    assign row_ready_shared[choice] = active_q & row_left & (row_open_next[choice] < 6'(ROW_TRACK)) & row_fit_shared[choice];
-    assign col_ready_alone[choice] = active_q & col_left & (col_open_next[choice] < 6'(COL_TRACK)) & col_fit_alone[choice];
-    assign col_ready_shared[choice] = active_q & col_left & (col_open_next[choice] < 6'(COL_TRACK)) & col_fit_shared[choice];
+
+    for (genvar outcome = 0; outcome < 2; outcome++) begin : g_outcome
+      assign row_ready_alone[outcome][choice] = active_q & row_left & (row_open_next[choice] < 6'(ROW_TRACK)) & row_fit_alone[outcome][choice];
+      assign row_ready_shared[outcome][choice] = active_q & row_left & (row_open_next[choice] < 6'(ROW_TRACK)) & row_fit_shared[outcome][choice];
+      assign col_ready_alone[outcome][choice] = active_q & col_left & (col_open_next[choice] < 6'(COL_TRACK)) & col_fit_alone[outcome][choice];
+      assign col_ready_shared[outcome][choice] = active_q & col_left & (col_open_next[choice] < 6'(COL_TRACK)) & col_fit_shared[outcome][choice];
+    end
   end
 
   // Count the buffered write-backs
@@ -715,7 +743,8 @@ module sos_sched #(
   end
 
   // Readys for the next cycle. Every term is precomputed for each of the
-  // sixteen values of the raw valids, with the readys folded in, and two
+  // sixteen values of the raw valids and for both registered column
+  // accepts, with the readys folded in. A select by the accept and two
   // ranks of kit muxes make the final pick. Synthesis does not see the late
   // valids and would otherwise fold them deep into the window logic.
   logic [15:0] row_rq_pick;
@@ -736,35 +765,39 @@ module sos_sched #(
     logic       col_room_idle;
     logic       row_room;
     logic       col_room;
-    logic       row_alone;
-    logic       row_shared;
-    logic       col_alone;
-    logic       col_shared;
     logic       col_first;
-    logic       row_next;
-    logic       col_next;
+    logic [1:0] row_next;
+    logic [1:0] col_next;
 
-    assign choice = {COL_VALID & col_rq_ready, ROW_VALID & row_rq_ready};
+    assign choice = {COL_VALID & col_rq_ready_copy, ROW_VALID & row_rq_ready_copy};
 
     // Take the buffer room from the registered flags
-    assign row_room_read = (ROW_WB_VALID & row_wb_ready) ? row_room_read_taken_q : row_room_read_q;
-    assign row_room_idle = (ROW_WB_VALID & row_wb_ready) ? row_room_idle_taken_q : row_room_idle_q;
-    assign col_room_read = (COL_WB_VALID & col_wb_ready) ? col_room_read_taken_q : col_room_read_q;
-    assign col_room_idle = (COL_WB_VALID & col_wb_ready) ? col_room_idle_taken_q : col_room_idle_q;
+    assign row_room_read = (ROW_WB_VALID & row_wb_ready_copy) ? row_room_read_taken_q : row_room_read_q;
+    assign row_room_idle = (ROW_WB_VALID & row_wb_ready_copy) ? row_room_idle_taken_q : row_room_idle_q;
+    assign col_room_read = (COL_WB_VALID & col_wb_ready_copy) ? col_room_read_taken_q : col_room_read_q;
+    assign col_room_idle = (COL_WB_VALID & col_wb_ready_copy) ? col_room_idle_taken_q : col_room_idle_q;
     assign row_room = choice[0] ? row_room_read : row_room_idle;
     assign col_room = choice[1] ? col_room_read : col_room_idle;
-    assign row_alone = row_ready_alone[choice] & row_room;
-    assign row_shared = row_ready_shared[choice] & row_room;
-    assign col_alone = col_ready_alone[choice] & col_room;
-    assign col_shared = col_ready_shared[choice] & col_room;
 
     // Hand the first check to the column after an unused row ready
-    assign col_first = ~ROW_VALID & row_rq_ready;
-    assign row_next = (col_first & col_alone) ? row_shared : row_alone;
-    assign col_next = (~col_first & row_alone) ? col_shared : col_alone;
+    assign col_first = ~ROW_VALID & row_rq_ready_copy;
 
-    assign row_rq_pick[valids] = swap_now | row_next;
-    assign col_rq_pick[valids] = swap_now | col_next;
+    for (genvar outcome = 0; outcome < 2; outcome++) begin : g_outcome
+      logic row_alone;
+      logic row_shared;
+      logic col_alone;
+      logic col_shared;
+
+      assign row_alone = row_ready_alone[outcome][choice] & row_room;
+      assign row_shared = row_ready_shared[outcome][choice] & row_room;
+      assign col_alone = col_ready_alone[outcome][choice] & col_room;
+      assign col_shared = col_ready_shared[outcome][choice] & col_room;
+      assign row_next[outcome] = (col_first & col_alone) ? row_shared : row_alone;
+      assign col_next[outcome] = (~col_first & row_alone) ? col_shared : col_alone;
+    end
+
+    assign row_rq_pick[valids] = swap_now | row_next[col_read_copies[16]];
+    assign col_rq_pick[valids] = swap_now | col_next[col_read_copies[17]];
   end
 
   // Pick write-back readys per side
@@ -777,10 +810,10 @@ module sos_sched #(
     logic       row_wb_taken;
     logic       col_wb_taken;
 
-    assign row_kept_here = row_kept[{1'b0, RQ_VALID & row_rq_ready}];
-    assign col_kept_here = col_kept[{RQ_VALID & col_rq_ready, 1'b0}];
-    assign row_wb_taken = WB_VALID & row_wb_ready;
-    assign col_wb_taken = WB_VALID & col_wb_ready;
+    assign row_kept_here = row_kept[{1'b0, RQ_VALID & row_rq_ready_copy}];
+    assign col_kept_here = col_kept[{RQ_VALID & col_rq_ready_copy, 1'b0}];
+    assign row_wb_taken = WB_VALID & row_wb_ready_copy;
+    assign col_wb_taken = WB_VALID & col_wb_ready_copy;
     assign row_wb_pick[valids] = ~swap_now & active_q & (row_wb_taken ? row_kept_here == 2'd0 && row_credit_sum > 5'd1 : row_kept_here != 2'd2 && row_credit_sum != 5'd0);
     assign col_wb_pick[valids] = ~swap_now & active_q & (col_wb_taken ? col_kept_here == 2'd0 && col_credit_sum > 6'd1 : col_kept_here != 2'd2 && col_credit_sum != 6'd0);
   end
@@ -855,6 +888,8 @@ module sos_sched #(
     .X  (col_wb_next)
   );
 
+  // Keep the port registers apart from their copies below
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row_rq_ready <= 1'b0;
@@ -868,6 +903,37 @@ module sos_sched #(
       col_wb_ready <= col_wb_next;
     end
   end
+
+  // Copy the readys for the scheduler's own logic
+  // The ready registers stand beside their port pins, 1.2 mm from the
+  // scheduler, and the next cycle's readys and grants read them (run
+  // layout-31). The copies and the port registers both carry keep: with
+  // keep on the copies alone, synthesis merged each port register into its
+  // copy, which the flow then held at the scheduler.
+  logic row_rq_ready_copy_q;
+  logic col_rq_ready_copy_q;
+  logic row_wb_ready_copy_q;
+  logic col_wb_ready_copy_q;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_rq_ready_copy_q <= 1'b0;
+      col_rq_ready_copy_q <= 1'b0;
+      row_wb_ready_copy_q <= 1'b0;
+      col_wb_ready_copy_q <= 1'b0;
+    end else begin
+      row_rq_ready_copy_q <= row_rq_next;
+      col_rq_ready_copy_q <= col_rq_next;
+      row_wb_ready_copy_q <= row_wb_next;
+      col_wb_ready_copy_q <= col_wb_next;
+    end
+  end
+
+  assign row_rq_ready_copy = row_rq_ready_copy_q;
+  assign col_rq_ready_copy = col_rq_ready_copy_q;
+  assign row_wb_ready_copy = row_wb_ready_copy_q;
+  assign col_wb_ready_copy = col_wb_ready_copy_q;
 
   // Pick the grants by the request valids
   typedef struct packed {
@@ -893,9 +959,9 @@ module sos_sched #(
   bank_grant_t bank_grant_next;
 
   assign row_grant_idle = {1'b0, row_has_wb, row_head};
-  assign row_grant_read = row_rq_ready ? {1'b1, 1'b0, row_pos} : row_grant_idle;
+  assign row_grant_read = row_rq_ready_copy ? {1'b1, 1'b0, row_pos} : row_grant_idle;
   assign col_grant_idle = {1'b0, col_has_wb, col_head};
-  assign col_grant_read = col_rq_ready ? {1'b1, 1'b0, col_pos} : col_grant_idle;
+  assign col_grant_read = col_rq_ready_copy ? {1'b1, 1'b0, col_pos} : col_grant_idle;
 
   sos_pick #(.WIDTH($bits(side_grant_t))) u_row_grant_pick (
     .select (row_rq_valid),
@@ -918,12 +984,12 @@ module sos_sched #(
   // Pick by the row valid first, then by the later column valid
   for (genvar col_read = 0; col_read < 2; col_read++) begin : g_bank_grant_pick
     logic col_taken;
-    assign col_taken = (col_read == 1) & col_rq_ready;
+    assign col_taken = (col_read == 1) & col_rq_ready_copy;
 
     sos_pick #(.WIDTH($bits(bank_grant_t))) u_pick (
       .select (row_rq_valid),
       .low    (bank_grant[{col_taken, 1'b0}]),
-      .high   (bank_grant[{col_taken, row_rq_ready}]),
+      .high   (bank_grant[{col_taken, row_rq_ready_copy}]),
       .picked (bank_grant_by_col[col_read])
     );
   end
@@ -1058,9 +1124,9 @@ module sos_sched #(
   end
 
   assign row_count_low = swap_now ? COUNT_START : row_count_idle;
-  assign row_count_high = swap_now ? COUNT_START : row_rq_ready ? row_count_read : row_count_idle;
+  assign row_count_high = swap_now ? COUNT_START : row_rq_ready_copy ? row_count_read : row_count_idle;
   assign col_count_low = swap_now ? COUNT_START : col_count_idle;
-  assign col_count_high = swap_now ? COUNT_START : col_rq_ready ? col_count_read : col_count_idle;
+  assign col_count_high = swap_now ? COUNT_START : col_rq_ready_copy ? col_count_read : col_count_idle;
 
   sos_pick #(.WIDTH($bits(side_count_t))) u_row_count_pick (
     .select (row_rq_valid),
@@ -1224,7 +1290,7 @@ module sos_sched #(
 
   for (genvar col_read = 0; col_read < 2; col_read++) begin : g_flags_pick
     assign flags_low[col_read] = swap_now ? FLAGS_START : flags_next[{1'(col_read), 1'b0}];
-    assign flags_high[col_read] = swap_now ? FLAGS_START : flags_next[{1'(col_read), row_rq_ready}];
+    assign flags_high[col_read] = swap_now ? FLAGS_START : flags_next[{1'(col_read), row_rq_ready_copy}];
 
     sos_pick #(.WIDTH($bits(flags_t))) u_pick (
       .select (row_rq_valid),
@@ -1275,7 +1341,7 @@ module sos_sched #(
   end
 
   // Replicate the registered column accept
-  for (genvar copy = 0; copy < 16; copy++) begin : g_col_read
+  for (genvar copy = 0; copy < 18; copy++) begin : g_col_read
     logic col_read_copy_q;
 
     (* keep *)
