@@ -162,7 +162,7 @@ module sos_fill (
   // over the hub toward their banks, so the FIFO read and the lane rotation
   // end in these flops beside the FIFO, and the words shift a cycle later.
   logic [7:0][15:0]     shift_value_q;
-  logic [7:0][1:0]      shift_tracks_q;
+  logic [7:0][1:0]      shift_tracks;
   logic [1:0][1:0][7:0] shift_enable_q;
   logic                 complete_q;
 
@@ -174,16 +174,34 @@ module sos_fill (
 
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
-      shift_tracks_q <= {8{TRACKS_16}};
       shift_enable_q <= '0;
       complete_q     <= 1'b0;
     end else begin
-      shift_tracks_q <= {8{set_tracks_q}};
       complete_q     <= take_beat && buffer_complete;
       for (int buffer = 0; buffer < 2; buffer++) begin
         shift_enable_q[buffer] <= (take_beat && fill_index == 1'(buffer)) ? word_enable : '0;
       end
     end
+  end
+
+  // Copy the track count for each bank's staging words
+  // The eight copies were one vector register, which synthesis merged into
+  // one, and its decode fanned out to all 1,024 staging flops: from the
+  // beat registers at the FIFO that path placed at -1.015 ns (run
+  // layout-37). Each copy is a scalar register with keep.
+  for (genvar bank = 0; bank < 8; bank++) begin : g_tracks_copy
+    logic [1:0] tracks_copy_q;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_sync_n) begin
+      if (!rst_sync_n) begin
+        tracks_copy_q <= TRACKS_16;
+      end else begin
+        tracks_copy_q <= set_tracks_q;
+      end
+    end
+
+    assign shift_tracks[bank] = tracks_copy_q;
   end
 
   // Shift the new values into the staging words
@@ -204,7 +222,7 @@ module sos_fill (
         );
 
         always_comb begin
-          case (shift_tracks_q[bank])
+          case (shift_tracks[bank])
             TRACKS_16: word_next = {shift_value_q[bank][4*phase +: 4], word_q[31:4]};
             TRACKS_8:  word_next = {shift_value_q[bank][7:0], word_q[31:8]};
             default:   word_next = {shift_value_q[bank][15:0], word_q[31:16]};
@@ -241,7 +259,7 @@ module sos_fill (
   logic [7:0] head_block;
   logic       head_last;
   logic [2:0] issue_rotate;
-  logic [7:0] limit;
+  logic [7:0] limit_q;
   logic       issue;
   logic       free;
 
@@ -249,27 +267,53 @@ module sos_fill (
   assign head_block  = meta_block_q[head_q];
   assign head_last   = head_block == 8'hFF;
 
-  // Take the highest address of the phase as its interlock limit
+  // Rotate the lanes for the head's phase
   always_comb begin
     case (head_tracks)
-      TRACKS_16: begin
-        issue_rotate = head_block[3:1];
-        limit        = {head_block[7:5], phase_q, 3'b111, head_block[4]};
-      end
-      TRACKS_8: begin
-        issue_rotate = {head_block[2:1], phase_q};
-        limit        = {head_block[7:4], 3'b111, head_block[3]};
-      end
-      default: begin
-        issue_rotate = {head_block[1] ^ head_block[3], head_block[0], phase_q};
-        limit        = {head_block[7:3], 2'b11, head_block[2]};
-      end
+      TRACKS_16: issue_rotate = head_block[3:1];
+      TRACKS_8:  issue_rotate = {head_block[2:1], phase_q};
+      default:   issue_rotate = {head_block[1] ^ head_block[3], head_block[0], phase_q};
     endcase
+  end
+
+  // Take the highest address of the next cycle's phase as its interlock
+  // limit, a cycle ahead
+  // With the limit decoded from the head's record in the issue cycle, the
+  // issue decision ran about 20 gates before its wire to the banks' copies
+  // of the head and phase (-1.424 ns placed, run layout-38). The record of
+  // a buffer is written when its last beat is taken, and the buffer cannot
+  // issue in the next cycle, so the limit taken from the records a cycle
+  // early is never stale when the issue uses it.
+  logic       head_next;
+  logic       phase_next;
+  logic [1:0] next_tracks;
+  logic [7:2] next_block;
+  logic [7:0] limit_next;
+
+  assign head_next   = head_q ^ free;
+  assign phase_next  = phase_q ^ issue;
+  assign next_tracks = meta_tracks_q[head_next];
+  assign next_block  = meta_block_q[head_next][7:2];
+
+  always_comb begin
+    case (next_tracks)
+      TRACKS_16: limit_next = {next_block[7:5], phase_next, 3'b111, next_block[4]};
+      TRACKS_8:  limit_next = {next_block[7:4], 3'b111, next_block[3]};
+      default:   limit_next = {next_block[7:3], 2'b11, next_block[2]};
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      limit_q <= 8'd0;
+    end else begin
+      limit_q <= limit_next;
+    end
   end
 
   // A buffer completed in the previous cycle is in the staging words one
   // cycle later, so it cannot issue yet when it is the only one queued.
-  assign issue = count_q != 2'd0 && !(count_q == 2'd1 && complete_q) && !fill_done && (!ro_needed || ro_count > {1'b0, limit});
+  assign issue = count_q != 2'd0 && !(count_q == 2'd1 && complete_q) && !fill_done && (!ro_needed || ro_count > {1'b0, limit_q});
 
   for (genvar bank = 0; bank < 8; bank++) begin : g_issue_bank
     logic [2:0]       lane;
