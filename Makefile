@@ -39,7 +39,26 @@ cts: place
 	$(ORFS) cts
 
 route: cts
+	$(ORFS) grt
+	$(MAKE) --no-print-directory $(RESULTS)/5_2_route.odb
 	$(ORFS) route
+
+# Detailed route in single passes (flow/detail_route_steps.tcl)
+# With ROUTE_DEADLINE (seconds since 1970) the route stops before a pass
+# that would end after it, saves its database and fails; make route then
+# goes on from that database. ROUTE_STEPS_END is the last pass, as the
+# flow's DETAILED_ROUTE_END_ITERATION.
+ROUTE_STEPS_END ?= 24
+ROUTE_DEADLINE ?= 0
+ORFS_REPORTS = $(REPORTS)/ihp-sg13g2/sos/base
+
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb flow/detail_route_steps.tcl
+	mkdir -p $(LOGS) $(ORFS_REPORTS)
+	STEPS_START=$(RESULTS)/5_1_grt.odb STEPS_SAVED=$(RESULTS)/5_2_route_steps.odb STEPS_STATE=$(RESULTS)/5_2_route_steps.txt \
+	  STEPS_OUT=$@ STEPS_DRT_OUT=$(RESULTS)/5_2_route_drt.odb STEPS_REPORTS=$(ORFS_REPORTS) STEPS_MAZE=$(RESULTS)/maze.log \
+	  STEPS_END=$(ROUTE_STEPS_END) STEPS_DEADLINE=$(ROUTE_DEADLINE) \
+	  $(OPENROAD) flow/detail_route_steps.tcl > $(LOGS)/5_2_route_steps.log 2>&1 || { tail -n 20 $(LOGS)/5_2_route_steps.log; exit 1; }
+	grep '^Route steps:' $(LOGS)/5_2_route_steps.log
 
 # Repair on the routed database, as a stage of its own
 # It starts from the detailed route that the route stage keeps

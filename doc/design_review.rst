@@ -12,7 +12,7 @@ round (R3-1 to R3-9) comes from the reports of the first routed runs
 revised floorplan and pipeline that worked its cases from the requirements
 and the specification alone. The fifth (R5-1 to R5-6) comes from the
 placement and global-route runs layout-14 to layout-19, and the sixth (R6-1
-to R6-7) from runs layout-19g to layout-33.
+to R6-9) from runs layout-19g to layout-37.
 
 .. list-table::
    :header-rows: 1
@@ -519,3 +519,35 @@ to R6-7) from runs layout-19g to layout-33.
        fourth run the router stopped at the same point, and the stage went
        on that way to -0.411 ns setup and +0.091 ns hold.
      - ``runs/layout-31.rst`` (layout-32)
+   * - R6-8
+     - At placement density 0.52 the global route stage ended at -0.545 ns
+       (layout-31): the scheduler's next readys started at a copy of the
+       registered column accept, spent 1.0 ns in its fanout buffers,
+       selected the flags of both outcomes, ran through the window rule and
+       two mux4 ranks, and ended 1.2 mm away at the port register, which
+       the picks also read. The fill's control spread over the south half:
+       ``u_fill.head_q`` (271 loads) to ``fill_done`` placed at -8.586 ns
+       (layout-34), and the beat registers stood 1.1 to 2.3 mm from the
+       FIFO's read pointer (-6.620 ns, layout-36).
+     - high
+     - The readys are computed from both registered flag sets and picked by
+       the accept after the window rule; the scheduler reads its own copies
+       of the ready registers, and keep stops synthesis from merging the
+       port registers into them. Each fill bank selects its staging word
+       with its own copy of the queue head and phase, and takes the track
+       count from a copy of its own; the beat registers are held beside the
+       FIFO through the second global placement. Function unchanged (bench,
+       depth-2 runs, model cross-check).
+     - ``runs/layout-34.rst`` (layout-34 to layout-37)
+   * - R6-9
+     - A detailed route takes longer than one run of the flow (layout-31:
+       four passes in 2 h 36 min on 10 threads, 62,033 violations left),
+       and ``detailed_route`` keeps nothing between passes, so a stopped
+       route starts again from the global route.
+     - medium
+     - ``flow/detail_route_steps.tcl`` runs the passes one at a time, saves
+       the route at a deadline and goes on from it in the next run, with
+       one pass over every net to restore the violation markers. Stock
+       passes 1 and 2 are replaced by one pass over every net with eight
+       maze rounds and the marker cost.
+     - ``runs/route-steps-1.rst``

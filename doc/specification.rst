@@ -96,6 +96,17 @@ clock tree). A buffer whose last beat is taken in cycle t can issue from
 cycle t + 2, one cycle later than before. The fill is paced by the
 detector stream, so the set's completion moves by at most that cycle.
 
+Each bank's issue registers select their staging word with their own
+copies of the queue head and phase, so the head register serves only the
+issue control. With one head register for the 256 word selects and the
+control, its path to ``fill_done`` ran through 1 mm and more of wire and
+was the worst of the design before placement repair (-8.586 ns, run
+layout-34). The interlock limit of the head's phase is decoded a cycle
+ahead, from the next head's record and the next phase, into a register
+that the issue compares with ``ro_count``. A record written in a cycle
+belongs to a buffer that cannot issue in the next, so that register is
+never stale when it is used.
+
 ==============================  ==============================  ==========================
 Wire                            From                            To
 ==============================  ==============================  ==========================
@@ -113,6 +124,16 @@ The select registers that drive many loads are copied, and the copies are
 kept in synthesis so that they are not merged again. Each tile has its own
 grant copy, set selects and readout address. Each group of 8 bits of a
 read word has its own copy of the set and source selects.
+
+The scheduler's ready registers stand beside their port pins, where they
+drive the port and the port unit, 1.2 mm from the scheduler. The scheduler
+reads its own copies of them, which stand beside it. It computes the
+readys of the next cycle from both registered flag sets, one for each
+outcome of the last column request, and the registered column accept
+selects between the two after the window rule, ahead of the two ranks of
+muxes by the request valids. With that select at the flags, the path from
+the accept copies through the window rule to ``col_rq_ready`` missed setup
+by 0.55 ns at global route (run layout-31).
 
 Synthesis maps each tile as a module of its own and flattens it into the top
 only before the netlist is written (``flow/synth_keep.tcl``,
@@ -408,6 +429,14 @@ y = 690 um). The hard-decision column gives the haul to the east pins
 In the east strip, the readout's control was 1.6 mm from the scheduler and
 the fill that it exchanges ``ro_done`` and ``ro_count`` with each cycle, and
 that path placed at -3.419 ns (run layout-9).
+
+The scheduler's and the readout's copy registers and the fill's beat
+registers (``shift_value_q``, ``shift_enable_q``) are held at those places
+through the second global placement (``flow/hub_copies.tcl``). Placed
+freely, the beat registers followed the staging words that they load and
+stood 1.1 to 2.3 mm from the FIFO's read pointer (runs layout-31 and
+layout-36). Each bank's staging words take the set's track count from a
+copy of their own, which is placed with them.
 
 =============  ============  =========  ==========  ===========  ======  ======
 Tile           Mouth (um)    Row port   Column      Scheduler    Fill    Hard

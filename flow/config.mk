@@ -61,11 +61,12 @@ export PRE_RESIZE_TCL = flow/resize_pre.tcl
 export PRE_DETAIL_PLACE_TCL = flow/tile_fences.tcl
 export POST_DETAIL_PLACE_TCL = flow/detail_place_post.tcl
 # With the tile channels closed to them, the hub's cells fill 47% of the
-# free rows at global placement (GPL-0019), so the target density is 0.70.
-# Opening the rows above the north-west tiles as well (36%, at 0.60) placed
-# at -1.093 ns against -0.455 ns, for the same global-route overflow (run
-# layout-10).
-export PLACE_DENSITY = 0.70
+# free rows at global placement (GPL-0019). At a target density of 0.70 the
+# placer left a sixth of the hub empty and over half of its 50 um squares
+# above 70%, and the first detailed-route pass ended with 345,241
+# violations (run layout-29n). At 0.52, with the hub's Metal2 and Metal3
+# reserve below, it ended with 231,834 (run layout-31).
+export PLACE_DENSITY = 0.52
 # Timing-driven placement stopped with RSZ-2008 (wire step options empty,
 # on _123770_/Y) while the hub copies stood stacked on one point; they now
 # stand in an array (flow/hub_copies.tcl). With the array, its first

@@ -14,6 +14,37 @@ set_global_routing_layer_adjustment Metal2 0.0
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.0
 
+# Keep part of Metal2 and Metal3 for pin access in the hub
+# With every track given to the global router, the first detailed-route
+# pass of layout-28 left 339,211 violations, 81% of the sampled markers on
+# Metal2 and spread over the hub's cell rows (run layout-28d). A reserve
+# over the whole die overflows at the tile channels' mouths, so only the
+# hub's rows keep part of their tracks. The box ends 37 um below the
+# north-west macros and about 380 um west of the south arm's macros, which
+# leaves the channel mouths and the hub's corner beside the south mouths,
+# both crowded with the reserve, with every track.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set north_macros_y 1e9
+set south_macros_x 1e9
+set half_width [expr {[ord::dbu_to_microns [[$block getDieArea] xMax]] / 2}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set x [ord::dbu_to_microns [$box xMin]]
+  set y [ord::dbu_to_microns [$box yMin]]
+  if {$x < $half_width} {
+    set north_macros_y [expr {min($north_macros_y, $y)}]
+  } else {
+    set south_macros_x [expr {min($south_macros_x, $x)}]
+  }
+}
+set hub [list [ord::dbu_to_microns [$core xMin]] [ord::dbu_to_microns [$core yMin]] \
+  [expr {$south_macros_x - 380.0}] [expr {$north_macros_y - 37.0}]]
+set_global_routing_region_adjustment $hub -layer Metal2 -adjustment 0.5
+set_global_routing_region_adjustment $hub -layer Metal3 -adjustment 0.5
+puts "Global route: half of Metal2 and Metal3 kept for pin access in the hub, $hub um"
+
 # Put Metal4's vertical tracks at 0.42 um
 # No cell pin sits on Metal4, so its tracks need not follow the 0.48 um
 # site; a 0.2 um wire and 0.21 um space fit in 0.42 um. The channels' vertical

@@ -55,7 +55,49 @@ proc ::hold_hub_copies {block} {
   }
 }
 
-# Let the copies move again for legalization
+# Find the fill's beat registers
+proc ::fill_beat_registers {block} {
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_fill\.shift_(value|enable)_q} [$inst getName]]} {
+      lappend registers $inst
+    }
+  }
+  return $registers
+}
+
+# Hold the fill's beat registers beside the FIFO
+# The beat registers end the FIFO read, the track gather and the lane
+# rotation, and their loads are the 1,024 staging flops, which spread over
+# the south half toward their banks. Placed freely, they followed their
+# loads: their median stood 1.1 mm (run layout-36) and 2.3 mm (run
+# layout-31) from the FIFO's read pointer, and the path from the read
+# pointer through the rotation to them placed at -6.620 ns (layout-36).
+# They are held 50 um east of and 140 um below the notch corner, in the
+# strip between the notch and the south arm's top macros, beside the
+# detector pins that draw the FIFO. The rotation then stays with the FIFO,
+# and the wire to the staging words starts at a register.
+proc ::hold_fill_beat_registers {block} {
+  set registers [fill_beat_registers $block]
+  if {![llength $registers]} {
+    error "Fill beat registers: none found"
+  }
+  set die [$block getDieArea]
+  set x0 [expr {[$die xMax] / 2 + [ord::microns_to_dbu 50.0]}]
+  set y0 [expr {[$die yMax] / 2 - [ord::microns_to_dbu 140.0]}]
+  set columns [expr {int(ceil(sqrt([llength $registers])))}]
+  set index 0
+  foreach inst $registers {
+    set column [expr {$index % $columns}]
+    set row [expr {$index / $columns}]
+    $inst setLocation [expr {$x0 + [ord::microns_to_dbu [expr {4.8 * $column}]]}] [expr {$y0 + [ord::microns_to_dbu [expr {3.78 * $row}]]}]
+    $inst setPlacementStatus FIRM
+    incr index
+  }
+  puts [format "Fill beat registers: %d held at (%.1f, %.1f) um" [llength $registers] [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0]]
+}
+
+# Let the copies and the beat registers move again for legalization
 proc ::release_hub_copies {block} {
   set released 0
   dict for {unit copies} [hub_copy_groups $block] {
@@ -64,5 +106,9 @@ proc ::release_hub_copies {block} {
       incr released
     }
   }
-  puts "Hub copies: $released copies released"
+  foreach inst [fill_beat_registers $block] {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+  puts "Hub copies: $released copies and fill beat registers released"
 }

@@ -1,0 +1,90 @@
+Runs layout-34 to layout-36: the scheduler's readys and the fill's control at density 0.52
+===========================================================================================
+
+Layout-31 placed the hub at a target density of 0.52, with half of Metal2
+and Metal3 kept back over the hub for the global route, and cut the first
+detailed-route pass from 345,241 to 231,834 violations. Its global route
+stage ended at -0.545 ns, with three endpoints under zero:
+``u_sched.col_rq_ready`` (-0.55 ns), ``u_sched.row_rq_ready`` (-0.34 ns) and
+one fill register (-0.01 ns). These runs change the RTL at those paths and
+take the density and the reserve into the flow (``flow/config.mk``,
+``flow/global_route_pre.tcl``). Each ran from synthesis on 8 threads and
+was stopped in placement once its worst path was read.
+
+The scheduler's readys
+----------------------
+
+Read with placement parasitics on layout-31's database, the path to
+``col_rq_ready`` started at one of the sixteen copies of the registered
+column accept (``g_col_read[14].col_read_copy_q``), spent 1.0 ns in its
+fanout buffers, selected the flags of the two outcomes of the column
+request, ran through the window rule (about 20 gates) and two ranks of
+mux4 cells, and ended with 0.7 ns of wire to the port register at the
+south pins (-1.146 ns). The choice of each precomputed ready also read
+the port registers themselves, 1.2 mm from the scheduler.
+
+The RTL now computes the readys from both registered flag sets and
+selects by the accept after the window rule (two more copies of the
+accept do that), and the scheduler reads its own copies of the four ready
+registers (``rtl/sos_sched.sv``). The bench (7 of 7 runs), the depth-2
+runs and ``make model-xcheck`` pass unchanged (``set_cycles`` 2,053).
+
+Layout-34 showed that synthesis merged each port register into its copy,
+which carried keep, and the flow then held the merged register at the
+scheduler, 1.2 mm from its pin. Both now carry keep. In the netlist of
+layout-36 the port registers and all four copies stand apart; the two row
+copies are named after a wire of the pick logic
+(``u_sched.g_pick[0].col_first``, ``u_sched.g_wb_pick[2].row_wb_taken``), so
+the flow does not hold them at the scheduler as it holds the other copies.
+
+The fill's control
+------------------
+
+========  ======================================  ===========================  ===================
+Run       change                                  worst before placement       cause
+                                                  repair (placement RC)
+========  ======================================  ===========================  ===================
+layout-34 readys as above                         -8.586 ns, ``u_fill.head_q``  one head register
+                                                  to ``fill_done``             for 256 word
+                                                                               selects and the
+                                                                               issue control
+layout-35 each bank's issue registers take their  -6.485 ns, bank 0's copy to  synthesis merged
+          own copy of the queue head and phase    bank 4's copy                ``head_q`` into bank
+                                                                               0's copy
+layout-36 keep on the queue registers             -6.620 ns, FIFO read pointer  beat registers
+                                                  to ``shift_value_q[71]``     1.1 mm from the FIFO
+========  ======================================  ===========================  ===================
+
+In layout-34 the single ``head_q`` register drove 271 loads. Its path to
+``fill_done`` ran through four wire repeaters, the meta select and the
+issue condition, and placed at -8.586 ns before repair and still -6.279 ns
+after 1,500 repair iterations. In layout-35 the path started at bank 0's
+head copy, which had taken the place of ``head_q``. With keep on the queue
+registers (layout-36) the head no longer leads, and the worst path is the
+beat itself: from the FIFO's read pointer through the entry select, the
+track gather and the rotation to ``u_fill.shift_value_q[71]``, whose last
+1.6 ns are ten wire repeaters. After 500 repair iterations it still read
+-3.56 ns, and the run was stopped.
+
+The FIFO's read pointer and the beat registers stood far apart in both
+layout-31 and layout-36 (first global placement, ``3_3_place_gp.odb``):
+
+==========================  ==========================  ==========================
+Median place (um)           layout-31                   layout-36
+==========================  ==========================  ==========================
+``u_fifo.read_bin_q``       (3,046, 1,283)              (2,725, 1,279)
+``u_fill.shift_value_q``    (860, 654), x 54 to 2,832   (1,665, 927), x 66 to 3,161
+``u_fill.g_buffer`` words   (624, 597)                  (1,114, 688)
+==========================  ==========================  ==========================
+
+The beat registers follow their loads, the 1,024 staging flops spread
+over the south half. The flow now holds them 50 um east of and 140 um
+below the notch corner, where the specification places the fill,
+through the second global placement, as it holds the scheduler's and the
+readout's copies (``flow/hub_copies.tcl``, run layout-37).
+
+Not run
+-------
+
+None of the three runs went past placement, so no tree, global route or
+timing with the clock tree was measured for them.
