@@ -205,8 +205,9 @@ On the pipelined RTL (commit 9e5e2c1) a second control mutant survives:
 ``g_grant_copy[6].row_rd_q`` without its reset. While ``rst_n`` is low the
 copy takes its reset value from its input at every clock edge, so no bench
 run sees it. A run that asserts and releases ``rst_n`` between two ``clk``
-edges, while a row read is granted, would show it; that run is not written
-yet, and the survivor stays listed here.
+edges, while a row read is granted, was expected to show it, but a trial
+of such a run did not (see Known weaknesses), and the survivor stays listed
+here.
 
 The gate-level runs took the seven runs of ``design.json`` on the synthesized
 netlist from three random starts and from all ones. All 28 passed, in 93 s for
@@ -242,11 +243,132 @@ Both figures equal the reference model's at the same depth. The seven runs
 took 7.2 s in ``make bench``. Coverage, mutants and the gate-level runs above
 were not repeated at six cycles, so their figures are of the five-cycle RTL.
 
+Scheduler readys after their rework
+-----------------------------------
+
+Commit 9a1ebc9 computes the scheduler's next readys for both outcomes of the
+last column request. On that RTL the mutant check left three new control
+survivors (91, 93 and 112) beside the known 107. The stimulus below was added
+for them. The figures in this section come from ``signoff run
+signoff/sos.toml --only lock,design,bench,coverage,mutants`` on the RTL of
+commit 9a1ebc9.
+
+Last reads of a set
+~~~~~~~~~~~~~~~~~~~
+
+After a side has made its 256 x N reads of a set, its ``rq_ready`` must stay 0
+until the next swap. The decoders always have a write-back waiting when they
+make their last read, so on its own the scoreboard sees that read only with all
+four valids at 1. In every run except ``test=workload`` the decoder models
+therefore hold some of the other valids low in the cycle of each side's last
+read. The choice is the pattern (s + 3 x side) mod 8, where s is the number of
+swaps so far and side is 0 for the row and 1 for the column.
+
+=====  ============================================
+Value  Valid held low in the cycle of the last read
+=====  ============================================
+1      the side's own ``wb_valid``
+2      the other side's ``rq_valid``
+4      the other side's ``wb_valid``
+=====  ============================================
+
+Each run prints the patterns that it saw for each side and whether that side
+finished its reads ahead of the other. A run fails unless each side made a last
+read with its own ``wb_valid`` low. The row finishes first in ``test=pause``
+and ``test=collide``, and the column finishes first in every other run.
+
+Unused readys in set 2 of test=collide
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Set 2 adds two kinds of unused ready to its random gaps. Both are aimed at the
+readys that the scheduler precomputes for each combination of valids.
+
+* A side leaves its raised ready unused when a read of the other side alone in
+  that cycle would change the side's ready for the next cycle. The scoreboard
+  estimates this from the state after the cycle before, with the reader
+  checked first, and it ignores the write-backs issued in the cycle. The column
+  is then checked against the row's new reservation.
+* The row leaves its raised ready unused in the cycle after a column read that
+  lowered ``col_rq_ready``, while the column keeps requesting and both
+  write-backs are offered. The column is then checked first without a ready, so
+  ``row_rq_ready`` must stay at 1 if the row's read still fits.
+
+The run prints how often each case occurred. It fails unless the column's
+unused ready was changed by a row read at least once and the second case
+occurred at least once. The estimate is made only in ``test=collide``, because
+it costs time in every cycle in which both read readys are 1.
+
+Results
+~~~~~~~
+
+The mutant draw depends on the RTL alone, so the numbers stay the same from
+run to run.
+
+==================================  ===================  =========================
+Check                               Before               After
+==================================  ===================  =========================
+Survivor 91 (column shared ready)   survives             caught in ``collide``
+Survivor 93 (row ready with no      survives             caught in six runs
+reads left)
+Survivor 107 (grant copy reset)     survives             survives
+Survivor 112 (column buffer room)   survives             survives
+Mutant 25 (row shared ready)        caught in            caught in ``collide``
+                                    ``collide``          set 2
+                                    set 3
+Seven runs on RTL, ``make bench``   6.5 s                6.5 s
+Seven runs in sign-off's bench      6.40 s               6.75 s
+Control mutants caught              16 of 20             18 of 20
+Mutants over all modules            30 of 30             30 of 30
+Line and branch coverage            100%, 100%           100%, 100%
+``FIGURE set_cycles``, workload     2053                 2053
+``make model-xcheck``               PASS                 PASS (93,979 cycles,
+                                                         1,220,575 outputs)
+==================================  ===================  =========================
+
+Mutant 93 fails at the row's first last read that has its own ``wb_valid`` low,
+in every run except ``test=workload``, for example::
+
+  BENCH FAIL cycle 2734 row_rq_ready expected 0 seen 1 (Readys and Window rule)
+
+Mutant 91 fails in set 2 of ``test=collide``, in the one cycle in which a row
+read changed the column's unused ready::
+
+  BENCH FAIL cycle 7999 col_rq_ready expected 0 seen 1 (Readys and Window rule)
+
+Mutant 25 was caught by chance in set 3 before. Set 2 now takes a different
+number of cycles, so set 3 meets other random gaps and no longer catches it.
+The unused row ready next to a column without a ready catches it in set 2::
+
+  BENCH FAIL cycle 6668 row_rq_ready expected 1 seen 0 (Readys and Window rule)
+
+The host was shared with other work during these runs, so the times vary by
+about 10% (the unchanged ``test=workload`` took 0.93 s and 0.99 s in the two
+sign-off runs). Run one after the other on the same host, the old and the new
+testbench used 6.04 s and 6.13 s of processor time for the seven runs, the
+mean of three rounds. The bench limit of 7 s therefore has little margin.
+
 Known weaknesses
 ----------------
 
 These were found by the runs named and are not yet closed.
 
+* A row read changes the column's unused ready once in ``test=collide``, so the
+  catch of mutant 91 has no margin. If a change of the RTL's timing removes
+  that cycle, the run fails with ``check failed: column ready left unused and
+  then lowered or raised by a lone row read``. At ``WIN_DEPTH`` = 2 the
+  column's yield never fires, and the check passes on one such cycle that the
+  random gaps give.
+* Survivor 112 cannot be seen at the ports. It forces the column's buffer
+  room to 1 in cycles in which the column reads nothing, and in those cycles
+  the buffer always ends with at most one write-back. A buffer that starts the
+  cycle with two entries has ``wb_ready`` at 0 and issues one. A buffer with one
+  entry or none can take at most one write-back and issues the one that it
+  holds. The sign-off proof of this mutant ran out of time, so it is counted
+  as a survivor.
+* Survivor 107 was not caught. A trial run pulsed ``rst_n`` low for 1.5 ns
+  inside a ``clk`` cycle, at two places in the cycle, while the row read in
+  every cycle. Its port trace with the mutant equalled the trace without it,
+  so the trial is not part of the testbench.
 * Only 9 cycles of all runs (6 in ``collide``, 3 in ``pause``) have readys
   that differ between the row-first and the column-first order. The mutants
   of that logic which were drawn are caught, but another draw (``--seed``) may

@@ -223,6 +223,11 @@ module sos_tb;
   // Column held back only by the row's claim on a shared word in a full bank
   bit joint_full_hold;
 
+  // A lone read by either side that would change the other side's next ready, with and without that read
+  bit read_turns_ready[2];
+  bit ready_if_read[2];
+  bit ready_if_idle[2];
+
   // Events seen by the scoreboard
   int count_joint_first;
   int count_joint_mid;
@@ -236,6 +241,12 @@ module sos_tb;
   int count_reserve_stall;
   int count_handover;
   int count_order_changed;
+  int count_yields[2];
+  int count_row_idle_for_column;
+  int count_turned[2];
+  bit turned_seen[2][4];
+  bit last_read_seen[2][8];
+  bit last_read_ahead[2];
   int largest_occupancy;
   int set_cycles[$];
 
@@ -253,6 +264,11 @@ module sos_tb;
   bit writeback_gaps[2];
   bit even_gaps;
   bit slow_row_writebacks;
+  bit watch_lone_reads;
+  bit yield_to_reads;
+  bit row_idles_for_column;
+  bit column_read_before;
+  bit vary_last_reads;
   int pause_at_read[2];
   int pause_set[2];
   bit pause_hold[2];
@@ -482,6 +498,7 @@ module sos_tb;
     int second = 1 - first;
 
     joint_full_hold = 1'b0;
+    read_turns_ready = '{1'b0, 1'b0};
     for (int side = 0; side < 2; side++) begin
       exp_rq_ready[side] = 1'b0;
       exp_wb_ready[side] = 1'b0;
@@ -563,6 +580,69 @@ module sos_tb;
     end
     if (base[second] && !blocked[second] && fits_alone[second] && !fits[second])
       count_reserve_stall++;
+
+    // Note the reads that would change the other side's next ready
+    if (watch_lone_reads && exp_rq_ready[0] && exp_rq_ready[1])
+      for (int reader = 0; reader < 2; reader++) begin
+        ready_after_read(reader, position, need, ready_if_read[reader], ready_if_idle[reader]);
+        read_turns_ready[reader] = ready_if_read[reader] != ready_if_idle[reader];
+      end
+  endfunction
+
+  // The other side's ready after the next cycle, checked after the reader, if the reader alone reads in the next
+  // cycle and if neither side reads. Write-backs issued in that cycle are ignored, so both are estimates.
+  function automatic void ready_after_read(int reader, int position[2], int need[2][8], output bit if_read,
+                                           output bit if_idle);
+    int waiter = 1 - reader;
+    int moved[2] = position;
+    int shared_now[8];
+    int shared_next[8];
+    int reader_need[8];
+    bit reader_ready;
+
+    // Find the words that the two next positions share, before and after the read
+    moved[reader] = (position[reader] + 1) % POSITIONS;
+    shared_words(position, shared_now);
+    shared_words(moved, shared_next);
+
+    // Find the reader's next need and whether it can read again
+    reader_ready = reads_made[reader] + 1 < POSITIONS * active.iterations
+                   && tracker[reader].size() + 1 < TRACKER_DEPTH[reader] && wb_buffer[reader].size() <= 1;
+    for (int bank = 0; bank < 8; bank++)
+      reader_need[bank] = 0;
+    for (int lane = 0; lane < 8; lane++) begin
+      int index = access_word(reader, moved[reader], lane);
+      if (entry_valid[index])
+        reader_ready = 1'b0;
+      if (outstanding[waiter][index])
+        reader_need[bank_of(index)]++;
+    end
+    for (int bank = 0; bank < 8; bank++)
+      if (occupancy[bank] + need[reader][bank] + reader_need[bank] > WIN_DEPTH)
+        reader_ready = 1'b0;
+
+    // Check the other side against the reader's reservation in both cases
+    if_idle = 1'b1;
+    if_read = 1'b1;
+    for (int bank = 0; bank < 8; bank++) begin
+      int filled = occupancy[bank] + need[reader][bank] + need[waiter][bank] + shared_now[bank];
+      if (filled > WIN_DEPTH)
+        if_idle = 1'b0;
+      if (filled + (reader_ready ? reader_need[bank] + shared_next[bank] : 0) > WIN_DEPTH)
+        if_read = 1'b0;
+    end
+  endfunction
+
+  // Count by bank the words that a row position and a column position share
+  function automatic void shared_words(int position[2], output int count[8]);
+    for (int bank = 0; bank < 8; bank++)
+      count[bank] = 0;
+    for (int lane = 0; lane < 8; lane++) begin
+      int index = access_word(ROW_SIDE, position[0], lane);
+      for (int other = 0; other < 8; other++)
+        if (access_word(COLUMN_SIDE, position[1], other) == index)
+          count[bank_of(index)]++;
+    end
   endfunction
 
   // Scoreboard: one cycle of the active set
@@ -905,6 +985,9 @@ module sos_tb;
     bit taken;
     bit handover;
     bit held_by_row;
+    bit unused[2];
+    bit turns_before[2];
+    bit idle_before[2];
 
     // From a random start the outputs are unknown until an edge applies the reset, so judge from the third cycle
     bit judging = cycle >= 3;
@@ -971,6 +1054,22 @@ module sos_tb;
     end
     taken = exp_hd_valid && cur_hd_ready;
 
+    // Count an unused row ready next to a column that read in the cycle before and now requests without a ready
+    if (exp_rq_ready[0] && !cur_rq_valid[0] && cur_rq_valid[1] && !exp_rq_ready[1] && column_read_before
+        && cur_wb_valid[0] && cur_wb_valid[1])
+      count_row_idle_for_column++;
+    column_read_before = accept_read[1];
+
+    // Record the other valids at each side's last read of the set
+    for (int side = 0; side < 2; side++)
+      if (active_valid && accept_read[side] && reads_made[side] == POSITIONS * active.iterations - 1) begin
+        int other = 1 - side;
+        int pattern = {!cur_wb_valid[other], !cur_rq_valid[other], !cur_wb_valid[side]};
+        last_read_seen[side][pattern] = 1'b1;
+        if (reads_made[other] + int'(accept_read[other]) < POSITIONS * active.iterations)
+          last_read_ahead[side] = 1'b1;
+      end
+
     // Writes take effect before the reads of the same cycle
     issue_writebacks(issue);
     accept_reads(accept_read, issue);
@@ -1000,7 +1099,46 @@ module sos_tb;
     // An unused row ready passes the first check to the column for one cycle
     handover = exp_rq_ready[0] && !cur_rq_valid[0];
     held_by_row = joint_full_hold;
+    for (int side = 0; side < 2; side++) begin
+      unused[side] = exp_rq_ready[side] && !cur_rq_valid[side];
+      turns_before[side] = read_turns_ready[side];
+      idle_before[side] = ready_if_idle[side];
+    end
     next_outputs(handover);
+
+    // Count a side that left its ready unused while the other side's lone read changed its next ready
+    for (int reader = 0; reader < 2; reader++)
+      if (turns_before[reader] && accept_read[reader] && unused[1 - reader]
+          && exp_rq_ready[1 - reader] != idle_before[reader]) begin
+        count_turned[1 - reader]++;
+        turned_seen[1 - reader][{cur_wb_valid[1], cur_wb_valid[0]}] = 1'b1;
+      end
+
+    // Leave the row's ready unused after a column read that lowers the column's ready, with both write-backs offered
+    if (row_idles_for_column && exp_rq_ready[0] && !exp_rq_ready[1] && accept_read[1] && drive_rq_valid[1]
+        && drive_wb_valid[0] && drive_wb_valid[1])
+      drive_rq_valid[0] = 1'b0;
+
+    // Leave one ready unused when the other side's lone read would change it
+    if (yield_to_reads && drive_rq_valid[0] && drive_rq_valid[1])
+      for (int reader = 0; reader < 2; reader++)
+        if (read_turns_ready[reader] && drive_rq_valid[reader]) begin
+          drive_rq_valid[1 - reader] = 1'b0;
+          count_yields[1 - reader]++;
+        end
+
+    // Drop a different choice of the other valids in the cycle of each side's last read in each set
+    if (vary_last_reads && active_valid)
+      for (int side = 0; side < 2; side++)
+        if (reads_made[side] == POSITIONS * active.iterations - 1 && exp_rq_ready[side] && drive_rq_valid[side]) begin
+          int pattern = (sets_swapped + 3 * side) % 8;
+          if (pattern[0])
+            drive_wb_valid[side] = 1'b0;
+          if (pattern[1])
+            drive_rq_valid[1 - side] = 1'b0;
+          if (pattern[2])
+            drive_wb_valid[1 - side] = 1'b0;
+        end
     if (handover && held_by_row && exp_rq_ready[1]) begin
       count_handover++;
       $display("cycle %0d: hand-over seen, the row left its ready unused on a shared word in a full bank and col_rq_ready rises",
@@ -1375,8 +1513,37 @@ module sos_tb;
              count_blocked, count_window_stall, count_reserve_stall, largest_occupancy, WIN_DEPTH);
     $display("events: hand-overs %0d, column-first cycles with other readys than the row-first order %0d",
              count_handover, count_order_changed);
+    $display("events: row ready left unused next to a column without a ready after its read %0d",
+             count_row_idle_for_column);
+    for (int side = 0; side < 2; side++)
+      $display("events: %s ready left unused for a lone read of the other side %0d, changed by the read %0d, %s %p",
+               side_name(side), count_yields[side], count_turned[side], "by write-back valids (none, row, col, both)",
+               turned_seen[side]);
+    for (int side = 0; side < 2; side++) begin
+      string order = "never ahead of";
+      if (last_read_ahead[side])
+        order = "once ahead of";
+      $display("events: %s last reads with these valids low (1 own write-back, 2 other request, 4 other write-back):%s",
+               side_name(side), pattern_list(last_read_seen[side]));
+      $display("events: %s %s the other side", side_name(side), order);
+    end
     $display("set_cycles per set: %p", set_cycles);
+    if (vary_last_reads)
+      for (int side = 0; side < 2; side++)
+        require(last_read_seen[side][1] || last_read_seen[side][3] || last_read_seen[side][5] || last_read_seen[side][7],
+                $sformatf("%s last read of a set with its own write-back valid low", side_name(side)));
   endtask
+
+  // List the patterns seen, as numbers
+  function automatic string pattern_list(bit seen[8]);
+    string text = "";
+    for (int pattern = 0; pattern < 8; pattern++)
+      if (seen[pattern])
+        text = {text, $sformatf(" %0d", pattern)};
+    if (text == "")
+      return " none";
+    return text;
+  endfunction
 
   function automatic void require(bit condition, string text);
     if (condition)
@@ -1397,6 +1564,7 @@ module sos_tb;
   endtask
 
   task automatic run_collide();
+    watch_lone_reads = 1'b1;
     add_config(config_word(2, 2));
     repeat (5) add_set();
     while (sets_swapped < 2)
@@ -1411,12 +1579,16 @@ module sos_tb;
     decoder_gaps[1] = 1'b0;
 
     // Set 2 has the next format's column latency. Gaps in the row's requests hand the first check to the
-    // column, and gaps in the column's write-backs keep the windows full.
+    // column, and gaps in the column's write-backs keep the windows full. A side leaves its ready unused whenever
+    // the other side's read in that cycle would change that ready in the next cycle. The row also leaves its ready
+    // unused when the column has just read and lost its ready, so that the column is checked first without a ready.
     column_latency = 24;
     while (sets_swapped < 3)
       @(cycle_done);
     decoder_gaps[0] = 1'b1;
     writeback_gaps[1] = 1'b1;
+    yield_to_reads = 1'b1;
+    row_idles_for_column = 1'b1;
 
     // Sets 3 and 4 drop each of the four valids in half the cycles, so that every combination of valids meets
     // the readys with the windows full. In set 4 the row's write-backs are slower still, so that its tracker
@@ -1425,6 +1597,8 @@ module sos_tb;
       @(cycle_done);
     decoder_gaps[0] = 1'b0;
     writeback_gaps[1] = 1'b0;
+    yield_to_reads = 1'b0;
+    row_idles_for_column = 1'b0;
     even_gaps = 1'b1;
     while (!(active_valid && active.id == 3 && decode_ended))
       @(cycle_done);
@@ -1435,6 +1609,8 @@ module sos_tb;
     require(count_bank_pair >= 1, "entries of both sides in one bank in one cycle");
     require(count_read_and_writeback >= 1, "read and write-back accepted in one cycle");
     require(largest_occupancy >= 1, "collision entries taken");
+    require(count_row_idle_for_column >= 1, "row ready left unused while the column requests without a ready after its read");
+    require(count_turned[1] >= 1, "column ready left unused and then lowered or raised by a lone row read");
   endtask
 
   task automatic run_pause();
@@ -1671,9 +1847,22 @@ module sos_tb;
     count_reserve_stall = 0;
     count_handover = 0;
     count_order_changed = 0;
+    count_yields = '{0, 0};
+    count_row_idle_for_column = 0;
+    column_read_before = 1'b0;
+    count_turned = '{0, 0};
+    foreach (turned_seen[side, index])
+      turned_seen[side][index] = 1'b0;
+    foreach (last_read_seen[side, pattern])
+      last_read_seen[side][pattern] = 1'b0;
+    last_read_ahead = '{1'b0, 1'b0};
     handover_armed = 1'b0;
     even_gaps = 1'b0;
     slow_row_writebacks = 1'b0;
+    watch_lone_reads = 1'b0;
+    yield_to_reads = 1'b0;
+    row_idles_for_column = 1'b0;
+    vary_last_reads = test_name != "workload";
     handover_pauses = 0;
     handover_setup = SETUP_OFF;
     failed = 1'b0;
