@@ -533,9 +533,9 @@ to R6-9) from runs layout-19g to layout-37.
      - The readys are computed from both registered flag sets and picked by
        the accept after the window rule; the scheduler reads its own copies
        of the ready registers, and keep stops synthesis from merging the
-       port registers into them. Each fill bank selects its staging word
-       with its own copy of the queue head and phase, and takes the track
-       count from a copy of its own; the beat registers are held beside the
+       port registers into them. Each pair of neighbouring fill banks
+       selects its staging words with its own copy of the queue head and
+       phase, and takes the track count from a copy of its own; the beat registers are held beside the
        FIFO through the second global placement. Function unchanged (bench,
        depth-2 runs, model cross-check).
      - ``runs/layout-34.rst`` (layout-34 to layout-37)

@@ -96,9 +96,9 @@ clock tree). A buffer whose last beat is taken in cycle t can issue from
 cycle t + 2, one cycle later than before. The fill is paced by the
 detector stream, so the set's completion moves by at most that cycle.
 
-Each bank's issue registers select their staging word with their own
-copies of the queue head and phase, so the head register serves only the
-issue control. With one head register for the 256 word selects and the
+The issue registers of each pair of neighbouring banks select their
+staging words with a copy of the queue head and phase of their own, so the
+head register serves only the issue control. With one head register for the 256 word selects and the
 control, its path to ``fill_done`` ran through 1 mm and more of wire and
 was the worst of the design before placement repair (-8.586 ns, run
 layout-34). The interlock limit of the head's phase is decoded a cycle
@@ -435,8 +435,10 @@ registers (``shift_value_q``, ``shift_enable_q``) are held at those places
 through the second global placement (``flow/hub_copies.tcl``). Placed
 freely, the beat registers followed the staging words that they load and
 stood 1.1 to 2.3 mm from the FIFO's read pointer (runs layout-31 and
-layout-36). Each bank's staging words take the set's track count from a
-copy of their own, which is placed with them.
+layout-36). The staging words of each pair of neighbouring banks take the
+set's track count from a copy of their own, which is placed with them. The
+copies are shared by pairs so that the 18 clk scan chains stay within 700
+flops, one of them within 699 for revision B.
 
 =============  ============  =========  ==========  ===========  ======  ======
 Tile           Mouth (um)    Row port   Column      Scheduler    Fill    Hard

@@ -184,12 +184,13 @@ module sos_fill (
     end
   end
 
-  // Copy the track count for each bank's staging words
+  // Copy the track count for each pair of neighbouring banks
   // The eight copies were one vector register, which synthesis merged into
   // one, and its decode fanned out to all 1,024 staging flops: from the
   // beat registers at the FIFO that path placed at -1.015 ns (run
-  // layout-37). Each copy is a scalar register with keep.
-  for (genvar bank = 0; bank < 8; bank++) begin : g_tracks_copy
+  // layout-37). Each copy is a scalar register with keep. Two neighbouring
+  // banks share one, so that the clk scan chains stay within 700 flops.
+  for (genvar pair = 0; pair < 4; pair++) begin : g_tracks_copy
     logic [1:0] tracks_copy_q;
 
     (* keep *)
@@ -201,7 +202,8 @@ module sos_fill (
       end
     end
 
-    assign shift_tracks[bank] = tracks_copy_q;
+    assign shift_tracks[2*pair]   = tracks_copy_q;
+    assign shift_tracks[2*pair+1] = tracks_copy_q;
   end
 
   // Shift the new values into the staging words
@@ -315,21 +317,18 @@ module sos_fill (
   // cycle later, so it cannot issue yet when it is the only one queued.
   assign issue = count_q != 2'd0 && !(count_q == 2'd1 && complete_q) && !fill_done && (!ro_needed || ro_count > {1'b0, limit_q});
 
-  for (genvar bank = 0; bank < 8; bank++) begin : g_issue_bank
-    logic [2:0]       lane;
-    logic             bank_valid;
-    logic [7:0]       address;
-    logic             out_clk;
-    logic [3:0][31:0] bank_words;
-    logic [7:0]       address_q;
-    logic [31:0]      data_q;
-    logic             head_copy_q;
-    logic             phase_copy_q;
+  // Copy the queue head and phase for the word selects of each pair of
+  // neighbouring banks
+  // The single head register drove the 256 word selects of all banks as
+  // well as the issue control, and placed 1 mm and more from both; its
+  // path to fill_done was the worst before placement repair (-8.586 ns).
+  logic [3:0] head_copy;
+  logic [3:0] phase_copy;
 
-    // Copy the queue head and phase for this bank's word select
-    // The single head register drove the 256 word selects of all banks as
-    // well as the issue control, and placed 1 mm and more from both; its
-    // path to fill_done was the worst before placement repair (-8.586 ns).
+  for (genvar pair = 0; pair < 4; pair++) begin : g_issue_copy
+    logic head_copy_q;
+    logic phase_copy_q;
+
     (* keep *)
     always_ff @(posedge clk or negedge rst_sync_n) begin
       if (!rst_sync_n) begin
@@ -340,6 +339,19 @@ module sos_fill (
         phase_copy_q <= phase_q ^ issue;
       end
     end
+
+    assign head_copy[pair]  = head_copy_q;
+    assign phase_copy[pair] = phase_copy_q;
+  end
+
+  for (genvar bank = 0; bank < 8; bank++) begin : g_issue_bank
+    logic [2:0]       lane;
+    logic             bank_valid;
+    logic [7:0]       address;
+    logic             out_clk;
+    logic [3:0][31:0] bank_words;
+    logic [7:0]       address_q;
+    logic [31:0]      data_q;
 
     assign lane       = 3'(bank) - issue_rotate;
     assign bank_words = stage_word[bank];
@@ -371,7 +383,7 @@ module sos_fill (
 
     always_ff @(posedge out_clk) begin
       address_q <= address;
-      data_q    <= bank_words[{head_copy_q, phase_copy_q}];
+      data_q    <= bank_words[{head_copy[bank/2], phase_copy[bank/2]}];
     end
 
     assign fill_wr_addr[8*bank +: 8]  = address_q;

@@ -178,11 +178,11 @@ module sos_sched #(
   // column valid off the wide next-state logic.
   flags_t      flags_pair_q [2];
   flags_t      flags;
-  logic [17:0] col_read_copies;
+  logic [15:0] col_read_copies;
 
   // Pick each flag bit with one of sixteen copies of the registered accept,
   // so that no copy drives more than a few selects. The last two copies
-  // select the readys.
+  // also select the readys.
   for (genvar i = 0; i < $bits(flags_t); i++) begin : g_flags_bit
     assign flags[i] = col_read_copies[i % 16] ? flags_pair_q[1][i] : flags_pair_q[0][i];
   end
@@ -796,8 +796,8 @@ module sos_sched #(
       assign col_next[outcome] = (~col_first & row_alone) ? col_shared : col_alone;
     end
 
-    assign row_rq_pick[valids] = swap_now | row_next[col_read_copies[16]];
-    assign col_rq_pick[valids] = swap_now | col_next[col_read_copies[17]];
+    assign row_rq_pick[valids] = swap_now | row_next[col_read_copies[14]];
+    assign col_rq_pick[valids] = swap_now | col_next[col_read_copies[15]];
   end
 
   // Pick write-back readys per side
@@ -1341,7 +1341,7 @@ module sos_sched #(
   end
 
   // Replicate the registered column accept
-  for (genvar copy = 0; copy < 18; copy++) begin : g_col_read
+  for (genvar copy = 0; copy < 16; copy++) begin : g_col_read
     logic col_read_copy_q;
 
     (* keep *)

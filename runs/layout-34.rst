@@ -24,8 +24,8 @@ south pins (-1.146 ns). The choice of each precomputed ready also read
 the port registers themselves, 1.2 mm from the scheduler.
 
 The RTL now computes the readys from both registered flag sets and
-selects by the accept after the window rule (two more copies of the
-accept do that), and the scheduler reads its own copies of the four ready
+selects by the accept after the window rule (two of the sixteen accept
+copies do that too), and the scheduler reads its own copies of the four ready
 registers (``rtl/sos_sched.sv``). The bench (7 of 7 runs), the depth-2
 runs and ``make model-xcheck`` pass unchanged (``set_cycles`` 2,053).
 
@@ -82,6 +82,17 @@ over the south half. The flow now holds them 50 um east of and 140 um
 below the notch corner, where the specification places the fill,
 through the second global placement, as it holds the scheduler's and the
 readout's copies (``flow/hub_copies.tcl``, run layout-37).
+
+Scan chains
+-----------
+
+The copies added 43 clk flops. On commit 38e7c29 the floorplan check in
+CI failed: the 12,615 clk flops made 18 chains of 700 and 701 flops
+against the limit of 700, with none of 699 for revision B's flop. The fill
+banks now share their copies of the queue head, phase and track count by
+neighbouring pairs, and the scheduler's readys take two of the sixteen
+existing accept copies, which leaves 12,597 clk flops (about 700 and 699
+a chain).
 
 Not run
 -------

@@ -25,19 +25,24 @@ of commit 6ba33fa, flow of commit ad0a7f3, `runs/layout-6.rst`), whose whole
 `signoff run signoff/sos.toml --record` at commit 6ac3591 ended SIGNOFF OPEN
 (`runs/layout-6-signoff.txt`, `runs/signoff.csv`); it is still the latest
 routed database. The RTL has since been pipelined for the long wires and the
-floorplan laid out again. The current flow has been taken through placement,
-the clock tree and global routing. Run layout-33 (flow of commit b1df5f2's
-clock-rule order on layout-28b's tree, RTL of commit 051d2b7,
-`runs/layout-33.rst`) is the current flow's run: its global route stage
-sets the clock nets' wide rule before its repairs and ends at -0.167 ns
-setup (TNS -0.2 ns) and +0.079 ns hold, with no overflow, and its database
-reads back the same. The detailed router's first pass on this placement
-leaves about 345,000 violations (layout-29n, R6-4). Spreading the hub's
-cells (placement density 0.52) with half of Metal2 and Metal3 kept back in
-the hub for the global route cut that to 231,834 and the next pass to
-123,238 (layout-31, `runs/layout-31.rst`), but the stage then ends at
--0.545 ns setup; that placement is a trial and not in the flow. No detailed
-route of the pipelined RTL has run to its end.
+floorplan laid out again. No detailed route of the pipelined RTL has run to
+its end.
+
+The current flow (commit 5b98c43, RTL of commit 64bc444) places the hub at
+a density of 0.52 and keeps half of Metal2 and Metal3 back over the hub for
+the global route, which cut the detailed router's first pass from 345,241 to
+231,834 violations (layout-31, `runs/layout-31.rst`). The scheduler's readys
+and the fill's control were reworked for it (`runs/layout-34.rst`): the
+ready registers now place with slack (+0.064 ns and +0.138 ns, layout-38),
+and layout-39 places at -0.777 ns (TNS -2.7 ns) and ends its tree at
+-0.831 ns, the best figures at this density. Its global route stage is
+RESULT39. Layout-37, with the beat registers held but the rest of the fill
+as before, ended its global route stage's setup repair at -0.190 ns (TNS
+-0.2 ns) but with 391 hold misses over 0.2 ns at the start of the hold
+repair, the worst at SRAM enables of the south arm's top macros (RESULT37).
+The detailed route now runs one pass at a time and can be saved and
+continued across runs (`flow/detail_route_steps.tcl`,
+`runs/route-steps-1.rst`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -99,7 +104,10 @@ Closed:
   and agrees with the reference model in every cycle (`make model-xcheck`:
   94,002 cycles, 1,220,874 outputs). Every SRAM pin saw the same values in
   the same cycles before and after commit f8dd8fa, over all seven runs.
-  Coverage 100% of lines and branches, mutants 29 of 30 and 19 of 20.
+  Coverage 100% of lines and branches, mutants 29 of 30 and 19 of 20
+  (RTL of commit 9e5e2c1); on the reworked scheduler (commit 9a1ebc9) 30 of
+  30 and 18 of 20 with the testbench of commit 38e7c29
+  (`doc/verification.rst`).
 * The floorplan is laid out from the data flow (`doc/specification.rst`,
   Floorplan): south tiles as MX and R0 pairs whose level channels open west
   into the hub, so Metal2 reaches every south pin along its own direction
@@ -158,6 +166,15 @@ Closed:
   have (stage 40 min against 82). Where the router stops inside a repair,
   the stage routes every net again and repeats the repair (R6-7; layout-32
   went on past GRT-0229 that way).
+* The scheduler's next readys are picked by the registered column accept
+  after the window rule, and the scheduler reads its own copies of the
+  ready registers; each pair of the fill's banks has its own copies of the
+  queue head, phase and track count, its interlock limit is registered a cycle
+  ahead, and its beat registers are held beside the FIFO (R6-8,
+  `runs/layout-34.rst`). Placed at density 0.52, the ready registers went
+  from about -1.1 ns (layout-31) to +0.064 ns and +0.138 ns (layout-38),
+  and the whole design from -0.948 ns to -0.777 ns (layout-39). Function
+  unchanged: bench 7 of 7, depth-2 runs and `make model-xcheck` pass.
 * `make wire-delay` measures the buffered wire at slow: 0.19 ns/mm on
   Metal5, 0.24 on Metal4, 0.34 on Metal3 (sg13g2_buf_16 every 1 mm).
   `make route-trial` reports a placed database's global-route overflow by
@@ -178,30 +195,22 @@ Open:
   SIGNOFF OPEN; every failing item stands in `signoff/pending` with its
   figure: setup -6.363 ns, hold, clock slew, electrical, 1,316 antenna
   nets, 96 LVS shorts, DRC markers and 1,401 routing markers.
-* The pipelined RTL has not been routed in detail. Layout-33's global
-  route stage meets the bars for it (-0.167 ns setup, +0.079 ns hold, no
-  overflow), but hold keeps less than its 0.10 ns margin, and the one
-  endpoint under zero is `u_sched.col_rq_ready`, about 20 gates of the
-  scheduler's ready logic and a wire to the port register at its pin.
-* Detailed routing overloads Metal2 (R6-4). On layout-28's placement the
-  first pass leaves 339,211 to 345,241 violations (layout-28d, layout-29n)
-  and takes 1.5 to 2 hours on 7 to 8 threads; with the reserve for pin
-  access from `signoff help closing` the same global route overflows by
-  27,983 at the tile channels' mouths (`runs/layout-28d.rst`). The hub's
-  rows are 60% full on average, but placement at a density of 0.70 leaves
-  a sixth of the hub empty and over half of it more than 70% full, and
-  the markers grow with the density (`runs/layout-31.rst`). Placed at 0.52
-  with half of Metal2 and Metal3 kept back over the hub for the global
-  route (layout-31), the first pass leaves 231,834 and the second 123,238,
-  but the stage ends at -0.545 ns setup (`u_sched.col_rq_ready` and
-  `row_rq_ready`), so that placement is not in the flow. Layout-32 (the
-  north-west tiles 87 rows higher, density 0.50, a trial against the
-  floorplan's own rule) leaves 186,275 after the first pass and ends the
-  stage at -0.411 ns (the fill's control). Layout-31's passes 1 to 3 left
-  123,238, 110,101 and 62,033 (49 min for the last on 10 threads); no run has gone to the end of detailed
-  routing. A placement at density 0.60 (layout-30) stopped
-  with DPL-0017 on a tie cell at a channel's corner; the runs at 0.52 and
-  0.50 did not.
+* The pipelined RTL has not been routed in detail. No run of the current
+  flow meets the global route stage's bars yet: layout-39 ends at
+  RESULT39S, and layout-37 met the setup bar (-0.190 ns) but not hold
+  (RESULT37S). The global-route figures of these runs move by more than
+  0.5 ns between runs whose placements differ only slightly (layout-37 to
+  layout-39), most at the fill's control, the scheduler's column ready and
+  the SRAM inputs of the south arm's top macros.
+* Detailed routing overloads Metal2 (R6-4). Placement at 0.52 with the hub
+  reserve, now in the flow, left 231,834 violations after the first pass
+  on layout-31 (against 339,211 to 345,241 at 0.70). The detailed route
+  now runs pass by pass (R6-9): a pass over every net with eight maze
+  rounds left 601 violations in the first half of layout-31's die where
+  the stock second pass left 123,238 over all of it, but that pass was
+  stopped at half, and no route has run through the script to its end.
+  A route that is continued from a saved database spends one such pass
+  on the restart, because the router keeps no violation markers in it.
 * Repair nets that join a south band to another cross a macro row (R5-3):
   on layout-27 a placement-repair buffer of the FIFO's read path stood in
   the upper tile channel, and the route went round by the west end
@@ -219,10 +228,12 @@ Open:
   (GRT-0273) and restarted its overflow loop each time. The global route
   therefore does not reserve the wider tracks.
 * Rev B's detailed route, final report, GDS and whole sign-off have not been
-  run; its views wait for that database. A new mutant survives in the
-  pipelined RTL (`g_grant_copy[6].row_rd_q` without its reset), and the
-  earlier one (`flags_pair_q` without its reset) stays; both are listed in
-  `doc/verification.rst`.
+  run; its views wait for that database. Two control mutants survive on the
+  reworked scheduler: `g_grant_copy[6].row_rd_q` without its reset (a
+  reset-pulse trial did not show it) and `col_room_idle_q` stuck at 1 in
+  one valid combination (argued equivalent at the ports; its proof ran out
+  of time). Both are listed in `doc/verification.rst`, and the bench's
+  seven runs take 6.75 s against their 7 s limit on a busy host.
 * Release 1.0 is not tagged: no clean `make signoff` has run.
 
 ## Tools you need
