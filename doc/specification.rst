@@ -102,8 +102,10 @@ head register serves only the issue control. With one head register for the 256 
 control, its path to ``fill_done`` ran through 1 mm and more of wire and
 was the worst of the design before placement repair (-8.586 ns, run
 layout-34). The interlock limit of the head's phase is decoded a cycle
-ahead, from the next head's record and the next phase, into a register
-that the issue compares with ``ro_count``. A record written in a cycle
+ahead into a register that the issue compares with ``ro_count``. Both
+outcomes of the issue (the same head and phase, or the next phase and,
+after phase 1, the other buffer's record) are decoded beside the issue,
+which picks one. A record written in a cycle
 belongs to a buffer that cannot issue in the next, so that register is
 never stale when it is used.
 

@@ -279,31 +279,46 @@ module sos_fill (
   end
 
   // Take the highest address of the next cycle's phase as its interlock
-  // limit, a cycle ahead
+  // limit, a cycle ahead, for both outcomes of the issue
   // With the limit decoded from the head's record in the issue cycle, the
   // issue decision ran about 20 gates before its wire to the banks' copies
-  // of the head and phase (-1.424 ns placed, run layout-38). The record of
-  // a buffer is written when its last beat is taken, and the buffer cannot
-  // issue in the next cycle, so the limit taken from the records a cycle
-  // early is never stale when the issue uses it.
-  logic       head_next;
-  logic       phase_next;
-  logic [1:0] next_tracks;
-  logic [7:2] next_block;
+  // of the head and phase (-1.424 ns placed, run layout-38). Decoded from
+  // the next head's record behind the issue, it made the register's own
+  // path the worst at global route (-1.04 ns, run layout-39), so both
+  // outcomes are decoded beside the issue and the issue picks one. The
+  // record of a buffer is written when its last beat is taken, and the
+  // buffer cannot issue in the next cycle, so the limit taken from the
+  // records a cycle early is never stale when the issue uses it.
+  logic [7:0] limit_idle;
+  logic [7:0] limit_issue;
   logic [7:0] limit_next;
 
-  assign head_next   = head_q ^ free;
-  assign phase_next  = phase_q ^ issue;
-  assign next_tracks = meta_tracks_q[head_next];
-  assign next_block  = meta_block_q[head_next][7:2];
-
   always_comb begin
-    case (next_tracks)
-      TRACKS_16: limit_next = {next_block[7:5], phase_next, 3'b111, next_block[4]};
-      TRACKS_8:  limit_next = {next_block[7:4], 3'b111, next_block[3]};
-      default:   limit_next = {next_block[7:3], 2'b11, next_block[2]};
+    case (head_tracks)
+      TRACKS_16: limit_idle = {head_block[7:5], phase_q, 3'b111, head_block[4]};
+      TRACKS_8:  limit_idle = {head_block[7:4], 3'b111, head_block[3]};
+      default:   limit_idle = {head_block[7:3], 2'b11, head_block[2]};
     endcase
   end
+
+  // Issue in phase 1 frees the head, so the next record is the other one
+  logic       issue_head;
+  logic [1:0] issue_tracks;
+  logic [7:2] issue_block;
+
+  assign issue_head   = head_q ^ phase_q;
+  assign issue_tracks = meta_tracks_q[issue_head];
+  assign issue_block  = meta_block_q[issue_head][7:2];
+
+  always_comb begin
+    case (issue_tracks)
+      TRACKS_16: limit_issue = {issue_block[7:5], ~phase_q, 3'b111, issue_block[4]};
+      TRACKS_8:  limit_issue = {issue_block[7:4], 3'b111, issue_block[3]};
+      default:   limit_issue = {issue_block[7:3], 2'b11, issue_block[2]};
+    endcase
+  end
+
+  assign limit_next = issue ? limit_issue : limit_idle;
 
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
