@@ -297,12 +297,12 @@ flow adds in a channel join its region before each legalization
 The tiles of the two arms are laid out differently, each so that its channel
 opens toward the hub:
 
-===========  ===========  ==========================================  =================
-Arm          Banks        Macros and channel                          Mouth faces
-===========  ===========  ==========================================  =================
+===========  ===========  ===========================================  =================
+Arm          Banks        Macros and channel                           Mouth faces
+===========  ===========  ===========================================  =================
 north-west   0 to 3       R90 and MXR90 side by side, channel upright  south, the hub
 south        4 to 7       MX below, R0 above, channel level            west, the hub
-===========  ===========  ==========================================  =================
+===========  ===========  ===========================================  =================
 
 In the north-west arm the four tiles stand in a row, flush with the core's
 west edge, with their bottom ends 20 um above the arm's lower edge
@@ -356,13 +356,13 @@ readout's sign bits), and the window's change for the merge (5 bits a lane, 80
 bits). Repair buffers and split
 nets are allowed for with a factor of 1.25. So about 365 nets cross each mouth.
 
-=============  =====================  ==========  ==============  ========
-Channel        Layers across mouth    Tracks/um   Nets            Use
-=============  =====================  ==========  ==============  ========
-north-west     Metal2, Metal4 (up)    3.84        365 / 133.44    71%
-south, west    Metal3, Metal5 (level) 3.77        730 / 332.64    58%
-south, east    Metal3, Metal5 (level) 3.77        365 / 332.64    29%
-=============  =====================  ==========  ==============  ========
+=============  ======================  ==========  ==============  ========
+Channel        Layers across mouth     Tracks/um   Nets            Use
+=============  ======================  ==========  ==============  ========
+north-west     Metal2, Metal4 (up)     3.84        365 / 133.44    71%
+south, west    Metal3, Metal5 (level)  3.77        730 / 332.64    58%
+south, east    Metal3, Metal5 (level)  3.77        365 / 332.64    29%
+=============  ======================  ==========  ==============  ========
 
 The project's track grid (``flow/tracks.tcl``, ``flow/global_route_pre.tcl``)
 has a Metal2 track every 0.48 um with 15% kept for pin access (1.77 per um),

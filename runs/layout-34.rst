@@ -1,4 +1,4 @@
-Runs layout-34 to layout-36: the scheduler's readys and the fill's control at density 0.52
+Runs layout-34 to layout-40: the scheduler's readys and the fill's control at density 0.52
 ===========================================================================================
 
 Layout-31 placed the hub at a target density of 0.52, with half of Metal2
@@ -40,20 +40,13 @@ the flow does not hold them at the scheduler as it holds the other copies.
 The fill's control
 ------------------
 
-========  ======================================  ===========================  ===================
-Run       change                                  worst before placement       cause
-                                                  repair (placement RC)
-========  ======================================  ===========================  ===================
-layout-34 readys as above                         -8.586 ns, ``u_fill.head_q``  one head register
-                                                  to ``fill_done``             for 256 word
-                                                                               selects and the
-                                                                               issue control
-layout-35 each bank's issue registers take their  -6.485 ns, bank 0's copy to  synthesis merged
-          own copy of the queue head and phase    bank 4's copy                ``head_q`` into bank
-                                                                               0's copy
-layout-36 keep on the queue registers             -6.620 ns, FIFO read pointer  beat registers
-                                                  to ``shift_value_q[71]``     1.1 mm from the FIFO
-========  ======================================  ===========================  ===================
+=========  ===========================================================================  =====================================================  ============================================================
+Run        change                                                                       worst before placement repair (placement RC)           cause
+=========  ===========================================================================  =====================================================  ============================================================
+layout-34  readys as above                                                              -8.586 ns, ``u_fill.head_q`` to ``fill_done``          one head register for 256 word selects and the issue control
+layout-35  each bank's issue registers take their own copy of the queue head and phase  -6.485 ns, bank 0's copy to bank 4's copy              synthesis merged ``head_q`` into bank 0's copy
+layout-36  keep on the queue registers                                                  -6.620 ns, FIFO read pointer to ``shift_value_q[71]``  beat registers 1.1 mm from the FIFO
+=========  ===========================================================================  =====================================================  ============================================================
 
 In layout-34 the single ``head_q`` register drove 271 loads. Its path to
 ``fill_done`` ran through four wire repeaters, the meta select and the
@@ -82,6 +75,44 @@ over the south half. The flow now holds them 50 um east of and 140 um
 below the notch corner, where the specification places the fill,
 through the second global placement, as it holds the scheduler's and the
 readout's copies (``flow/hub_copies.tcl``, run layout-37).
+
+Tree and global route
+---------------------
+
+Layout-37 to layout-39 ran on through the tree and the global route stage
+(flow of commit 5b98c43 in draft, 8, 6 and 7 threads side by side). Each
+row adds one change to the one above it.
+
+=========  ================================================  ====================  ===================  ======================================  =======================  ===========================
+Run        change                                            placed WNS, TNS (ns)  tree WNS, hold (ns)  first route: setup WNS, TNS; hold (ns)  after setup repair (ns)  stage end: setup; hold (ns)
+=========  ================================================  ====================  ===================  ======================================  =======================  ===========================
+layout-31  density 0.52, earlier RTL                         -0.948, -14.3         -1.195               -0.961, -14.2; -0.346                   -0.545, -0.9             -0.545; +0.076
+layout-37  beat registers held, keep on the queue registers  -1.015, -66.9         -1.364, +0.028       -0.947, -35.8; -1.754                   -0.190, -0.2             -0.967 (TNS -12.8); +0.065
+layout-38  per-bank track copies                             -1.424, -17.5         -1.349, +0.019       -1.854, -44.7; -1.393                   -0.563, -5.2             stopped in the hold repair
+layout-39  limit registered a cycle ahead                    -0.777, -2.7          -0.831, +0.021       -2.988, -48.2; -0.441                   -1.124, -3.3             -1.123, TNS -3.5; +0.069
+=========  ================================================  ====================  ===================  ======================================  =======================  ===========================
+
+All three routes ended with no overflow. In layout-37 the setup repair
+reached -0.190 ns (the router stopped once with GRT-0229 and every net was
+routed again), but the first route's hold was -1.754 ns, with 391
+endpoints under -0.2 ns, most of them SRAM inputs of the south arm's top
+macros (tiles 5 and 7, set 1). Their clock comes from one buffer that
+drives eight SRAM clock pins across both tiles; read with placement
+parasitics, ``g_tile[5].u_tile.u_sram_set1.u_macro/B_MEN`` had +0.964 ns
+of hold after the tree. The stage's hold mend put 814 delay cells at the
+pins first; the hold repair then stayed at -0.431 ns on that pin for about
+1,600 iterations and ended at +0.031 ns with RSZ-0064 (area +0.9%). Legalizing its 2,870 new and resized cells
+moved cells by up to 98 um, and setup went from -0.190 to -0.967 ns. The
+same delay cells read as 2.8 ns setup misses at those SRAM inputs with
+placement parasitics, so the SRAM clock's arrival differs by that much
+between the two estimates.
+
+In layout-39 the worst path after the setup repair was the new limit
+register's input (``u_fill.limit_q[3]``, -1.04 ns): it ran through the issue
+decision, the next head's record select and the limit decode. Commit
+07dbfd4 decodes both outcomes beside the issue (run layout-40, below).
+``u_sched.col_rq_ready`` read -1.233 ns after the first round's
+legalization, which moved cells by up to 167 um.
 
 Scan chains
 -----------

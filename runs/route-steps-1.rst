@@ -12,26 +12,16 @@ test whether a route can be saved between passes and continued.
 Trials
 ------
 
-=====  ==========================================  ==========================================
-Trial  Run                                         Result
-=====  ==========================================  ==========================================
-1      stock ``detailed_route`` (passes from 0)     the first pass took 11 min and left
-       on the database saved after the first pass  223,934 violations, against 231,834 before
-                                                   it: the router starts its schedule again
-2      ``-single_step_dr``, two passes that rip up  both returned at once: the database keeps
-       only nets with violations                   no violation markers, so there was nothing
-                                                   to rip up
-3      ``-single_step_dr``, first pass over every   the program stopped on an assertion in
-       net with offset -2                          ``FlexDR::initDR_mergeBoundaryPin``: the
-                                                   first pass of a session is the router's
-                                                   setup pass
-4      an empty violation pass, then a pass over    no stop; 335 violations after 30% of the
-       every net with eight maze rounds and the    workers, 601 after 50% (42 min); stopped
-       marker cost (as stock pass 17)              there
-5      ``flow/detail_route_steps.tcl`` with a       saved after the router's setup (about
-       deadline before its first pass               6 min) and stopped with status 3, as
-                                                   written
-=====  ==========================================  ==========================================
+=====  =================================================================================================================  ===================================================================================================
+Trial  Run                                                                                                                Result
+=====  =================================================================================================================  ===================================================================================================
+1      stock ``detailed_route`` on the database saved after the first pass                                                first pass 11 min, 223,934 violations against 231,834 before it: the schedule starts again
+2      ``-single_step_dr``, two passes that rip up only nets with violations                                              both returned at once: the database keeps no violation markers
+3      ``-single_step_dr``, first pass over every net with offset -2                                                      assertion in ``FlexDR::initDR_mergeBoundaryPin``: a session's first pass is the router's setup pass
+4      an empty violation pass, then a pass over every net with eight maze rounds and the marker cost (as stock pass 17)  no stop; 335 violations after 30% of the workers, 601 after 50% (42 min); stopped there
+5      ``flow/detail_route_steps.tcl`` with a deadline before its first pass                                              saved after the router's setup (about 6 min), status 3
+6      ``flow/detail_route_steps.tcl`` from the global route, 3 threads                                                   its first pass ran past 10% of the workers without a stop; stopped there
+=====  =================================================================================================================  ===================================================================================================
 
 The stock pass 1 on the same saved route (its ordinary second pass in
 layout-31) left 123,238 violations in 35 min on 10 threads; trial 4's

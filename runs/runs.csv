@@ -95,3 +95,10 @@ layout-29r,2026-12-25,layout-29c's database routed again with Metal2 and Metal3 
 layout-33,2026-12-25,layout-28b's tree + b1df5f2's clock-rule order (without its retry wrapper),global route stage,-0.167,-0.2,0.079 (flow; read back the same),0,not run,,82 -> 40 min stage; hold repair 1160 iterations; layout-29c read back with the rule off gives its stage figures
 layout-31,2026-12-25,layout-28's floorplan + PLACE_DENSITY 0.52 + hub reserve set before the first route + b1df5f2's clock-rule order (without its retry wrapper),placement + tree + global route stage + detailed route passes,-0.545,-0.9,0.076 (flow),0,231834 after pass 0; 123238 after pass 1; 110101 after pass 2; 62033 after pass 3,,placed -0.948 (TNS -14.3); pass 0 53 min on 8 threads; three endpoints miss (sched rq_ready x2; fill)
 layout-32,2026-12-25,layout-31 with the north-west tiles 87 rows higher and PLACE_DENSITY 0.50 (trial floorplan); b1df5f2's hook in draft (same steps),placement + tree + global route stage + detailed route pass 0,-0.411,-3.0,0.091 (flow),0,186275 after pass 0,,placed -1.036 (TNS -11.5); GRT-0229 in the setup repair on four runs; the fourth routed every net again and went on
+layout-34,2026-12-25,RTL 9a1ebc9 in draft (readys reworked; port ready registers without keep) + density 0.52 + hub reserve,placement (stopped in repair),-6.279 (during repair),not run,not run,not run,not run,,fill head_q to fill_done -8.586 before repair; port ready registers merged into their copies by synthesis
+layout-35,2026-12-25,layout-34 + per-bank fill head and phase copies,placement (stopped in repair),-3.3 (during repair),not run,not run,not run,not run,,head_q merged into bank 0's copy; -6.485 before repair
+layout-36,2026-12-25,layout-35 + keep on the fill queue registers,placement (stopped in repair),-3.56 (during repair),not run,not run,not run,not run,,FIFO read pointer to shift_value_q -6.620 before repair; beat registers 1.1 mm from the FIFO
+layout-37,2026-12-25,layout-36 + beat registers held beside the FIFO (flow of 5b98c43 in draft),placement + tree + global route stage,-0.967,-12.8,0.065 (flow),0,not run,,placed -1.015 (TNS -66.9); -0.190 after the setup repair; first-route hold -1.754 at the south arm's top SRAM inputs; 814 delay cells + hold repair (+0.9% area); legalization up to 98 um
+layout-38,2026-12-25,layout-37 + per-bank track copies,placement + tree + global route stage (stopped in the hold repair),-0.563 (after setup repair),-5.2,-1.393 (first route),0,not run,,placed -1.424 (TNS -17.5) at the fill issue to the banks' phase copies
+layout-39,2026-12-25,RTL 64bc444 (limit registered) + flow 5b98c43 in draft,placement + tree + global route stage,-1.123,-3.5,0.069 (flow),0,not run,,placed -0.777 (TNS -2.7); tree -0.831; worst u_fill.limit_q at the stage; ready registers +0.06/+0.14 placed in layout-38
+route-steps-1,2026-12-25,layout-31's databases (flow 60241f4) with single-step detailed routing,detailed route trials,,,,,601 in the first half of a pass over every net (8 maze rounds) from the pass-0 route,,stock pass 1 left 123238; restart needs an empty violation pass then a pass over every net; fresh start and deadline save tested

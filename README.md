@@ -35,20 +35,23 @@ the global route, which cut the detailed router's first pass from 345,241 to
 and the fill's control were reworked for it (`runs/layout-34.rst`): the
 ready registers now place with slack (+0.064 ns and +0.138 ns, layout-38),
 and layout-39 places at -0.777 ns (TNS -2.7 ns) and ends its tree at
--0.831 ns, the best figures at this density. Its global route stage is
-RESULT39. Layout-37, with the beat registers held but the rest of the fill
+-0.831 ns, the best figures at this density. Its global route stage ends at
+-1.123 ns setup (TNS -3.5 ns) and +0.069 ns hold with no overflow, the
+worst path at the fill's new limit register, which commit 07dbfd4 shortens
+(layout-40, not finished). Layout-37, with the beat registers held but the rest of the fill
 as before, ended its global route stage's setup repair at -0.190 ns (TNS
 -0.2 ns) but with 391 hold misses over 0.2 ns at the start of the hold
-repair, the worst at SRAM enables of the south arm's top macros (RESULT37).
+repair, the worst at SRAM enables of the south arm's top macros; after
+the hold repair and the legalization of its cells it ended at -0.967 ns.
 The detailed route now runs one pass at a time and can be saved and
 continued across runs (`flow/detail_route_steps.tcl`,
 `runs/route-steps-1.rst`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Main clock, slow corner (1.08 V, 125 C) | 7.30 ns, setup slack >= 0 | routed: WNS -6.363 ns (sign-off, 5,572 endpoints; -0.662 ns at typ). Current flow (flow estimates, open): layout-28 -0.270 ns placed (TNS -1.2 ns); layout-28b -0.257 ns after the tree's repair; layout-29c -0.183 ns (TNS -2.9 ns) at the global route stage's end, -0.297 ns read back (the clock rule set after the repairs, R6-6); layout-33 -0.167 ns (TNS -0.2 ns) at the stage's end and read back; layout-31 (density 0.52, trial) -0.545 ns | layout-6; layout-28, layout-28b (commit 1284095), layout-29c (commit 18bf943), layout-33 (commit b1df5f2), layout-31 |
+| Main clock, slow corner (1.08 V, 125 C) | 7.30 ns, setup slack >= 0 | routed: WNS -6.363 ns (sign-off, 5,572 endpoints; -0.662 ns at typ). Current flow (flow estimates, open): layout-28 -0.270 ns placed (TNS -1.2 ns); layout-28b -0.257 ns after the tree's repair; layout-29c -0.183 ns (TNS -2.9 ns) at the global route stage's end, -0.297 ns read back (the clock rule set after the repairs, R6-6); layout-33 -0.167 ns (TNS -0.2 ns) at the stage's end and read back; layout-31 (density 0.52) -0.545 ns; at density 0.52 with the reworked RTL, layout-39 -0.777 ns placed (TNS -2.7 ns), -0.831 ns after the tree, -1.123 ns (TNS -3.5 ns) at the global route stage's end, and layout-37 -0.190 ns after the stage's setup repair but -0.967 ns at its end | layout-6; layout-28, layout-28b (commit 1284095), layout-29c (commit 18bf943), layout-33 (commit b1df5f2), layout-31; layout-37, layout-39 (`runs/layout-34.rst`) |
 | Channel clock | 15.625 ns | worst slack +7.97 ns after placement | place-2 |
-| Hold at slow and fast | >= 0 | -0.056 ns slow (3 SRAM inputs), -0.030 ns fast (1 endpoint), routed and extracted (open). Current flow: +0.034 ns after layout-28b's tree repair; +0.079 ns fast, +0.144 ns slow at the end of layout-33's global route stage and read back (margin 0.10 ns not kept; open) | layout-6; layout-28b, layout-33 |
+| Hold at slow and fast | >= 0 | -0.056 ns slow (3 SRAM inputs), -0.030 ns fast (1 endpoint), routed and extracted (open). Current flow: +0.034 ns after layout-28b's tree repair; +0.079 ns fast, +0.144 ns slow at the end of layout-33's global route stage and read back (margin 0.10 ns not kept; open); layout-37 +0.065 ns after 814 delay cells at the south arm's top SRAM inputs, layout-39 +0.069 ns | layout-6; layout-28b, layout-33; layout-37, layout-39 |
 | Clock tree | fanout <= 8, one clk leaf of <= 7 sinks for rev B | every leaf <= 7 sinks. Current flow (`make clock-report`, placement parasitics, slow): clk registers 2.382 ns mean, 1.142 ns spread; SRAMs 1.988 ns mean, clocked 0.5 ns ahead by plan; clock nets over 8 sinks split after the tree | layout-11 |
 | Throughput, 4 iterations | `set_cycles` <= 2,191 | 2,053 (rev A), 2,118 (rev B, early stall set, 24-cycle column latency), RTL benches | bench workload, early_stall |
 | Read latency | at most 6 cycles | 6 cycles, asserted on every read (5 before the pipelining) | bench, all runs |
@@ -57,12 +60,12 @@ continued across runs (`flow/detail_route_steps.tcl`,
 | Standard-cell area | | 1,823,927 um2 after synthesis with buffers (pipelined RTL); 1.812e6 um2 routed (layout-6) | layout-7, layout-6 |
 | Macro area | >= 1.54 mm2 | 1,540,266 um2 (16 macros) | layout-4 |
 | Outline | L, box 1.2:1, north-east quarter notched; die area <= 9.24e6 um2 | 3327.36 x 2774.52 um (1.199:1, 9.232e6 um2), fixed | all runs since ddcdbd9 |
-| Scan chains | <= 700 flops, one domain a chain; a clk chain <= 699 for rev B | 18 clk chains of 691, 2 chan_clk chains of 585 (pipelined RTL); `make scan-shift` passes on layout-6's final netlist | layout-7; layout-6 |
+| Scan chains | <= 700 flops, one domain a chain; a clk chain <= 699 for rev B | 18 clk chains of 699 and 700, 2 chan_clk chains of 585 (RTL of commit 73133c0, floorplan check in CI by hand); `make scan-shift` passes on layout-6's final netlist | CI of 73133c0; layout-6 |
 | Global route | no overflow | routed base: 2,834 (layout-6). Current flow: 0 with every Metal2 and Metal4 track given to the global router (layout-29c, layout-33); 0 with half of Metal2 and Metal3 kept back in the hub and placement density 0.52 (layout-31, trial); 27,983 with the reserve for pin access from `signoff help closing` (Metal2 0.65, Metal3 0.5, above 0.15) on layout-28's database, at the tile channels' mouths (open, R6-4) | layout-6; layout-29c, layout-28d |
 | Detailed route, first pass | | 339,211 violations, 136,845 of them Metal2 shorts, 1 h 20 min on 8 threads (layout-28's global route); 345,241 on layout-29c's (1 h 51 min, 7 threads), 294,348 with Metal2 and Metal3 half kept back in the hub (1 h 31 min); 231,834 with that and placement density 0.52, then 123,238 after the second pass (53 and 35 min on 8 and 10 threads; trial); open | layout-28d, layout-29n, layout-29r, layout-31 |
 | Nets over a macro | none needed | 5,210 in the trial of layout-19 (5,389 in layout-18's); 5,946 in layout-6's | layout-19, layout-6 |
 | Coverage | 90% of lines and branches | 100% and 100% | RTL of 9e5e2c1 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | RTL of 9e5e2c1 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (two control survivors listed in `doc/verification.rst`) | RTL of 9a1ebc9, testbench of 38e7c29 |
 | Static IR drop | <= 3% per rail | sign-off's static drop passes; the flow's own analysis gives 2.35% on VDD and 2.11% on VSS | layout-6 |
 | Signal layers | Metal1 to Metal5 | routed on Metal2 to Metal5; 1,504 router violations left (open) | layout-6 |
 | Power, workload at 137 MHz | | 169.70 mW (sign-off power, extracted) | layout-6 |
@@ -197,8 +200,10 @@ Open:
   nets, 96 LVS shorts, DRC markers and 1,401 routing markers.
 * The pipelined RTL has not been routed in detail. No run of the current
   flow meets the global route stage's bars yet: layout-39 ends at
-  RESULT39S, and layout-37 met the setup bar (-0.190 ns) but not hold
-  (RESULT37S). The global-route figures of these runs move by more than
+  -1.123 ns setup and +0.069 ns hold, and layout-37 met the setup bar
+  (-0.190 ns) after its setup repair, but its hold repair put 814 delay
+  cells and its own buffers (+0.9% area) at the south arm's top SRAM
+  inputs, and their legalization left -0.967 ns. The global-route figures of these runs move by more than
   0.5 ns between runs whose placements differ only slightly (layout-37 to
   layout-39), most at the fill's control, the scheduler's column ready and
   the SRAM inputs of the south arm's top macros.
