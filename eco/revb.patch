@@ -1,7 +1,7 @@
 diff -ruN '--exclude=build' orig/design.json edit/design.json
 --- a/design.json
 +++ b/design.json
-@@ -57,7 +57,8 @@
+@@ -58,7 +58,8 @@
        "+test=backpressure",
        "+test=rst_main",
        "+test=rst_chan",
@@ -35,7 +35,7 @@ diff -ruN '--exclude=build' orig/rtl/sos_fill.sv edit/rtl/sos_fill.sv
    output logic [7:0]   fill_wr_en,
    output logic [63:0]  fill_wr_addr,
    output logic [255:0] fill_wr_data
-@@ -325,6 +327,10 @@
+@@ -445,6 +447,10 @@
      end
    end
  
@@ -49,7 +49,7 @@ diff -ruN '--exclude=build' orig/rtl/sos_fill.sv edit/rtl/sos_fill.sv
 diff -ruN '--exclude=build' orig/rtl/sos_sched.sv edit/rtl/sos_sched.sv
 --- a/rtl/sos_sched.sv
 +++ b/rtl/sos_sched.sv
-@@ -32,6 +32,8 @@
+@@ -45,6 +45,8 @@
  
    input  logic       fill_done,
    input  logic [3:0] fill_iterations,
@@ -58,7 +58,7 @@ diff -ruN '--exclude=build' orig/rtl/sos_sched.sv edit/rtl/sos_sched.sv
    input  logic       ro_done,
    output logic       swap,
    output logic [7:0] active_set,
-@@ -1175,13 +1177,47 @@
+@@ -1300,13 +1302,47 @@
      );
    end
  
@@ -129,8 +129,8 @@ diff -ruN '--exclude=build' orig/rtl/sos_top.sv edit/rtl/sos_top.sv
      .fill_wr_en       (fill_wr_en),
      .fill_wr_addr     (fill_wr_addr),
      .fill_wr_data     (fill_wr_data)
-@@ -190,6 +194,8 @@
-     .col_wb_shift    (col_wb_shift),
+@@ -214,6 +218,8 @@
+     .win_col_pos     (win_col_pos),
      .fill_done       (fill_done),
      .fill_iterations (fill_iterations),
 +    .early_stall     (early_stall),
@@ -247,9 +247,9 @@ diff -ruN '--exclude=build' orig/scripts/model_xcheck.py edit/scripts/model_xche
 diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
 --- a/tb/sos_tb.sv
 +++ b/tb/sos_tb.sv
-@@ -222,6 +222,17 @@
-   // Column held back only by the row's claim on a shared word in a full bank
-   bit joint_full_hold;
+@@ -228,6 +228,17 @@
+   bit ready_if_read[2];
+   bit ready_if_idle[2];
  
 +  // Early-stall bit in force, and the changes that the fill may still take.
 +  // The FIFO crossing leaves the cycle of a change open, so while one waits
@@ -265,7 +265,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
    // Events seen by the scoreboard
    int count_joint_first;
    int count_joint_mid;
-@@ -356,6 +367,9 @@
+@@ -373,6 +384,9 @@
  
    // Scoreboard: reset
    function automatic void clear_main_state();
@@ -275,7 +275,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      active_valid = 1'b0;
      active = null;
      decode_ended = 1'b0;
-@@ -429,6 +443,10 @@
+@@ -446,6 +460,10 @@
      int bank = target_bank();
      Readout previous = bank_readout[bank];
  
@@ -286,7 +286,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      // Check the swap against what the fill could have done
      if (at < set.last_beat_cycle + 2)
        mismatch("row_rq_ready", "0", "1", $sformatf("Swap: set %0d swapped in cycle %0d, before its last beat (cycle %0d) could reach the fill",
-@@ -467,8 +485,48 @@
+@@ -484,8 +502,48 @@
               at, set.id, set.iterations, set.tracks, at - set.last_beat_cycle, latest);
    endfunction
  
@@ -335,17 +335,17 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      int position[2];
      bit more[2];
      bit base[2];
-@@ -480,7 +538,8 @@
+@@ -497,7 +555,8 @@
      int first = column_goes_first ? COLUMN_SIDE : ROW_SIDE;
      int second = 1 - first;
  
 -    joint_full_hold = 1'b0;
 +    if (record)
 +      joint_full_hold = 1'b0;
+     read_turns_ready = '{1'b0, 1'b0};
      for (int side = 0; side < 2; side++) begin
        exp_rq_ready[side] = 1'b0;
-       exp_wb_ready[side] = 1'b0;
-@@ -520,7 +579,7 @@
+@@ -538,7 +597,7 @@
      for (int side = 0; side < 2; side++) begin
        fits_alone[side] = 1'b1;
        for (int bank = 0; bank < 8; bank++)
@@ -354,7 +354,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
            fits_alone[side] = 1'b0;
      end
      fits[first] = fits_alone[first];
-@@ -529,24 +588,24 @@
+@@ -547,24 +606,24 @@
      fits[second] = 1'b1;
      for (int bank = 0; bank < 8; bank++) begin
        int reserve = exp_rq_ready[first] ? need[first][bank] + joint[bank] : 0;
@@ -384,7 +384,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
            column_behind = 1'b0;
        end
        if (row_alone != exp_rq_ready[0] || column_behind != exp_rq_ready[1])
-@@ -554,6 +613,8 @@
+@@ -572,6 +631,8 @@
      end
  
      // Count why reads are held back
@@ -393,7 +393,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      for (int side = 0; side < 2; side++) begin
        if (base[side] && blocked[side])
          count_blocked++;
-@@ -934,6 +995,14 @@
+@@ -1018,6 +1079,14 @@
      if (!main_reset && swap_possible() && cycle > latest_swap() + 1)
        bench_error($sformatf("no swap of set %0d by cycle %0d (Data-set sequence: Swap and Fill)", ready_sets[0].id, latest_swap()));
  
@@ -408,7 +408,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      if (judging)
        compare_outputs();
  
-@@ -1038,6 +1107,7 @@
+@@ -1178,6 +1247,7 @@
          held_iterations = iterations;
          held_tracks = 4 << code;
          held_early = cur_det_data[6];
@@ -416,7 +416,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
        end
        $display("chan cycle %0d: configuration word %016h accepted, held %0d iterations and %0d tracks", chan_cycle, cur_det_data,
                 held_iterations, held_tracks);
-@@ -1171,6 +1241,7 @@
+@@ -1311,6 +1381,7 @@
        held_iterations = 4;
        held_tracks = 16;
        held_early = 1'b0;
@@ -424,7 +424,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
        edges_since_chan_release = 0;
        if (op_index < stream_plan.size() && stream_plan[op_index].kind == OP_SET && (op_beat > 0 || op_inserted))
          next_op();
-@@ -1394,6 +1465,19 @@
+@@ -1563,6 +1634,19 @@
      $display("FIGURE set_cycles %0d", largest);
    endtask
  
@@ -442,9 +442,9 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
 +  endtask
 +
    task automatic run_collide();
+     watch_lone_reads = 1'b1;
      add_config(config_word(2, 2));
-     repeat (5) add_set();
-@@ -1599,7 +1683,7 @@
+@@ -1777,7 +1861,7 @@
      add_config(config_word(0, 2));
      add_config(config_word(1, 3));
      add_set();
@@ -453,7 +453,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      add_config(config_word(3, 0));
      add_config(config_word(1, 2, 1'b1, {57{1'b1}}));
      add_set();
-@@ -1725,6 +1809,7 @@
+@@ -1916,6 +2000,7 @@
        "rst_main": run_rst_main();
        "rst_chan": run_rst_chan();
        "config": run_config();
