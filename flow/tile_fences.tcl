@@ -177,6 +177,25 @@ proc ::release_tiles {block} {
   set channels [tile_channels $block -20.0]
   set members [tile_members $block]
   set groups [dict create]
+
+  # Bring each region's edges in to whole rows and sites
+  # The macros' edges cut rows, and a region whose edge cuts a row failed
+  # legalization on a tie cell set at a macro pin in its corner (DPL-0017,
+  # runs layout-30 and layout-40). A cell left outside the smaller region
+  # is moved into it by the legalizer.
+  set row [lindex [$block getRows] 0]
+  lassign [$row getOrigin] row_x row_y
+  set site_width [[$row getSite] getWidth]
+  set row_height [[$row getSite] getHeight]
+  dict for {bank box} $channels {
+    lassign $box x0 y0 x1 y1
+    set x0 [expr {$row_x + int(ceil(double($x0 - $row_x) / $site_width)) * $site_width}]
+    set x1 [expr {$row_x + int(floor(double($x1 - $row_x) / $site_width)) * $site_width}]
+    set y0 [expr {$row_y + int(ceil(double($y0 - $row_y) / $row_height)) * $row_height}]
+    set y1 [expr {$row_y + int(floor(double($y1 - $row_y) / $row_height)) * $row_height}]
+    dict set channels $bank [lreplace $box 0 3 $x0 $y0 $x1 $y1]
+  }
+
   dict for {bank box} $channels {
     lassign $box x0 y0 x1 y1
     set region [odb::dbRegion_create $block tile_fence_$bank]
