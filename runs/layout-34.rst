@@ -114,6 +114,36 @@ decision, the next head's record select and the limit decode. Commit
 ``u_sched.col_rq_ready`` read -1.233 ns after the first round's
 legalization, which moved cells by up to 167 um.
 
+Layout-40
+---------
+
+Layout-40 (RTL of commit 07dbfd4: the fill copies shared by pairs of banks
+and the limit decoded for both outcomes of the issue; 5 threads) stopped in
+detailed placement with DPL-0017 on
+``g_tile[5].u_tile.u_sram_set0.u_macro_12082``, a tie cell that the flow
+sets at a macro pin in the corner of its channel's exclusive region, whose
+edge at the macro cut a row, as in layout-30. The regions' edges are now
+brought in to whole rows and sites (``flow/tile_fences.tcl``, commit
+4365a5b), and the run went on from global placement with that change.
+
+======================================  =============================================
+Figure                                  layout-40
+======================================  =============================================
+placed WNS, TNS                         -0.164 ns, -0.4 ns
+after the tree's repair                 -0.414 ns, hold -0.402 ns
+first global route                      overflow 1,404 (Metal4 778, Metal2 313,
+                                        Metal5 218, Metal3 95), 17.07 m of wire
+first global route, setup and hold      -21.409 ns (TNS -1,217.7 ns), -1.672 ns
+======================================  =============================================
+
+Its first global route, unlike every earlier run at this density, ended
+with overflow (1,404) and 14% more wire than layout-31 (14.97 m), and
+setup read -21.409 ns on the global routes, which points to nets routed far
+round the congested gcells. The run was stopped in the stage's design
+repair; where the overflow lies, and whether the smaller tile regions
+(each channel loses up to a row at each end and a site at each side) or
+the new placement caused it, was not read.
+
 Scan chains
 -----------
 

@@ -43,6 +43,17 @@ remaining passes. Stock passes 1 and 2 are replaced by trial 4's pass.
 After the last pass, antenna repair and the flow's own steps run as
 before.
 
+Layout-39 through make
+----------------------
+
+``make build/flow/results/ihp-sg13g2/sos/base/5_2_route.odb`` with
+``ROUTE_DEADLINE`` set ran the script on layout-39's global route (RTL of
+commit 64bc444, density 0.52 with the hub reserve, 10 threads). The first
+pass left 239,348 violations in 2,184 s, about layout-31's 231,834. The
+second pass would have ended after the deadline, so the script saved the
+route with the pass number and the global route's checksum and stopped,
+and make failed there, as written.
+
 Not run
 -------
 

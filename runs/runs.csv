@@ -102,3 +102,5 @@ layout-37,2026-12-25,layout-36 + beat registers held beside the FIFO (flow of 5b
 layout-38,2026-12-25,layout-37 + per-bank track copies,placement + tree + global route stage (stopped in the hold repair),-0.563 (after setup repair),-5.2,-1.393 (first route),0,not run,,placed -1.424 (TNS -17.5) at the fill issue to the banks' phase copies
 layout-39,2026-12-25,RTL 64bc444 (limit registered) + flow 5b98c43 in draft,placement + tree + global route stage,-1.123,-3.5,0.069 (flow),0,not run,,placed -0.777 (TNS -2.7); tree -0.831; worst u_fill.limit_q at the stage; ready registers +0.06/+0.14 placed in layout-38
 route-steps-1,2026-12-25,layout-31's databases (flow 60241f4) with single-step detailed routing,detailed route trials,,,,,601 in the first half of a pass over every net (8 maze rounds) from the pass-0 route,,stock pass 1 left 123238; restart needs an empty violation pass then a pass over every net; fresh start and deadline save tested
+layout-40,2026-12-25,RTL 07dbfd4 + flow 5b98c43 + tile regions on whole rows (4365a5b),placement + tree + first global route (stopped in the stage's repair),-21.409 (first global route),-1217.7,-1.672 (first global route),1404,not run,,placed -0.164 (TNS -0.4); tree -0.414 / hold -0.402; the first placement stopped with DPL-0017 on a tie cell at a region corner; 17.07 m of wire
+layout-39r,2026-12-25,layout-39's global route through make and flow/detail_route_steps.tcl (b5a8c22),detailed route pass 0 (saved at the deadline),,,,,239348 after pass 0,,2184 s on 10 threads; saved before pass 1 and stopped as written

@@ -28,28 +28,34 @@ routed database. The RTL has since been pipelined for the long wires and the
 floorplan laid out again. No detailed route of the pipelined RTL has run to
 its end.
 
-The current flow (commit 5b98c43, RTL of commit 64bc444) places the hub at
+The current flow (commit 4365a5b, RTL of commit 07dbfd4) places the hub at
 a density of 0.52 and keeps half of Metal2 and Metal3 back over the hub for
 the global route, which cut the detailed router's first pass from 345,241 to
 231,834 violations (layout-31, `runs/layout-31.rst`). The scheduler's readys
 and the fill's control were reworked for it (`runs/layout-34.rst`): the
 ready registers now place with slack (+0.064 ns and +0.138 ns, layout-38),
-and layout-39 places at -0.777 ns (TNS -2.7 ns) and ends its tree at
--0.831 ns, the best figures at this density. Its global route stage ends at
+and layout-39 (RTL of commit 64bc444) places at -0.777 ns (TNS -2.7 ns)
+and ends its tree at -0.831 ns. Its global route stage ends at
 -1.123 ns setup (TNS -3.5 ns) and +0.069 ns hold with no overflow, the
-worst path at the fill's new limit register, which commit 07dbfd4 shortens
-(layout-40, not finished). Layout-37, with the beat registers held but the rest of the fill
+worst path at the fill's new limit register, which commit 07dbfd4 shortens.
+Layout-40 (RTL of commit 07dbfd4, tile regions on whole rows since commit
+4365a5b) places at -0.164 ns (TNS -0.4 ns) and ends its tree at -0.414 ns;
+but its first
+global route overflowed by 1,404 and read -21.409 ns, and the run was
+stopped there. Layout-37, with the beat registers held but the rest of the fill
 as before, ended its global route stage's setup repair at -0.190 ns (TNS
 -0.2 ns) but with 391 hold misses over 0.2 ns at the start of the hold
 repair, the worst at SRAM enables of the south arm's top macros; after
 the hold repair and the legalization of its cells it ended at -0.967 ns.
 The detailed route now runs one pass at a time and can be saved and
 continued across runs (`flow/detail_route_steps.tcl`,
-`runs/route-steps-1.rst`).
+`runs/route-steps-1.rst`); through make on layout-39's global route its
+first pass left 239,348 violations (36 min on 10 threads) before the run
+saved it at its deadline.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Main clock, slow corner (1.08 V, 125 C) | 7.30 ns, setup slack >= 0 | routed: WNS -6.363 ns (sign-off, 5,572 endpoints; -0.662 ns at typ). Current flow (flow estimates, open): layout-28 -0.270 ns placed (TNS -1.2 ns); layout-28b -0.257 ns after the tree's repair; layout-29c -0.183 ns (TNS -2.9 ns) at the global route stage's end, -0.297 ns read back (the clock rule set after the repairs, R6-6); layout-33 -0.167 ns (TNS -0.2 ns) at the stage's end and read back; layout-31 (density 0.52) -0.545 ns; at density 0.52 with the reworked RTL, layout-39 -0.777 ns placed (TNS -2.7 ns), -0.831 ns after the tree, -1.123 ns (TNS -3.5 ns) at the global route stage's end, and layout-37 -0.190 ns after the stage's setup repair but -0.967 ns at its end | layout-6; layout-28, layout-28b (commit 1284095), layout-29c (commit 18bf943), layout-33 (commit b1df5f2), layout-31; layout-37, layout-39 (`runs/layout-34.rst`) |
+| Main clock, slow corner (1.08 V, 125 C) | 7.30 ns, setup slack >= 0 | routed: WNS -6.363 ns (sign-off, 5,572 endpoints; -0.662 ns at typ). Current flow (flow estimates, open): layout-28 -0.270 ns placed (TNS -1.2 ns); layout-28b -0.257 ns after the tree's repair; layout-29c -0.183 ns (TNS -2.9 ns) at the global route stage's end, -0.297 ns read back (the clock rule set after the repairs, R6-6); layout-33 -0.167 ns (TNS -0.2 ns) at the stage's end and read back; layout-31 (density 0.52) -0.545 ns; at density 0.52 with the reworked RTL, layout-39 -0.777 ns placed (TNS -2.7 ns), -0.831 ns after the tree, -1.123 ns (TNS -3.5 ns) at the global route stage's end, and layout-37 -0.190 ns after the stage's setup repair but -0.967 ns at its end; layout-40 -0.164 ns placed (TNS -0.4 ns), -0.414 ns after the tree, first global route with 1,404 overflow (stopped) | layout-6; layout-28, layout-28b (commit 1284095), layout-29c (commit 18bf943), layout-33 (commit b1df5f2), layout-31; layout-37, layout-39 (`runs/layout-34.rst`) |
 | Channel clock | 15.625 ns | worst slack +7.97 ns after placement | place-2 |
 | Hold at slow and fast | >= 0 | -0.056 ns slow (3 SRAM inputs), -0.030 ns fast (1 endpoint), routed and extracted (open). Current flow: +0.034 ns after layout-28b's tree repair; +0.079 ns fast, +0.144 ns slow at the end of layout-33's global route stage and read back (margin 0.10 ns not kept; open); layout-37 +0.065 ns after 814 delay cells at the south arm's top SRAM inputs, layout-39 +0.069 ns | layout-6; layout-28b, layout-33; layout-37, layout-39 |
 | Clock tree | fanout <= 8, one clk leaf of <= 7 sinks for rev B | every leaf <= 7 sinks. Current flow (`make clock-report`, placement parasitics, slow): clk registers 2.382 ns mean, 1.142 ns spread; SRAMs 1.988 ns mean, clocked 0.5 ns ahead by plan; clock nets over 8 sinks split after the tree | layout-11 |
@@ -62,7 +68,7 @@ continued across runs (`flow/detail_route_steps.tcl`,
 | Outline | L, box 1.2:1, north-east quarter notched; die area <= 9.24e6 um2 | 3327.36 x 2774.52 um (1.199:1, 9.232e6 um2), fixed | all runs since ddcdbd9 |
 | Scan chains | <= 700 flops, one domain a chain; a clk chain <= 699 for rev B | 18 clk chains of 699 and 700, 2 chan_clk chains of 585 (RTL of commit 73133c0, floorplan check in CI by hand); `make scan-shift` passes on layout-6's final netlist | CI of 73133c0; layout-6 |
 | Global route | no overflow | routed base: 2,834 (layout-6). Current flow: 0 with every Metal2 and Metal4 track given to the global router (layout-29c, layout-33); 0 with half of Metal2 and Metal3 kept back in the hub and placement density 0.52 (layout-31, trial); 27,983 with the reserve for pin access from `signoff help closing` (Metal2 0.65, Metal3 0.5, above 0.15) on layout-28's database, at the tile channels' mouths (open, R6-4) | layout-6; layout-29c, layout-28d |
-| Detailed route, first pass | | 339,211 violations, 136,845 of them Metal2 shorts, 1 h 20 min on 8 threads (layout-28's global route); 345,241 on layout-29c's (1 h 51 min, 7 threads), 294,348 with Metal2 and Metal3 half kept back in the hub (1 h 31 min); 231,834 with that and placement density 0.52, then 123,238 after the second pass (53 and 35 min on 8 and 10 threads; trial); open | layout-28d, layout-29n, layout-29r, layout-31 |
+| Detailed route, first pass | | 339,211 violations, 136,845 of them Metal2 shorts, 1 h 20 min on 8 threads (layout-28's global route); 345,241 on layout-29c's (1 h 51 min, 7 threads), 294,348 with Metal2 and Metal3 half kept back in the hub (1 h 31 min); 231,834 with that and placement density 0.52, then 123,238 after the second pass (53 and 35 min on 8 and 10 threads; trial); 239,348 on layout-39 through the pass-by-pass script (36 min on 10 threads); open | layout-28d, layout-29n, layout-29r, layout-31, layout-39r |
 | Nets over a macro | none needed | 5,210 in the trial of layout-19 (5,389 in layout-18's); 5,946 in layout-6's | layout-19, layout-6 |
 | Coverage | 90% of lines and branches | 100% and 100% | RTL of 9e5e2c1 |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (two control survivors listed in `doc/verification.rst`) | RTL of 9a1ebc9, testbench of 38e7c29 |
