@@ -67,7 +67,7 @@ saved it at its deadline.
 | Macro area | >= 1.54 mm2 | 1,540,266 um2 (16 macros) | layout-4 |
 | Outline | L, box 1.2:1, north-east quarter notched; die area <= 9.24e6 um2 | 3327.36 x 2774.52 um (1.199:1, 9.232e6 um2), fixed | all runs since ddcdbd9 |
 | Scan chains | <= 700 flops, one domain a chain; a clk chain <= 699 for rev B | 18 clk chains of 699 and 700, 2 chan_clk chains of 585 (RTL of commit 73133c0, floorplan check in CI by hand); `make scan-shift` passes on layout-6's final netlist | CI of 73133c0; layout-6 |
-| Global route | no overflow | routed base: 2,834 (layout-6). Current flow: 0 with every Metal2 and Metal4 track given to the global router (layout-29c, layout-33); 0 with half of Metal2 and Metal3 kept back in the hub and placement density 0.52 (layout-31, trial); 27,983 with the reserve for pin access from `signoff help closing` (Metal2 0.65, Metal3 0.5, above 0.15) on layout-28's database, at the tile channels' mouths (open, R6-4) | layout-6; layout-29c, layout-28d |
+| Global route | no overflow | routed base: 2,834 (layout-6). Current flow: 0 with every Metal2 and Metal4 track given to the global router (layout-29c, layout-33); 0 with half of Metal2 and Metal3 kept back in the hub and placement density 0.52 (layout-31, trial); 27,983 with the reserve for pin access from `signoff help closing` (Metal2 0.65, Metal3 0.5, above 0.15) on layout-28's database, at the tile channels' mouths (open, R6-4); 1,404 on layout-40's first route (open) | layout-6; layout-29c, layout-28d; layout-40 |
 | Detailed route, first pass | | 339,211 violations, 136,845 of them Metal2 shorts, 1 h 20 min on 8 threads (layout-28's global route); 345,241 on layout-29c's (1 h 51 min, 7 threads), 294,348 with Metal2 and Metal3 half kept back in the hub (1 h 31 min); 231,834 with that and placement density 0.52, then 123,238 after the second pass (53 and 35 min on 8 and 10 threads; trial); 239,348 on layout-39 through the pass-by-pass script (36 min on 10 threads); open | layout-28d, layout-29n, layout-29r, layout-31, layout-39r |
 | Nets over a macro | none needed | 5,210 in the trial of layout-19 (5,389 in layout-18's); 5,946 in layout-6's | layout-19, layout-6 |
 | Coverage | 90% of lines and branches | 100% and 100% | RTL of 9e5e2c1 |
@@ -210,10 +210,13 @@ Open:
   -1.123 ns setup and +0.069 ns hold, and layout-37 met the setup bar
   (-0.190 ns) after its setup repair, but its hold repair put 814 delay
   cells and its own buffers (+0.9% area) at the south arm's top SRAM
-  inputs, and their legalization left -0.967 ns. The global-route figures of these runs move by more than
-  0.5 ns between runs whose placements differ only slightly (layout-37 to
-  layout-39), most at the fill's control, the scheduler's column ready and
-  the SRAM inputs of the south arm's top macros.
+  inputs, and their legalization left -0.967 ns. Layout-40 (the last RTL
+  and flow) placed at -0.164 ns, but its first global route overflowed by
+  1,404 and read -21.409 ns; its cause was not read. The global-route
+  figures of these runs move by more than 0.5 ns between runs whose
+  placements differ only slightly (layout-37 to layout-39), most at the
+  fill's control, the scheduler's column ready and the SRAM inputs of the
+  south arm's top macros.
 * Detailed routing overloads Metal2 (R6-4). Placement at 0.52 with the hub
   reserve, now in the flow, left 231,834 violations after the first pass
   on layout-31 (against 339,211 to 345,241 at 0.70). The detailed route
