@@ -235,7 +235,9 @@ Swap
   cycle. The filled set
   becomes active with its own iteration count, the sweep counters restart at
   position 0, and the trackers, buffers and windows are empty. The readys can
-  be 1 from cycle n + 1.
+  be 1 from cycle n + 1. The fill takes each beat when the beat reaches it,
+  unless the readout holds the fill back, and a set's fill is complete from
+  the fourth cycle after the fill takes its last beat.
 
 Fill
   The fill writes word (r, g) of a set only in a cycle after the readout of
@@ -246,6 +248,12 @@ Fill
 The figure ``set_cycles`` of a data set is the number of cycles from its swap
 to the issue of its last write-back. With N = 4 and no stall it is 2,048. The
 limit is 2,191 cycles, the fill time of one data set at 64 MHz.
+
+The limit holds when both decoders request in every cycle and write back each
+codeword 8 cycles (row) and 8 cycles (column) after its last read data, and
+in rev B with the early-stall bit set and a 24-cycle column. Other decoder
+timing can take longer. In rev B a row latency of 0 or 12 cycles instead of 8
+gives 2,449 and 2,296 cycles.
 
 Hard-decision output
 --------------------
@@ -305,9 +313,12 @@ The beat count and the held configuration are reset by ``chan_rst_n`` alone.
 ``det_ready`` is a ``chan_clk`` flop. It is 0 while the FIFO (16 words) is
 full, while the channel side is in reset or in a flush (see Resets), and in
 the ``chan_clk`` cycle in which the held configuration word is put into the
-FIFO after a flush. A word written into the FIFO reaches the fill two or
-three ``clk`` cycles later, through the two-flop synchronizers of the Gray
-pointers.
+FIFO after a flush. A beat accepted at a ``chan_clk`` edge is written into
+the FIFO at the next ``chan_clk`` edge, and reaches the fill two or three
+``clk`` cycles after that, through the two-flop synchronizers of the Gray
+pointers. Behind the FIFO the fill stages up to 16 data beats (8 with 4
+tracks), so while the fill cannot write, up to 32 data beats (24 with 4
+tracks) are accepted before ``det_ready`` falls.
 
 Resets
 ------
@@ -325,9 +336,11 @@ each through a two-flop synchronizer.
   from the third rising edge of ``clk`` after ``rst_n`` rises). The channel
   side sees the request fall, sets ``det_ready`` to 0, empties the FIFO (its
   write pointer returns to 0 while the main side is not reading) and lowers
-  its acknowledge. Beats that arrive before the channel side sees the request
-  fall (at most three ``chan_clk`` cycles) are accepted, counted and
-  discarded, because the channel side itself is not in reset. The main side
+  its acknowledge. Data beats that arrive before the channel side sees the
+  request fall (at most three ``chan_clk`` cycles) are accepted, counted and
+  discarded, because the channel side itself is not in reset. A legal
+  configuration word accepted then becomes the held configuration. Reads
+  accepted before ``rst_n`` falls return no data. The main side
   waits for the acknowledge to fall, raises its request, and waits for the
   acknowledge to rise. The channel side then puts
   its held configuration word into the FIFO and accepts beats again. It
@@ -341,10 +354,14 @@ each through a two-flop synchronizer.
   The channel side's beat count, held configuration and write pointer return
   to their reset values, ``det_ready`` is 0, and the acknowledge falls. After its
   reset the channel side holds its acknowledge low for eight ``chan_clk``
-  cycles, so that the main side sees it fall even if it already waits with its
-  request high, and then follows the request. This needs ``clk`` to run during
+  cycles after its reset synchronizer releases, so that the main side sees it
+  fall even if it already waits with its request high, and then follows the
+  request. So ``det_ready`` accepts no beat before the twelfth ``chan_clk``
+  edge after ``chan_rst_n`` rises. This needs ``clk`` to run during
   a channel reset. The main side sees the acknowledge fall, drops the data set being
-  filled, returns its read pointer to 0 and lowers its request. The handshake
+  filled, returns its read pointer to 0 and lowers its request. A set whose
+  last beat the fill has taken by the third rising edge of ``clk`` after
+  ``chan_rst_n`` falls is kept whole. A later one is dropped whole. The handshake
   then completes as above, and the held configuration (reset value) is put
   into the FIFO ahead of the first beat. The decode and the readout go on
   undisturbed. The detector must start a new data set at beat 0.

@@ -59,7 +59,7 @@ saved it at its deadline.
 | Channel clock | 15.625 ns | worst slack +7.97 ns after placement | place-2 |
 | Hold at slow and fast | >= 0 | -0.056 ns slow (3 SRAM inputs), -0.030 ns fast (1 endpoint), routed and extracted (open). Current flow: +0.034 ns after layout-28b's tree repair; +0.079 ns fast, +0.144 ns slow at the end of layout-33's global route stage and read back (margin 0.10 ns not kept; open); layout-37 +0.065 ns after 814 delay cells at the south arm's top SRAM inputs, layout-39 +0.069 ns | layout-6; layout-28b, layout-33; layout-37, layout-39 |
 | Clock tree | fanout <= 8, one clk leaf of <= 7 sinks for rev B | every leaf <= 7 sinks. Current flow (`make clock-report`, placement parasitics, slow): clk registers 2.382 ns mean, 1.142 ns spread; SRAMs 1.988 ns mean, clocked 0.5 ns ahead by plan; clock nets over 8 sinks split after the tree | layout-11 |
-| Throughput, 4 iterations | `set_cycles` <= 2,191 | 2,053 (rev A), 2,123 (rev B, early stall set, 24-cycle column latency), RTL benches of commit b5a8c22 (rev B 2,118 on layout-6's RTL) | bench workload, early_stall |
+| Throughput, 4 iterations | `set_cycles` <= 2,191, both decoders requesting in every cycle and writing back each codeword 8 cycles (row and column) after its last read data | 2,053 (rev A), 2,123 (rev B, early stall set, 24-cycle column latency); in rev B a row latency of 0 or 12 cycles gives 2,449 and 2,296 (other decoder timing can take longer), RTL benches of commit b5a8c22 (rev B 2,118 on layout-6's RTL) | bench workload, early_stall |
 | Read latency | at most 6 cycles | 6 cycles, asserted on every read (5 before the pipelining) | bench, all runs |
 | Window depth | 2 to 6 | 5 (rev A 2,053, rev B 2,123 cycles in the model at latency 6) | `runs/depth_study.rst` |
 | Size | about 32,000 instances (estimate); ceiling 64,000 | 68,808 cells without buffers and ties after synthesis, 13,627 flops (tiles mapped as modules) | layout-19 synthesis |
