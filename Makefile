@@ -203,10 +203,15 @@ check-floorplan:
 	DATABASE=$(CHECK_DATABASE) $(CHECK_ENV) $(OPENROAD) scripts/check_floorplan.tcl
 
 # The check must reject a placement that breaks the targets
+# The bad copy leaves clk chains with room only far from the flag flops,
+# which the check must see as no room for the rev B flop.
 check-floorplan-fails:
 	mkdir -p build/checks
 	DATABASE=$(CHECK_DATABASE) BAD_DATABASE=build/checks/bad_floorplan.odb $(OPENROAD) tests/cases/bad_floorplan.tcl
-	! DATABASE=build/checks/bad_floorplan.odb $(CHECK_ENV) $(OPENROAD) scripts/check_floorplan.tcl
+	! DATABASE=build/checks/bad_floorplan.odb $(CHECK_ENV) $(OPENROAD) scripts/check_floorplan.tcl > build/checks/bad_floorplan.log 2>&1
+	grep -E '^(MISS|FLOORPLAN)' build/checks/bad_floorplan.log
+	grep -q '^MISS a clk chain with room for the ECO flop' build/checks/bad_floorplan.log
+	@echo "check-floorplan-fails: the check failed on the bad floorplan and on the chains without room, as it must"
 
 # The supply check must stop on a grid that leaves the SRAMs cut off
 check-grid-fails:

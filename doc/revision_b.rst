@@ -98,8 +98,14 @@ check proves every match.
    none. Reset and scan enable come from the nearest flop whose reset comes
    from the same buffer tree as the synthesized flop's, since some flops
    have no reset and a tied reset pin.
-5. It puts the flop into that flop's scan chain, after it, and stops if the
-   chain holds 700 flops already.
+5. It puts the flop into a ``clk`` scan chain of at most 699 flops, after the
+   reset flop on the same reset tree that lies nearest the centre of the
+   scheduler's flag flops (``u_sched.flags_pair_q``), and stops if none lies
+   within 100 um (Specification, Revision B). The choice is made from that
+   centre rather than from the new flop, so that
+   ``scripts/check_floorplan.tcl`` makes it on rev A with the same code
+   (``flow/scan_room.tcl``). The script also stops if the new flop's reset
+   tree is not the flag flops'.
 6. It buffers every new net of more than 8 loads, in groups of six by
    position.
 7. It removes the wires of every touched net, ends the incremental global

@@ -253,10 +253,17 @@ Test
 Scan uses mux-D scan flops, one clock domain a chain, at most 700 flops a
 chain, stitched by placement. The first synthesis gave about 10,000 flops on
 ``clk`` and 1,170 on ``chan_clk``, so 16 chains could not hold the ``clk``
-flops within 700 a chain. The block has 20 chains: 18 on ``clk`` (about 591
-flops each at depth 5, which leaves room for the ECO's flop) and 2 on ``chan_clk``
-(``scan_in[19:0]``, ``scan_out[19:0]``). No chain ends on a synchronizer's
-first stage. The clock gates take ``scan_en`` on their test enable.
+flops within 700 a chain. The block has 20 chains: 18 on ``clk`` and 2 on
+``chan_clk`` (``scan_in[19:0]``, ``scan_out[19:0]``). No chain ends on a
+synchronizer's first stage. The clock gates take ``scan_en`` on their test
+enable.
+
+Each domain's flops are cut in placement order into chains that differ by at
+most one flop. With 12,597 ``clk`` flops, 15 chains hold 700 and 3 hold 699,
+and only those 3 have room for the revision B flop. The stitcher therefore
+makes the chain at the scheduler's flag flops one of the shorter ones
+(Revision B). If the ``clk`` flops reach 12,600, no chain has room and the
+floorplan check fails.
 
 Floorplan
 ---------
@@ -536,8 +543,19 @@ the arms, in the hub. The ECO's flop and its few gates (about 300 um2) go into
 free sites there: the placement density of 0.60 leaves about two fifths of the
 hub's sites free. Revision A keeps, within 100 um of the scheduler's window
 rule, at least one ``clk`` leaf net with at most 7 sinks (every leaf has at most
-7, see Clocks and resets) and a ``clk`` scan chain of at most 699 flops (every
-chain has at most 691 in run layout-7).
+7, see Clocks and resets).
+
+The flop joins the scan chain of a reset flop chosen from the centre of the
+scheduler's flag flops (``u_sched.flags_pair_q``, 128 flops around the hub,
+which hold the stored occupancy counts). The chosen flop is the one nearest
+that centre that is clocked by ``clk``, shares the flag flops' reset tree and
+lies in a chain of at most 699 flops. It must lie within
+100 um of the centre, measured as the sum of the x and y distances. The
+stitcher cuts the chains so that the flop of this kind nearest the centre
+in the first global placement is in one of the shorter chains (Test). The
+later placement steps move it a little. The floorplan check makes the
+same choice on rev A's placed and final databases, and the ECO stops if it
+finds no such flop.
 
 The flop is the fill's held bit (``u_fill.early_stall``). A variable depth
 would change every comparator of the window rule, 96 of them, so the

@@ -13,6 +13,7 @@ puts "ECO: [llength $patch_registers] registers and [llength $patch_gates] gates
 
 # Open the incremental global route
 source flow/fastroute.tcl
+source flow/scan_room.tcl
 set_global_routing_layer_adjustment Metal2 0.15
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.0
@@ -90,19 +91,6 @@ foreach gate $patch_gates {
   }
 }
 
-# Net at the head of a buffer chain
-proc driver_root {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} { return $net }
-    set net [[$driver findITerm A] getNet]
-  }
-  return $net
-}
-
 # Rewire the changed registers and create the new one
 # The new register takes the scan twin of its cell, as every flop does at
 # the floorplan, and keeps the name that synthesis gave it.
@@ -122,7 +110,7 @@ foreach register $patch_registers {
       [$inst findITerm $pin] connect $net
       touch $net
     }
-    dict set reset_of $inst [driver_root [reference_net [dict get $pins RESET_B]]]
+    dict set reset_of $inst [scan_room::driver_root [reference_net [dict get $pins RESET_B]]]
     continue
   }
   set inst [find_inst $name]
@@ -275,19 +263,6 @@ proc scan_sink {net} {
   return {}
 }
 
-proc scan_source {net} {
-  foreach term [$net getBTerms] {
-    return [list port [$term getName]]
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { return [list inst $inst] }
-    return [scan_source [[$inst findITerm A] getNet]]
-  }
-  error "ECO: scan path [$net getName] has no driver"
-}
-
 # Choose the clock leaf of the new flop
 # A leaf is a clk tree net whose loads are all flop clock pins, with no clock
 # gate between it and the clk port. The nearest leaf to the flop's logic with
@@ -356,7 +331,7 @@ foreach flop $new_flops {
     if {$cell eq $flop || ![string match sg13g2_sdfrbpq* [[$cell getMaster] getName]]} continue
     lassign [$cell getLocation] x y
     if {abs($x - $x0) + abs($y - $y0) >= $peer_cost} continue
-    if {[driver_root [[$cell findITerm RESET_B] getNet]] ne $reset_root} continue
+    if {[scan_room::driver_root [[$cell findITerm RESET_B] getNet]] ne $reset_root} continue
     set cost [expr {abs($x - $x0) + abs($y - $y0)}]
     if {$cost < $peer_cost} {
       set peer $cell
@@ -371,29 +346,27 @@ foreach flop $new_flops {
     touch $net
   }
 
-  # Insert the flop into the peer's chain, after the peer
-  set chain_length 1
-  set sink [scan_sink [[$peer findITerm Q] getNet]]
-  while {[lindex $sink 0] eq "iterm"} {
-    incr chain_length
-    set sink [scan_sink [[[[lindex $sink 1] getInst] findITerm Q] getNet]]
+  # Insert the flop into the chain that the floorplan check tests
+  # The chain is chosen from the flag flops' centre, not from the new
+  # flop, so that the check can make the same choice on rev A.
+  lassign [scan_room::anchor $block] anchor_x anchor_y anchor_reset
+  if {$anchor_reset ne $reset_root} {
+    error "ECO: [$flop getName] is not on the reset tree of the flag flops"
   }
-  set source [scan_source [[$peer findITerm SCD] getNet]]
-  while {[lindex $source 0] eq "inst"} {
-    incr chain_length
-    set source [scan_source [[[lindex $source 1] findITerm SCD] getNet]]
+  set room [scan_room::select $block $anchor_x $anchor_y $reset_root]
+  if {![llength $room]} {
+    error "ECO: no clk chain with room has a flop on the reset tree within $scan_room::reach_um um of the flag flops"
   }
-  set scan_port [lindex $source 1]
-  if {$chain_length > 699} {
-    error "ECO: the chain from $scan_port holds $chain_length flops, no room for one more"
-  }
-  lassign [scan_sink [[$peer findITerm Q] getNet]] kind successor
+  set link [dict get $room flop]
+  set scan_port "scan_in\[[dict get $room port]\]"
+  lassign [scan_sink [[$link findITerm Q] getNet]] kind successor
   set into [$successor getNet]
   $successor disconnect
   $successor connect [[$flop findITerm Q] getNet]
   [$flop findITerm SCD] connect $into
   touch $into
-  puts "ECO: [$flop getName] joins the chain from $scan_port after [$peer getName], [expr {$chain_length + 1}] flops"
+  set distance [format %.1f [ord::dbu_to_microns [dict get $room distance]]]
+  puts "ECO: [$flop getName] joins the chain from $scan_port after [$link getName], $distance um from the flag flops, [expr {[dict get $room length] + 1}] flops"
 }
 
 # Buffer the new nets over the kit's fanout limit

@@ -1,6 +1,7 @@
 # Scan chains by placement
 
 set block [ord::get_db_block]
+source flow/scan_room.tcl
 
 # Chains of each clock domain, by scan port index
 # The port width comes from the netlist. The last two ports shift chan_clk
@@ -89,6 +90,72 @@ dict for {inst clock} $domain_of {
 }
 puts "Scan: [dict size $first_stage] synchronizer first stages"
 
+# Share a number of flops evenly over a number of chains
+proc spread {total count} {
+  set sizes {}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    lappend sizes [expr {($chain + 1) * $total / $count - $chain * $total / $count}]
+  }
+  return $sizes
+}
+
+# Cut the clk flops so that the rev B flop finds room
+# Equal cuts leave the chains at most one flop apart, and only the shorter
+# ones have room for the ECO's flop. The chain that holds the reset flop
+# nearest the scheduler's flag flops, on their reset tree, is made one of the
+# shorter ones.
+proc room_sizes {block ordered count} {
+  set total [llength $ordered]
+  set base [expr {$total / $count}]
+  set long [expr {$total % $count}]
+  if {!$long} { return [spread $total $count] }
+
+  # Find the flop nearest the flag flops
+  lassign [scan_room::anchor $block] anchor_x anchor_y reset_root
+  set target -1
+  set target_distance inf
+  set position 0
+  foreach inst $ordered {
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
+    if {$distance < $target_distance && [string match sg13g2_sdfrbpq* [[$inst getMaster] getName]] \
+      && [scan_room::driver_root [[$inst findITerm RESET_B] getNet]] eq $reset_root} {
+      set target $position
+      set target_distance $distance
+    }
+    incr position
+  }
+  if {$target < 0} {
+    puts "Scan: WARNING no clk flop shares the flag flops' reset"
+    return [spread $total $count]
+  }
+  return [short_chain_at $total $count $target]
+}
+
+# Cut so that the chain at one position is one of the shorter ones
+proc short_chain_at {total count target} {
+  set base [expr {$total / $count}]
+  set long [expr {$total % $count}]
+
+  # Take the nearest position in curve order that a shorter chain can hold
+  # With a single shorter chain some positions fall between two longer ones.
+  for {set shift 0} {$shift < $base} {incr shift} {
+    foreach position [list [expr {$target - $shift}] [expr {$target + $shift}]] {
+      if {$position < 0 || $position >= $total} continue
+      for {set chain 0} {$chain < $count} {incr chain} {
+        for {set before [expr {min($chain, $long)}]} {$before >= 0} {incr before -1} {
+          set start [expr {$chain * $base + $before}]
+          if {$long - $before > $count - 1 - $chain || $position < $start || $position >= $start + $base} continue
+          set extra [concat [spread $before $chain] 0 [spread [expr {$long - $before}] [expr {$count - 1 - $chain}]]]
+          puts "Scan: chain $chain holds the clk flop nearest the flag flops, with room for one more"
+          return [lmap add $extra {expr {$base + $add}}]
+        }
+      }
+    }
+  }
+  error "Scan: no cut of $total flops gives a chain at the flag flops room"
+}
+
 # Stitch each domain's flops in curve order, cut into equal chains
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 dict for {clock range} $domains {
@@ -107,9 +174,15 @@ dict for {clock range} $domains {
   if {$total > $count * $max_length} {
     puts "Scan: WARNING $total flops on $clock need more than $count chains of $max_length"
   }
+  set sizes [spread $total $count]
+  if {$clock eq "clk"} {
+    set sizes [room_sizes $block $ordered $count]
+  }
+  set start 0
   for {set chain 0} {$chain < $count} {incr chain} {
     set port [expr {$first + $chain}]
-    set flops [lrange $ordered [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+    set flops [lrange $ordered $start [expr {$start + [lindex $sizes $chain] - 1}]]
+    incr start [lindex $sizes $chain]
 
     # Move a first stage away from the chain's end
     set end [expr {[llength $flops] - 1}]

@@ -307,8 +307,7 @@ verdict [expr {!$open_supply}] "every supply pin connected"
 # Scan chains
 # Each chain runs from scan_in to scan_out through scan inputs, within 700
 # flops, and does not end on a synchronizer's first stage. Chains 18 and 19
-# shift on chan_clk and the others on clk. The ECO's new flop needs a clk
-# chain with room for one more flop.
+# shift on chan_clk and the others on clk.
 puts "Scan chains"
 proc clock_root {net} {
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
@@ -370,7 +369,6 @@ foreach inst [$block getInsts] {
 for {set chains 0} {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {incr chains} {}
 set chained 0
 set chain_faults 0
-set shortest_clk 20000
 for {set port 0} {$port < $chains} {incr port} {
   lassign [scan_loads [[$block findBTerm "scan_in\[$port\]"] getNet]] loads ports
   set length 0
@@ -401,16 +399,41 @@ for {set port 0} {$port < $chains} {incr port} {
     }
   }
   set clock [expr {$port >= $chains - 2 ? "chan_clk" : "clk"}]
-  if {$domains eq "clk"} { set shortest_clk [expr {min($shortest_clk, $length)}] }
   set ok [expr {$ending eq "scan_out\[$port\]" && $length > 0 && $length <= 700 && $domains eq $clock && !$first_stage}]
   figure "chain $port" "$length flops on [join $domains ,] to [expr {$ending eq "" ? "nothing" : $ending}][expr {$first_stage ? ", ends on a first stage" : ""}]"
   if {!$ok} { incr chain_faults }
 }
 figure "scan flops" $scan_flops
 figure "scan flops in chains" $chained
-figure "shortest clk chain" $shortest_clk
 verdict [expr {$chains == 20 && !$chain_faults && $chained == $scan_flops}] "20 chains, 18 and 19 on chan_clk, at most 700 flops, no first stage at an end"
-verdict [expr {$shortest_clk <= 699}] "a clk chain with room for the ECO flop"
+
+# Choose the rev B flop's chain as the ECO does
+# On rev B the flop is in place already, and must sit in a clk chain.
+source flow/scan_room.tcl
+set eco_flop NULL
+foreach inst [$block getInsts] {
+  if {[string match u_fill.early_stall* [$inst getName]]} { set eco_flop $inst }
+}
+if {$eco_flop eq "NULL"} {
+  lassign [scan_room::anchor $block] anchor_x anchor_y reset_root
+  set room [scan_room::select $block $anchor_x $anchor_y $reset_root]
+  figure "flag flops' centre um" [format "%.2f, %.2f" [um $anchor_x] [um $anchor_y]]
+  if {[llength $room]} {
+    figure "ECO chain" "[dict get $room port], [dict get $room length] flops"
+    figure "ECO flop follows" [[dict get $room flop] getName]
+    figure "its distance um" [format "%.1f" [um [dict get $room distance]]]
+  } else {
+    figure "ECO chain" none
+  }
+  verdict [llength $room] "a clk chain with room for the ECO flop within 100 um of the flag flops"
+} else {
+  set eco_chain none
+  dict for {port flops} [scan_room::chains $block] {
+    if {$port < $chains - 2 && $eco_flop in $flops} { set eco_chain $port }
+  }
+  figure "ECO flop chain" $eco_chain
+  verdict [expr {$eco_chain ne "none"}] "the ECO flop in a clk chain"
+}
 
 # Flow constraints on the placed netlist
 puts "Constraints"

@@ -32,4 +32,38 @@ set y [expr {$core_y + ([$die yMax] * 3 / 4 - $core_y) / $row_height * $row_heig
 $cell setLocation [expr {[$die xMax] * 3 / 4}] $y
 puts "Moved [$cell getName] into the notch"
 
+# Fill every clk chain that the ECO could take near the flag flops
+# A copy of the chain's flop goes in at the head of the chain. Chains with
+# room further away are left as they are, so some clk chain still has room.
+source flow/scan_room.tcl
+lassign [scan_room::anchor $block] anchor_x anchor_y reset_root
+for {set filled 0} {$filled < 20} {incr filled} {
+  set room [scan_room::select $block $anchor_x $anchor_y $reset_root]
+  if {![llength $room]} break
+  set link [dict get $room flop]
+  set port [dict get $room port]
+  set copy [odb::dbInst_create $block [$link getMaster] "bad_scan_fill_$filled"]
+  foreach iterm [$link getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {$pin in {Q SCD} || [$iterm getNet] eq "NULL"} continue
+    [$copy findITerm $pin] connect [$iterm getNet]
+  }
+  $copy setLocation {*}[$link getLocation]
+  $copy setPlacementStatus PLACED
+  set head [lindex [dict get [scan_room::chains $block] $port] 0]
+  set scan_in [[$head findITerm SCD] getNet]
+  [$head findITerm SCD] disconnect
+  [$copy findITerm SCD] connect $scan_in
+  set link_net [odb::dbNet_create $block "bad_scan_fill_${filled}_q"]
+  [$copy findITerm Q] connect $link_net
+  [$head findITerm SCD] connect $link_net
+  puts "Filled chain $port to [expr {[dict get $room length] + 1}] flops"
+}
+set chains [scan_room::chains $block]
+set open_chains 0
+dict for {port flops} $chains {
+  if {$port < [dict size $chains] - 2 && [llength $flops] < 700} { incr open_chains }
+}
+puts "$filled chains filled near the flag flops, $open_chains clk chains with room left elsewhere"
+
 write_db $::env(BAD_DATABASE)
