@@ -259,20 +259,33 @@ scan-shift-fails:
 	grep -q -E '^ +7 +clk .*broken' $(OUT)/fails/scan.log
 	@echo "scan-shift-fails: the check failed on both broken chains, as it must"
 
-# Full sign-off from a clean checkout
-# The layout is built to GDS, then the sign-off command and the project's own
-# checks run. Every step runs even when an earlier one fails; the results are
-# listed in build/signoff_logs/results.
+# Full sign-off of both revisions from a clean checkout
+# Rev A is built to GDS and judged, then the rev B ECO is made on its routed
+# database and judged. Every step runs even when an earlier one fails, and
+# the results are listed in build/signoff_logs/results.
 SIGNOFF_LOGS = build/signoff_logs
-signoff: gds
+signoff_step = $(call run_step,$(SIGNOFF_LOGS),$(1),$(MAKE) --no-print-directory $(2))
+signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/results
+
+	@$(call signoff_step,gds,gds)
 	@$(call run_step,$(SIGNOFF_LOGS),signoff,signoff run signoff/sos.toml -j $(NUM_CORES))
-	@$(call run_step,$(SIGNOFF_LOGS),report,$(MAKE) --no-print-directory report REPORT_STAGE=6_final)
-	@$(call run_step,$(SIGNOFF_LOGS),scan-shift,$(MAKE) --no-print-directory scan-shift)
-	@$(call run_step,$(SIGNOFF_LOGS),clock-report,$(MAKE) --no-print-directory clock-report)
-	@$(call run_step,$(SIGNOFF_LOGS),floorplan-check,$(MAKE) --no-print-directory check-floorplan CHECK_DATABASE=$(RESULTS)/6_final.odb)
-	@$(call run_step,$(SIGNOFF_LOGS),xcheck,$(MAKE) --no-print-directory xcheck)
+	@$(call signoff_step,report,report REPORT_STAGE=6_final)
+	@$(call signoff_step,scan-shift,scan-shift)
+	@$(call signoff_step,clock-report,clock-report)
+	@$(call signoff_step,floorplan-check,check-floorplan CHECK_DATABASE=$(RESULTS)/6_final.odb)
+	@$(call signoff_step,xcheck,xcheck)
+
+	@$(call signoff_step,eco-src,eco-src)
+	@$(call signoff_step,eco-patch,eco-patch)
+	@$(call signoff_step,eco,eco)
+	@$(call signoff_step,eco-signoff,eco-signoff)
+	@$(call signoff_step,eco-scan-shift,eco-scan-shift)
+	@$(call signoff_step,eco-clock-report,eco-clock-report)
+	@$(call signoff_step,eco-floorplan-check,eco-check-floorplan)
+	@$(call signoff_step,eco-xcheck,eco-xcheck)
+
 	@passed=$$(grep -c '^passed' $(SIGNOFF_LOGS)/results); \
 	  failed=$$(grep -c '^FAILED' $(SIGNOFF_LOGS)/results); \
 	  echo "$$passed passed, $$failed failed"; \
@@ -299,6 +312,8 @@ ci:
 	@rm -f $(CI_LOGS)/results
 	@$(call ci_step,model,python3 -m pytest -q model/test_model.py)
 	@$(call ci_step,signoff,signoff run signoff/sos.toml -j $(NUM_CORES) --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
+	@$(call ci_step,eco-src,$(MAKE) --no-print-directory eco-src)
+	@$(call ci_step,eco-signoff,$(MAKE) --no-print-directory eco-ci)
 	@$(call ci_step,flow,$(MAKE) --no-print-directory ci-place)
 	@$(call ci_step,floorplan-check,$(MAKE) --no-print-directory check-floorplan CHECK_DATABASE=$(CI_DATABASE))
 	@$(call ci_step,early,$(MAKE) --no-print-directory early EARLY_DATABASE=$(CI_DATABASE))

@@ -6,6 +6,7 @@
     "build/eco/src/rtl/sos_rst_sync.sv",
     "build/eco/src/rtl/sos_sram.sv",
     "build/eco/src/rtl/sos_win.sv",
+    "build/eco/src/rtl/sos_merge.sv",
     "build/eco/src/rtl/sos_bank_tile.sv",
     "build/eco/src/rtl/sos_row_port.sv",
     "build/eco/src/rtl/sos_col_port.sv",

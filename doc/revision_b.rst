@@ -45,28 +45,50 @@ set_cycles``. The limit is 2,191 cycles.
 Building it
 -----------
 
-=========================  ====================================================
-Command                    What it does
-=========================  ====================================================
-``make eco-src``           copies the checkout to ``build/eco/src`` and
-                           applies the patch
-``make eco-bench``         the patched testbench on the patched RTL, all 8 runs
-``make eco-model-xcheck``  every run of the patched bench against the rev B
-                           reference model, cycle by cycle
-``make eco-synth``         synthesis of the patched RTL (FLOW_VARIANT ``revb``),
-                           the netlist that equivalence compares with
-``make eco-patch``         the changed registers and the gates to copy
-``make eco``               the ECO on rev A's routed database, then the final
-                           report and the GDS of the variant
-``make eco-scan-shift``    scan shift simulation through every chain of the
-                           ECO netlist
-``make eco-signoff``       ``signoff run signoff/sos_eco.toml``
-=========================  ====================================================
+============================  =================================================
+Command                       What it does
+============================  =================================================
+``make eco-src``              copies the checkout to ``build/eco/src`` and
+                              applies the patch
+``make eco-bench``            the patched testbench on the patched RTL, all 8
+                              runs
+``make eco-model-xcheck``     every run of the patched bench against the rev B
+                              reference model, cycle by cycle
+``make eco-xcheck``           the four-state check on the patched RTL
+``make eco-synth``            synthesis of the patched RTL (FLOW_VARIANT
+                              ``revb``), the netlist that equivalence compares
+                              with
+``make eco-patch``            the changed registers and the gates to copy
+``make eco``                  the ECO on rev A's routed database, then the
+                              final report and the GDS of the variant
+``make eco-scan-shift``       scan shift simulation through every chain of the
+                              ECO netlist
+``make eco-clock-report``     clock insertion delay and skew of the ECO's
+                              final database
+``make eco-check-floorplan``  the floorplan check on the ECO's final database
+``make eco-signoff``          ``signoff run signoff/sos_eco.toml``
+``make eco-ci``               ``signoff run signoff/sos_eco.toml --only
+                              lock,design,bench``, as CI runs it
+============================  =================================================
+
+The targets that read the patched copy make it first when the patch or a
+tracked file is newer than the copy (``build/eco/applied``). ``make eco-src``
+always makes a new one. A patch that does not apply exactly, without fuzz,
+fails the target.
 
 ``make eco`` needs rev A's routed database in
 ``build/flow/results/ihp-sg13g2/sos/base`` (``make gds``). Its results are
 in ``build/flow/results/ihp-sg13g2/sos/revb``, with ``6_0_eco.log`` and the
 reports ``eco_changes.rpt`` and ``eco_route_drc.rpt`` beside the flow's own.
+
+``make signoff`` builds rev A and then runs, in this order, ``eco-src``,
+``eco-patch`` (with the synthesis), ``eco``, ``eco-signoff``,
+``eco-scan-shift``, ``eco-clock-report``, ``eco-check-floorplan`` and
+``eco-xcheck``, each even when an earlier step failed. On rev B the floorplan
+check asks that the new flop sits in a ``clk`` chain, in place of the room
+for it. ``make ci`` applies the patch and runs ``make eco-ci``. These groups
+need only the sources, so they run without a routed database and end with
+SIGNOFF PARTIAL when they pass.
 
 The ECO
 -------

@@ -9,17 +9,27 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
   WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
 ECO_ROUTE_ITERATIONS ?= 3
 
-.PHONY: eco-src eco-synth eco-patch eco eco-bench eco-model-xcheck eco-scan-shift eco-signoff
+.PHONY: eco-src eco-synth eco-patch eco eco-bench eco-model-xcheck eco-scan-shift eco-signoff eco-ci eco-xcheck \
+  eco-clock-report eco-check-floorplan
 
 # Copy the checkout and apply the rev B patch to the copy
+# eco-src always makes a new copy. The other targets make one only when the
+# patch or a tracked file is newer than the copy. A patch that does not apply
+# without fuzz fails, and leaves no stamp.
+ECO_APPLIED = build/eco/applied
 eco-src:
-	rm -rf $(ECO_SOURCES)
+	rm -f $(ECO_APPLIED)
+	$(MAKE) --no-print-directory $(ECO_APPLIED)
+
+$(ECO_APPLIED): eco/revb.patch $(wildcard $(shell git ls-files 2>/dev/null))
+	rm -rf $(ECO_SOURCES) $@
 	mkdir -p $(ECO_SOURCES)
 	git ls-files | tar -cf - -T - | tar -xf - -C $(ECO_SOURCES)
-	cd $(ECO_SOURCES) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/revb.patch
+	cd $(ECO_SOURCES) && patch -p1 --fuzz=0 --no-backup-if-mismatch < $(CURDIR)/eco/revb.patch
+	touch $@
 
 # Synthesize the patched RTL, the netlist that equivalence compares with
-eco-synth: eco-src
+eco-synth: $(ECO_APPLIED)
 	cd $(ECO_SOURCES) && $(ECO_ORFS) synth
 
 # Copy the cones of the changed registers from that netlist
@@ -43,16 +53,31 @@ eco: eco-patch $(RESULTS)/6_final.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report do-gds
 
-# The patched testbench and the reference model on the patched RTL
-eco-bench: eco-src
+# The patched testbench, the reference model and the four-state check on the patched RTL
+eco-bench: $(ECO_APPLIED)
 	$(MAKE) -C $(ECO_SOURCES) --no-print-directory bench NUM_CORES=$(NUM_CORES)
 
-eco-model-xcheck: eco-src
+eco-model-xcheck: $(ECO_APPLIED)
 	$(MAKE) -C $(ECO_SOURCES) --no-print-directory model-xcheck NUM_CORES=$(NUM_CORES)
+
+eco-xcheck: $(ECO_APPLIED)
+	$(MAKE) -C $(ECO_SOURCES) --no-print-directory xcheck
 
 # Scan shift through every chain of the ECO netlist
 eco-scan-shift:
 	scripts/scan_shift.sh $(ECO_RESULTS)/6_final.v build/eco/scan
 
-eco-signoff:
+# Clock report and floorplan check of the ECO's final database
+eco-clock-report:
+	$(MAKE) --no-print-directory clock-report CLOCK_DATABASE=$(ECO_RESULTS)/6_final.odb \
+	  CLOCK_SPEF="$(wildcard $(ECO_RESULTS)/6_final.spef)" CLOCK_OUT=build/eco/clock
+
+eco-check-floorplan:
+	$(MAKE) --no-print-directory check-floorplan CHECK_DATABASE=$(ECO_RESULTS)/6_final.odb
+
+eco-signoff: $(ECO_APPLIED)
 	signoff run signoff/sos_eco.toml -j $(NUM_CORES) --out build/signoff/sos_eco
+
+# The groups that need only the sources, as CI runs them
+eco-ci: $(ECO_APPLIED)
+	signoff run signoff/sos_eco.toml -j $(NUM_CORES) --only lock,design,bench --out build/signoff/sos_eco_ci

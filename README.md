@@ -66,7 +66,7 @@ saved it at its deadline.
 | Standard-cell area | | 1,823,927 um2 after synthesis with buffers (pipelined RTL); 1.812e6 um2 routed (layout-6) | layout-7, layout-6 |
 | Macro area | >= 1.54 mm2 | 1,540,266 um2 (16 macros) | layout-4 |
 | Outline | L, box 1.2:1, north-east quarter notched; die area <= 9.24e6 um2 | 3327.36 x 2774.52 um (1.199:1, 9.232e6 um2), fixed | all runs since ddcdbd9 |
-| Scan chains | <= 700 flops, one domain a chain; a clk chain <= 699 for rev B | 18 clk chains of 699 and 700, 2 chan_clk chains of 585 (RTL of commit 73133c0, floorplan check in CI by hand); `make scan-shift` passes on layout-6's final netlist | CI of 73133c0; layout-6 |
+| Scan chains | <= 700 flops, one domain a chain; for rev B a clk chain <= 699 with a flop within 100 um of the scheduler's flag flops | 18 clk chains of 699 and 700, 2 chan_clk chains of 585; the rev B chain (7) holds 699, its flop 80.8 um from the flag flops' centre (CI placement of commit 0a80c7e); `make scan-shift` passes on layout-6's final netlist | CI of 0a80c7e; layout-6 |
 | Global route | no overflow | routed base: 2,834 (layout-6). Current flow: 0 with every Metal2 and Metal4 track given to the global router (layout-29c, layout-33); 0 with half of Metal2 and Metal3 kept back in the hub and placement density 0.52 (layout-31, trial); 27,983 with the reserve for pin access from `signoff help closing` (Metal2 0.65, Metal3 0.5, above 0.15) on layout-28's database, at the tile channels' mouths (open, R6-4); 1,404 on layout-40's first route (open) | layout-6; layout-29c, layout-28d; layout-40 |
 | Detailed route, first pass | | 339,211 violations, 136,845 of them Metal2 shorts, 1 h 20 min on 8 threads (layout-28's global route); 345,241 on layout-29c's (1 h 51 min, 7 threads), 294,348 with Metal2 and Metal3 half kept back in the hub (1 h 31 min); 231,834 with that and placement density 0.52, then 123,238 after the second pass (53 and 35 min on 8 and 10 threads; trial); 239,348 on layout-39 through the pass-by-pass script (36 min on 10 threads); open | layout-28d, layout-29n, layout-29r, layout-31, layout-39r |
 | Nets over a macro | none needed | 5,210 in the trial of layout-19 (5,389 in layout-18's); 5,946 in layout-6's | layout-19, layout-6 |
@@ -266,7 +266,7 @@ Open:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI (`.ci/run` calls it): model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement (it stops on a cut-off supply) with the floorplan check and `signoff run --early` on that database, the floorplan check's and the supply check's fail demonstrations, the four-state check and its fail demonstration, and the cycle comparison with the reference model; it ends with a line `N passed, M failed` |
+| `make ci` | the test command of CI (`.ci/run` calls it): model tests, `signoff run --only lock,design,bench,coverage,mutants`, the rev B patch applied to a copy (a patch that does not apply fails) and `signoff run signoff/sos_eco.toml --only lock,design,bench` on that copy, the flow through global placement (it stops on a cut-off supply) with the floorplan check and `signoff run --early` on that database, the floorplan check's and the supply check's fail demonstrations, the four-state check and its fail demonstration, and the cycle comparison with the reference model; it ends with a line `N passed, M failed` |
 | `make model-xcheck` | every testbench run compared with the Python model, cycle by cycle |
 | `make bench` | the testbench runs in Verilator |
 | `make test-depth2` | the testbench at `WIN_DEPTH` = 2 |
@@ -280,8 +280,8 @@ Open:
 | `make report` | timing, cell counts and the layout picture of the placed database (`REPORT_STAGE=4_cts` or `6_final` for later stages) |
 | `make clock-report` | clock insertion delay and skew at slow and fast, one corner a session |
 | `make scan-shift` | scan shift simulation through every chain of a netlist (`NETLIST=`) |
-| `make signoff` | the layout to GDS, then `signoff run signoff/sos.toml` and the project's own checks |
-| `make eco-bench`, `make eco-model-xcheck`, `make eco` | rev B: the patched bench, the model comparison and the ECO on rev A's routed database (`doc/revision_b.rst`) |
+| `make signoff` | both revisions: rev A's layout to GDS, `signoff run signoff/sos.toml` and the project's own checks on it, then the rev B patch, its synthesis, the ECO on rev A's routed database, `signoff run signoff/sos_eco.toml` and the same checks on rev B; every step runs even when an earlier one fails, and the results are listed in `build/signoff_logs/results` |
+| `make eco-bench`, `make eco-model-xcheck`, `make eco` | rev B: the patched bench, the model comparison and the ECO on rev A's routed database (`doc/revision_b.rst`, which lists every rev B target) |
 
 ## Layout of the repository
 
