@@ -195,13 +195,21 @@ first, except for cycle n + 1 when ``row_rq_ready`` was 1 in cycle n and
 does not use passes to the column in the next cycle, and an idle row can never
 hold the column back for longer than one cycle.
 
-The first side's next read is allowed when occupancy[b] + need[b] <= D for
-every bank. The other side's next read is allowed when
-occupancy[b] + need[b] + reserve[b] <= D for every bank, where reserve[b] is
-the first side's need[b] + joint[b] if the first side's ``rq_ready`` is 1 for
-cycle n + 1, and 0 otherwise. So a raised ready of the first side reserves the
-entries that its read could take. The occupancy after cycle n counts the
-entries taken and freed in cycle n.
+A bank is checked only for a read that can take an entry in it. The first
+side's next read is allowed when occupancy[b] + need[b] <= D in every bank
+with need[b] = 1. The other side's next read is allowed when
+occupancy[b] + need[b] + reserve[b] <= D in every bank where it can take an
+entry, that is, where its need[b] is 1, or where joint[b] is 1 and the first
+side's ``rq_ready`` is 1 for cycle n + 1. Here reserve[b] is the first side's
+need[b] + joint[b] if the first side's ``rq_ready`` is 1 for cycle n + 1, and
+0 otherwise. So a raised ready of the first side reserves the entries that
+its read could take. The occupancy after cycle n counts the entries taken and
+freed in cycle n.
+
+In rev A the occupancy never exceeds D. In rev B the early-stall bit can be
+set while a bank holds ``WIN_DEPTH`` entries, one more than D. That bank then
+holds back only the reads that take an entry in it, until write-backs have
+brought its occupancy below D, and every other read goes on.
 
 Write-backs are never held back by the windows, so entries always drain once
 the decoders write back.
@@ -387,4 +395,6 @@ read of a word that has an entry                     blocked until the entry is 
 fill against readout on one word                     the fill writes only after the readout has read it
 configuration word in the middle of a data set       applies to the next data set, apart from the rev B
                                                      early-stall bit, which acts on the active set
+early-stall bit set while a bank holds               reads that take an entry in that bank wait until its
+``WIN_DEPTH`` entries (rev B)                        occupancy is below D, other reads go on
 ===================================================  =========================================================

@@ -186,17 +186,38 @@ Progress
 
 Write-backs are never held back by the windows, so a window drains whenever
 the decoders can write back, and a decoder can write back a codeword once it
-has read all of it. A read can only wait for an entry on a word that the other
-side holds, or on a word that already has an entry. Once the complete
-codewords have drained, each side holds only its open codeword. A stalled row
-read therefore faces a column codeword that is open in the same half of the
-row. The column's next block then needs entries only for the row's words of
-that half, and those lie in the row's other half or are held by the column
-itself, so the two sides can never both wait on each other. This holds for any
-depth of at least 1. The Murphi pipeline model checks it by exhaustive search
-at depths 1 and 2 on a cut-down array (``make model``), and the testbench runs
-the whole design at depth 2 (``make test-depth2``). The lower bound of 2 in
-the accepted range comes from throughput and size, not from progress.
+has read all of it. The window rule checks a bank only for a read that can
+take an entry in it, so a read can only wait for an entry on a word that the
+other side holds (or on the word that both sides read together), or on a word
+that already has an entry. A read that takes no entry is never held back by
+the occupancy, whatever the depth in force.
+
+Once the complete codewords have drained, each side holds only its open
+codeword, and every entry lies on a word that one of the sides holds. A
+stalled row read therefore faces a column codeword that is open in the same
+half of the row, and the row holds only words of the row's other half. The
+column's reads up to the end of its codeword stay in that segment, so they
+take no entry and meet no word with an entry, and the column finishes its
+codeword and writes it back. In the same way a stalled column read faces a
+row that has read only the half of that segment, and the row's other half
+takes no entry. So the two sides can never both wait on each other.
+
+The argument does not use the relation between the occupancy and the depth.
+It therefore also holds in rev B, where setting the early-stall bit can leave
+a bank one entry above the new depth, and for a bit that changes in any
+cycle. It needs a depth of at least 1, so rev B needs a ``WIN_DEPTH`` of at
+least 2.
+
+The Murphi pipeline model checks progress by exhaustive search at depths 1
+and 2 on a cut-down array (``make model``). In its rev B run at depth 2 the
+early-stall bit can change between any two cycles and is then held at either
+value, and progress must hold from every state reached. That run covers one
+iteration instead of two, to stay within five minutes, so it leaves out the
+read that waits on a word with an entry, which needs a second iteration. The
+variant ``pipeline_rev_b_every_bank``, which checks every bank, must fail. The
+testbench runs the whole design at depth 2 (``make test-depth2``). The lower
+bound of 2 in the accepted range comes from throughput and size, not from
+progress.
 
 Clocks and resets
 -----------------
@@ -549,3 +570,13 @@ new bit. A stored count then reaches at most ``WIN_DEPTH`` + 1 = 6, which
 fits its three bits. Only the inputs of the 48 occupancy flops change, and
 the window rule's logic stays as it is. ``doc/revision_b.rst`` describes the
 patch, the ECO and their checks.
+
+For the same reason the window rule of revision A already checks a bank only
+for a read that can take an entry in it. In revision A the occupancy never
+exceeds ``WIN_DEPTH``, so this gives the same readys as a check of every
+bank: a bank in which neither read takes an entry holds at most
+``WIN_DEPTH`` entries, and a bank in which only the first side takes one has
+passed the first side's own check, which raised the ready that reserves it.
+With the bit set, a bank can hold ``WIN_DEPTH`` entries against a limit of
+``WIN_DEPTH`` - 1, and a check of every bank would then hold back reads that
+take no entry there, on both sides at once.

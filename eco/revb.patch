@@ -58,7 +58,7 @@ diff -ruN '--exclude=build' orig/rtl/sos_sched.sv edit/rtl/sos_sched.sv
    input  logic       ro_done,
    output logic       swap,
    output logic [7:0] active_set,
-@@ -1300,13 +1302,47 @@
+@@ -1307,13 +1309,47 @@
      );
    end
  

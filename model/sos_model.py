@@ -486,17 +486,17 @@ class SosModel:
 
             # The first side's raised ready reserves the entries that its read could take
             if self.column_first:
-                column.rq_ready = self._read_ready(column, total, column_words, need_column, None, depth)
+                column.rq_ready = self._read_ready(column, total, column_words, need_column, None, joint, depth)
                 reserve = None
                 if column.rq_ready:
                     reserve = [need + shared for need, shared in zip(need_column, joint)]
-                row.rq_ready = self._read_ready(row, total, row_words, need_row, reserve, depth)
+                row.rq_ready = self._read_ready(row, total, row_words, need_row, reserve, joint, depth)
             else:
-                row.rq_ready = self._read_ready(row, total, row_words, need_row, None, depth)
+                row.rq_ready = self._read_ready(row, total, row_words, need_row, None, joint, depth)
                 reserve = None
                 if row.rq_ready:
                     reserve = [need + shared for need, shared in zip(need_row, joint)]
-                column.rq_ready = self._read_ready(column, total, column_words, need_column, reserve, depth)
+                column.rq_ready = self._read_ready(column, total, column_words, need_column, reserve, joint, depth)
 
             for state in self.sides:
                 state.wb_ready = int(len(state.buffer) <= 1 and state.returned > state.accepted)
@@ -518,7 +518,7 @@ class SosModel:
         else:
             self.hd_valid = 0
 
-    def _read_ready(self, state, total, words, need, reserve, depth):
+    def _read_ready(self, state, total, words, need, reserve, joint, depth):
         if state.reads >= total or state.reads - state.issued >= state.tracker or len(state.buffer) > 1:
             return 0
         occupancy = self.occupancy
@@ -530,13 +530,16 @@ class SosModel:
                 state.window_stalls += 1
                 return 0
 
+        # Check only the banks in which the read can take an entry. Early
+        # stall can leave a bank above the depth, and that bank must not hold
+        # back a read that takes nothing in it.
         for bank in range(BANKS):
-            if occupancy[bank] + need[bank] > depth:
+            if need[bank] and occupancy[bank] + need[bank] > depth:
                 state.window_stalls += 1
                 return 0
         if reserve is not None:
             for bank in range(BANKS):
-                if occupancy[bank] + need[bank] + reserve[bank] > depth:
+                if (need[bank] or joint[bank]) and occupancy[bank] + need[bank] + reserve[bank] > depth:
                     state.window_stalls += 1
                     state.reserve_stalls += 1
                     return 0

@@ -549,11 +549,18 @@ module sos_sched #(
         end
 
         // Apply the window rule. Either side can go first, and the sum with
-        // the first side's reservation is the same for both.
+        // the first side's reservation is the same for both. Check a bank
+        // only where the read can take an entry in it: with early stall a
+        // bank can hold more entries than the limit, and reads that take none
+        // there must go on. In rev A no bank exceeds the limit, so the readys
+        // are those of a check of every bank.
         for (genvar b = 0; b < 8; b++) begin : g_bank
-          assign row_room_alone[b] = count[b] + 4'(row_need_here[b]) <= 4'(depth_limit);
-          assign col_room_alone[b] = count[b] + 4'(col_need_here[b]) <= 4'(depth_limit);
-          assign shared_room[b] = count[b] + 4'(col_need_here[b]) + 4'(row_need_here[b]) + 4'(joint[b]) <= 4'(depth_limit);
+          logic shared_takes;
+
+          assign shared_takes = row_need_here[b] | col_need_here[b] | joint[b];
+          assign row_room_alone[b] = !row_need_here[b] || count[b] < 4'(depth_limit);
+          assign col_room_alone[b] = !col_need_here[b] || count[b] < 4'(depth_limit);
+          assign shared_room[b] = !shared_takes || count[b] + 4'(col_need_here[b]) + 4'(row_need_here[b]) + 4'(joint[b]) <= 4'(depth_limit);
         end
 
         assign row_block = row_need_here & row_keep_here;

@@ -12,7 +12,7 @@ MODEL_RUNS := \
 	sos_messages:messages_depth1:WIN_DEPTH=1 \
 	sos_pipeline:pipeline \
 	sos_pipeline:pipeline_depth1:WIN_DEPTH=1 \
-	sos_pipeline:pipeline_rev_b:EARLY_STALL=true
+	sos_pipeline:pipeline_rev_b:EARLY_STALL=true:ITERATIONS=1
 
 # Variants that drop one rule, each expected to report a violation
 MODEL_VARIANTS := \
@@ -20,7 +20,8 @@ MODEL_VARIANTS := \
 	sos_messages:messages_broken_block:BROKEN_BLOCK=true \
 	sos_pipeline:pipeline_broken_joint:BROKEN_JOINT=true \
 	sos_pipeline:pipeline_broken_reserve:BROKEN_RESERVE=true \
-	sos_pipeline:pipeline_reservation_kept:PASS_RESERVATION=false
+	sos_pipeline:pipeline_reservation_kept:PASS_RESERVATION=false \
+	sos_pipeline:pipeline_rev_b_every_bank:EARLY_STALL=true:EVERY_BANK=true:ITERATIONS=1
 
 # Build, run and judge one entry: $(1) is the entry, $(2) is pass or fail.
 # Deadlock detection is off because the liveness property covers progress

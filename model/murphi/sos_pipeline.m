@@ -3,11 +3,17 @@
 const
   -- window size
   WIN_DEPTH: 2;
+
+  -- Rev B: the early-stall bit can change in any cycle. After any history of
+  -- changes it can be fixed at its value, and progress must hold from there.
   EARLY_STALL: false;
 
   -- Variants that drop one rule, to see the checks fail
   BROKEN_JOINT: false;
   BROKEN_RESERVE: false;
+
+  -- Check every bank instead of those in which the read can take an entry
+  EVERY_BANK: false;
 
   -- An unused row reservation passes to the column for one cycle; false keeps
   -- the reservation and shows the column held back while the row is idle
@@ -82,6 +88,8 @@ var
   sides: array [side_t] of side_state_t;
   reserve_refusal: boolean;
   row_declined: boolean;
+  early_stall: boolean;
+  early_fixed: boolean;
 
 -- Geometry
 
@@ -218,7 +226,7 @@ end;
 
 function depth_limit(): depth_t;
 begin
-  if EARLY_STALL then
+  if early_stall then
     return WIN_DEPTH - 1;
   end;
   return WIN_DEPTH;
@@ -330,6 +338,12 @@ begin
   return 0;
 end;
 
+-- A bank counts for a read that can take an entry in it
+function checked(takes: 0 .. 2): boolean;
+begin
+  return EVERY_BANK | takes > 0;
+end;
+
 function read_possible(s: side_t): boolean;
 begin
   if sides[s].reads = READS then
@@ -357,7 +371,7 @@ begin
     return false;
   end;
   for b: bank_t do
-    if occupancy[b] + need(COL, b) > depth_limit() then
+    if checked(need(COL, b)) & occupancy[b] + need(COL, b) > depth_limit() then
       return false;
     end;
   end;
@@ -367,6 +381,7 @@ end;
 function row_rq_ready(): boolean;
 var
   reserve: 0 .. 2;
+  takes: 0 .. 2;
   col_first: boolean;
 begin
   if !read_possible(ROW) then
@@ -375,10 +390,12 @@ begin
   col_first := PASS_RESERVATION & row_declined & col_alone();
   for b: bank_t do
     reserve := 0;
+    takes := need(ROW, b);
     if col_first then
       reserve := need(COL, b) + joint(b);
+      takes := takes + joint(b);
     end;
-    if occupancy[b] + need(ROW, b) + reserve > depth_limit() then
+    if checked(takes) & occupancy[b] + need(ROW, b) + reserve > depth_limit() then
       return false;
     end;
   end;
@@ -388,6 +405,7 @@ end;
 function col_rq_ready(): boolean;
 var
   reserve: 0 .. 2;
+  takes: 0 .. 2;
   row_ready: boolean;
 begin
   if !read_possible(COL) then
@@ -399,10 +417,12 @@ begin
   row_ready := row_rq_ready();
   for b: bank_t do
     reserve := 0;
+    takes := need(COL, b);
     if row_ready & !BROKEN_RESERVE then
       reserve := need(ROW, b) + joint(b);
+      takes := takes + joint(b);
     end;
-    if occupancy[b] + need(COL, b) + reserve > depth_limit() then
+    if checked(takes) & occupancy[b] + need(COL, b) + reserve > depth_limit() then
       return false;
     end;
   end;
@@ -435,6 +455,8 @@ startstate
 begin
   reserve_refusal := false;
   row_declined := false;
+  early_stall := false;
+  early_fixed := !EARLY_STALL;
   for w: word_t do
     memory[w] := 0;
   end;
@@ -564,11 +586,30 @@ ruleset row_read: boolean; col_read: boolean; row_wb: boolean; col_wb: boolean d
       end;
     end;
 
-    -- occupancy from own grants
+    -- occupancy from own grants; a new entry must fit the depth in force
     for b: bank_t do
       occupancy[b] := occupancy[b] + taken[b] - freed[b];
+      if taken[b] > 0 & occupancy[b] > depth_limit() then
+        error "entry taken beyond the depth";
+      end;
     end;
   end;
+end;
+
+-- Rev B: the fill loads the early-stall bit between any two cycles
+
+rule "early stall changes"
+  !early_fixed
+==>
+begin
+  early_stall := !early_stall;
+end;
+
+rule "early stall fixed"
+  !early_fixed
+==>
+begin
+  early_fixed := true;
 end;
 
 -- Ownership
@@ -600,9 +641,9 @@ invariant "a word held by both sides has an entry"
     (outstanding(ROW, w) & outstanding(COL, w)) -> has_entry(bank_of(w), w)
   end;
 
-invariant "occupancy counts the entries and stays within the depth"
+invariant "occupancy counts the entries and stays within WIN_DEPTH"
   forall b: bank_t do
-    occupancy[b] = entries(b) & occupancy[b] <= depth_limit()
+    occupancy[b] = entries(b) & occupancy[b] <= WIN_DEPTH
   end;
 
 -- Order
