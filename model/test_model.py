@@ -28,8 +28,8 @@ class SkippedMerge(SosModel):
 class NoReservation(SosModel):
     """Lets the column count only its own entries."""
 
-    def _read_ready(self, state, total, words, need, reserve, depth):
-        return super()._read_ready(state, total, words, need, None, depth)
+    def _read_ready(self, state, total, words, need, reserve, joint, depth):
+        return super()._read_ready(state, total, words, need, None, joint, depth)
 
 
 def start_set(model, values=None, iterations=1):
