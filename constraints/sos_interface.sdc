@@ -89,6 +89,11 @@ set_max_delay $main_period -ignore_clock_latency -from [get_clocks chan_clk] -to
 # Reset acknowledge, no hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks chan_clk] -to [get_cells {u_fifo.u_ack_sync.stage1_q*}]
 
+# Reset handshake: the channel side's cycle count bit into the main domain
+set_max_delay $main_period -ignore_clock_latency -from [get_clocks chan_clk] -to [get_cells {u_fifo.u_tick_sync.stage1_q*}]
+# Cycle count bit, no hold check between asynchronous clocks
+set_false_path -hold -from [get_clocks chan_clk] -to [get_cells {u_fifo.u_tick_sync.stage1_q*}]
+
 # FIFO words, read on the main clock. A word is written at least one
 # synchronizer delay before the write pointer that exposes it reaches the
 # reader, so the same bound holds its read path.

@@ -319,12 +319,12 @@ The channel side counts data beats modulo 1,024 in the ``chan_clk`` domain.
 The beat count and the held configuration are reset by ``chan_rst_n`` alone.
 
 ``det_ready`` is a ``chan_clk`` flop. It is 0 while the FIFO (16 words) is
-full, while the channel side is in reset or in a flush (see Resets), and in
-the ``chan_clk`` cycle in which the held configuration word is put into the
-FIFO after a flush. A beat accepted at a ``chan_clk`` edge is written into
-the FIFO at the next ``chan_clk`` edge, and reaches the fill two or three
-``clk`` cycles after that, through the two-flop synchronizers of the Gray
-pointers. Behind the FIFO the fill stages up to 16 data beats (8 with 4
+full, while the channel side is in reset or in a flush and the handshake that
+ends it (see Resets), and in the ``chan_clk`` cycle in which the held
+configuration word is put into the FIFO after a flush. A beat accepted at a
+``chan_clk`` edge is written into the FIFO at the next ``chan_clk`` edge, and
+reaches the fill two or three ``clk`` cycles after that, through the two-flop
+synchronizers of the Gray pointers. Behind the FIFO the fill stages up to 16 data beats (8 with 4
 tracks), so while the fill cannot write, up to 32 data beats (24 with 4
 tracks) are accepted before ``det_ready`` falls.
 
@@ -335,7 +335,9 @@ Each domain has its own reset, asserted asynchronously and released through a
 two-flop synchronizer. Neither reset acts on the other domain's flops
 directly. The two sides of the FIFO agree through a four-phase handshake: the
 main side drives a request level and the channel side an acknowledge level,
-each through a two-flop synchronizer.
+each through a two-flop synchronizer. The main side also sees bit 3 of a
+count of ``chan_clk`` edges through a third one, to measure time in
+``chan_clk`` cycles.
 
 ``rst_n`` alone
   Both bank sets become empty, no set is active, the readout and the fill stop,
@@ -348,15 +350,33 @@ each through a two-flop synchronizer.
   request fall (at most three ``chan_clk`` cycles) are accepted, counted and
   discarded, because the channel side itself is not in reset. A legal
   configuration word accepted then becomes the held configuration. Reads
-  accepted before ``rst_n`` falls return no data. The main side
-  waits for the acknowledge to fall, raises its request, and waits for the
-  acknowledge to rise. The channel side then puts
-  its held configuration word into the FIFO and accepts beats again. It
-  discards data beats until the next beat with beat count 0, so the data set
-  that was being filled is dropped and the next one is filled whole, with the
-  configuration that applies to it. The beat count runs on, so the alignment
-  of data sets is kept. If ``chan_clk`` is stopped, the main side waits in the
-  handshake, and the fill starts once it runs again.
+  accepted before ``rst_n`` falls return no data.
+
+  After ``rst_n`` rises, the main side keeps its request low until it has
+  seen the acknowledge low while bit 3 of the channel side's count of
+  ``chan_clk`` edges changed three times. The bit changes every eight edges,
+  so this takes 8 to 24 ``chan_clk`` cycles and up to eight ``clk`` cycles
+  more, and the wait starts again whenever the main side sees the
+  acknowledge high. The main side then returns its read pointer to 0, raises
+  its request one cycle later and waits for the acknowledge to rise. The
+  channel side raises its acknowledge when it sees the request. If its
+  synchronizer still shows the request high at the third ``chan_clk`` edge
+  after that, it puts its held configuration word into the FIFO at that edge
+  and accepts beats again from the next one. It discards data beats until the
+  next beat with beat count 0, so the data set that was being filled is
+  dropped and the next one is filled whole, with the configuration that
+  applies to it. The beat count runs on, so the alignment of data sets is
+  kept. If ``chan_clk`` is stopped, the main side waits in the handshake, and
+  the fill starts once it runs again.
+
+  ``rst_n`` can fall again at any point of the handshake. A request that it
+  withdraws before the channel side raises its acknowledge never sets
+  ``det_ready``, so the next data set is still filled whole after the next
+  handshake. Once ``rst_n`` has fallen, ``det_ready`` can still rise at the
+  first or second ``chan_clk`` edge after the fall, for a request that was
+  answered just before it. It then falls within three ``chan_clk`` cycles of
+  the fall, and the beats accepted meanwhile are discarded with their data set
+  as above.
 
 ``chan_rst_n`` alone
   The channel side's beat count, held configuration and write pointer return
@@ -364,13 +384,14 @@ each through a two-flop synchronizer.
   reset the channel side holds its acknowledge low for eight ``chan_clk``
   cycles after its reset synchronizer releases, so that the main side sees it
   fall even if it already waits with its request high, and then follows the
-  request. So ``det_ready`` accepts no beat before the twelfth ``chan_clk``
+  request. So ``det_ready`` accepts no beat before the fifteenth ``chan_clk``
   edge after ``chan_rst_n`` rises. This needs ``clk`` to run during
   a channel reset. The main side sees the acknowledge fall, drops the data set being
-  filled, returns its read pointer to 0 and lowers its request. A set whose
+  filled and lowers its request. A set whose
   last beat the fill has taken by the third rising edge of ``clk`` after
   ``chan_rst_n`` falls is kept whole. A later one is dropped whole. The handshake
-  then completes as above, and the held configuration (reset value) is put
+  then completes as above, with the main side's wait counted from the end of
+  the channel reset, and the held configuration (reset value) is put
   into the FIFO ahead of the first beat. The decode and the readout go on
   undisturbed. The detector must start a new data set at beat 0.
 

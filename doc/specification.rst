@@ -224,13 +224,65 @@ Clocks and resets
 
 ``clk`` reaches the SRAMs and every main-domain flop through one tree.
 ``chan_clk`` reaches only the FIFO's write side and the stream state. The
-domains meet at the FIFO's Gray pointers and at the handshake levels of the
-reset scheme, each through a two-flop synchronizer. Configuration words travel
-in the FIFO, so they need no crossing of their own.
+domains meet at the FIFO's Gray pointers, at the handshake levels of the
+reset scheme and at bit 3 of the channel side's count of ``chan_clk`` edges,
+each through a two-flop synchronizer. Configuration words travel in the
+FIFO, so they need no crossing of their own.
 
 Each reset is asserted asynchronously and released through its own
 synchronizer. Under ``test_mode`` the synchronizers are bypassed so that scan
 controls the resets.
+
+A reset of the main side clears the state of the request that it had
+raised, so the handshake must keep the main side from taking an acknowledge
+that answers a request from before its reset. The request falls with
+``rst_n``, and the channel side's synchronizer can still show it high at the
+first and second ``chan_clk`` edges after that. The channel side can
+therefore raise an acknowledge for it up to the third edge after the fall,
+and it lowers it again by the fourth. After that the acknowledge stays low
+until the channel side sees a new request.
+
+The main side measures that time with bit 3 of a four-bit count of
+``chan_clk`` edges, which changes every eight edges. Its synchronizer resets
+to 0 and the wait begins with a 1, so the reset value is never taken. The
+main side raises its request only after it has seen the acknowledge low while
+the bit changed three times, and it starts again whenever it sees the
+acknowledge high. The first change can be an edge from before the wait, but
+the second and third come from edges after the request fell, eight edges
+apart, so the third is at least the ninth edge after the fall. An
+acknowledge raised by the third edge then lasted a whole ``chan_clk`` cycle,
+at least two ``clk`` cycles, and has been seen and has restarted the wait.
+One taken back by the fourth edge has been low for five ``chan_clk`` cycles
+(78 ns at 64 MHz), while the main side's synchronizer shows a change within
+three ``clk`` cycles (22 ns). The acknowledge that the main side then sees
+rise answers its new request. Both figures rest on ``chan_clk`` running at
+most at 64 MHz.
+
+The channel side answers a request by raising its acknowledge, and it writes
+the held configuration word and sets ``det_ready`` only at the third
+``chan_clk`` edge after that, if its synchronizer still shows the request
+high. That sample was taken at the edge after the answer. A request that a
+second reset withdrew before the answer therefore gets no beat, and the data
+set that the detector starts after the next handshake is filled whole. A
+request withdrawn after the answer is a reset in mid-stream: the channel side
+sees the request fall within three ``chan_clk`` cycles and drops the beats
+accepted until then with their data set.
+
+With both waits, the channel side clears its write pointer only after its
+own reset or when it sees the request fall, and then the main side is in
+reset or has flushed and does not read. The main side clears its read
+pointer only at the end of its wait, when the channel side has left its run
+state and cannot enter it again before the new request. So no pointer
+changes while the other side reads it, for any timing of either reset. A
+channel reset during the main side's wait lowers the acknowledge and resets
+the count, and the channel side answers only a request that it sees after
+its own reset, so it cannot answer an old one either.
+
+The count adds 4 ``chan_clk`` flops and its synchronizer 2 ``clk`` flops.
+The main side's phase register keeps its binary code (the ``fsm_encoding``
+attribute stops synthesis from recoding it one-hot), so the main side
+gains one ``clk`` flop in all, within the room that the ``clk`` scan chains
+have left.
 
 The clock tree is built by the flow's tree builder with leaves of at most
 7 sinks, one below the kit's fanout limit of 8, so that the revision B flop

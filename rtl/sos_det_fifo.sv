@@ -22,11 +22,15 @@ module sos_det_fifo (
   localparam logic [1:0] CHAN_RESET_WAIT = 2'd0;
   localparam logic [1:0] CHAN_ARMED      = 2'd1;
   localparam logic [1:0] CHAN_RUN        = 2'd2;
+  localparam logic [1:0] CHAN_CONFIRM    = 2'd3;
 
-  localparam logic [1:0] MAIN_IDLE    = 2'd0;
-  localparam logic [1:0] MAIN_RAISE   = 2'd1;
-  localparam logic [1:0] MAIN_REQUEST = 2'd2;
-  localparam logic [1:0] MAIN_RUN     = 2'd3;
+  // Main side phases, with the request low and with it high
+  localparam logic [1:0] MAIN_QUIET_0  = 2'd0;
+  localparam logic [1:0] MAIN_QUIET_1  = 2'd1;
+  localparam logic [1:0] MAIN_QUIET_2  = 2'd2;
+  localparam logic [1:0] MAIN_RAISE    = 2'd3;
+  localparam logic [1:0] MAIN_REQUEST  = 2'd0;
+  localparam logic [1:0] MAIN_RUN      = 2'd1;
 
   logic [15:0][65:0] storage;
   logic [4:0]        write_gray_q;
@@ -111,6 +115,8 @@ module sos_det_fifo (
   logic [2:0] wait_count_q;
   logic       leave_run;
   logic       arm;
+  logic       answer;
+  logic       withdrawn;
   logic       insert;
   logic       clear_write;
 
@@ -118,11 +124,25 @@ module sos_det_fifo (
   // a main side that already waits with its request high sees it fall. A
   // request still high after that belongs to such a waiting main side, which
   // reads nothing.
-  assign arm             = (chan_state_q == CHAN_RESET_WAIT) && (wait_count_q == 3'd7);
-  assign leave_run       = (chan_state_q == CHAN_RUN) && !req_sync;
-  assign insert          = (chan_state_q == CHAN_ARMED) && req_sync;
-  assign clear_write     = arm || leave_run;
-  assign chan_state_next = insert ? CHAN_RUN : (clear_write ? CHAN_ARMED : chan_state_q);
+  assign arm       = (chan_state_q == CHAN_RESET_WAIT) && (wait_count_q == 3'd7);
+  assign leave_run = (chan_state_q == CHAN_RUN) && !req_sync;
+  assign answer    = (chan_state_q == CHAN_ARMED) && req_sync;
+  assign withdrawn = (chan_state_q == CHAN_CONFIRM) && !req_sync;
+
+  // Open the stream only for a request that was still high at the edge
+  // after the answer, which the synchronizer shows at the third edge. A
+  // request that a main reset withdrew before the answer gets no beat.
+  assign insert      = (chan_state_q == CHAN_CONFIRM) && req_sync && (wait_count_q == 3'd2);
+  assign clear_write = arm || leave_run;
+
+  always_comb begin
+    case (chan_state_q)
+      CHAN_RESET_WAIT: chan_state_next = arm ? CHAN_ARMED : CHAN_RESET_WAIT;
+      CHAN_ARMED:      chan_state_next = answer ? CHAN_CONFIRM : CHAN_ARMED;
+      CHAN_CONFIRM:    chan_state_next = withdrawn ? CHAN_ARMED : (insert ? CHAN_RUN : CHAN_CONFIRM);
+      default:         chan_state_next = leave_run ? CHAN_ARMED : CHAN_RUN;
+    endcase
+  end
 
   // Track the stream state
   always_ff @(posedge chan_clk or negedge chan_rst_sync_n) begin
@@ -135,11 +155,22 @@ module sos_det_fifo (
       discard_q     <= 1'b1;
     end else begin
       chan_state_q  <= chan_state_next;
-      wait_count_q  <= wait_count_q + {2'd0, chan_state_q == CHAN_RESET_WAIT};
-      ack_q         <= chan_state_next == CHAN_RUN;
+      wait_count_q  <= (chan_state_next == chan_state_q) ? wait_count_q + 3'd1 : 3'd0;
+      ack_q         <= (chan_state_next == CHAN_CONFIRM) || (chan_state_next == CHAN_RUN);
       beat_count_q  <= beat_count_q + {9'd0, in_beat};
       held_config_q <= held_config_next;
       discard_q     <= insert || (discard_q && !(in_beat && beat_start));
+    end
+  end
+
+  // Count chan_clk cycles for the main side's quiet wait
+  logic [3:0] tick_count_q;
+
+  always_ff @(posedge chan_clk or negedge chan_rst_sync_n) begin
+    if (!chan_rst_sync_n) begin
+      tick_count_q <= 4'd0;
+    end else begin
+      tick_count_q <= tick_count_q + 4'd1;
     end
   end
 
@@ -197,9 +228,10 @@ module sos_det_fifo (
 
   // Main side
 
-  // Synchronize the acknowledge and the write pointer
+  // Synchronize the acknowledge, the write pointer and the channel tick
   logic       ack_sync;
   logic [4:0] write_gray_sync;
+  logic       tick_sync;
 
   // Reset to 1: the read pointer is cleared only after the channel side
   // has been seen to stop reading it.
@@ -222,35 +254,81 @@ module sos_det_fifo (
     .q    (write_gray_sync)
   );
 
+  // Reset to 0: the quiet wait starts on a 1, so the reset value is never
+  // taken for a tick.
+  sos_sync #(
+    .WIDTH(1)
+  ) u_tick_sync (
+    .clk  (clk),
+    .rst_n(rst_sync_n),
+    .d    (tick_count_q[3]),
+    .q    (tick_sync)
+  );
+
   // Step the request through the handshake
-  logic [1:0] main_state_q;
-  logic [1:0] main_state_next;
+  // After a reset or a flush the request stays low until the acknowledge has
+  // been seen low while the channel tick changed three times. Only the last
+  // two changes are sure to come from chan_clk edges after the request fell,
+  // and they are eight edges apart, so any answer to a request that a reset
+  // cut short has been raised and taken back before the new request rises.
+  // The phase keeps its binary code, because a one-hot recoding would add
+  // clk flops to scan chains that are full.
+  (* fsm_encoding = "none" *)
+  logic [1:0] main_phase_q;
+  logic [1:0] main_phase_next;
+  logic       req_next;
+  logic       tick_expected;
+  logic       quiet_step;
+  logic       main_run;
   logic       clear_read;
   logic       ack_lost;
   logic       flush_q;
 
-  assign clear_read = (main_state_q == MAIN_IDLE) && !ack_sync;
-  assign ack_lost   = (main_state_q == MAIN_RUN) && !ack_sync;
+  assign tick_expected = (main_phase_q == MAIN_QUIET_1) ? 1'b0 : 1'b1;
+  assign quiet_step    = !req_q && !ack_sync && (tick_sync == tick_expected);
+  assign main_run      = req_q && (main_phase_q == MAIN_RUN);
+  assign clear_read    = !req_q && (main_phase_q == MAIN_QUIET_2) && quiet_step;
+  assign ack_lost      = main_run && !ack_sync;
 
   always_comb begin
-    case (main_state_q)
-      MAIN_IDLE:    main_state_next = ack_sync ? MAIN_IDLE : MAIN_RAISE;
-      MAIN_RAISE:   main_state_next = MAIN_REQUEST;
-      MAIN_REQUEST: main_state_next = ack_sync ? MAIN_RUN : MAIN_REQUEST;
-      default:      main_state_next = ack_sync ? MAIN_RUN : MAIN_IDLE;
-    endcase
+    req_next        = req_q;
+    main_phase_next = main_phase_q;
+    if (!req_q) begin
+      if (main_phase_q == MAIN_RAISE) begin
+        req_next        = 1'b1;
+        main_phase_next = MAIN_REQUEST;
+      end else if (ack_sync) begin
+        main_phase_next = MAIN_QUIET_0;
+      end else if (quiet_step) begin
+        main_phase_next = main_phase_q + 2'd1;
+      end
+    end else begin
+      case (main_phase_q)
+        MAIN_REQUEST: begin
+          main_phase_next = ack_sync ? MAIN_RUN : MAIN_REQUEST;
+        end
+        MAIN_RUN: begin
+          req_next        = ack_sync;
+          main_phase_next = ack_sync ? MAIN_RUN : MAIN_QUIET_0;
+        end
+        default: begin
+          req_next        = 1'b0;
+          main_phase_next = MAIN_QUIET_0;
+        end
+      endcase
+    end
   end
 
   // Raise the request one cycle after the read pointer is cleared, so that
   // the channel side sees the cleared pointer once it sees the request.
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
-      main_state_q <= MAIN_IDLE;
+      main_phase_q <= MAIN_QUIET_0;
       req_q        <= 1'b0;
       flush_q      <= 1'b0;
     end else begin
-      main_state_q <= main_state_next;
-      req_q        <= (main_state_next == MAIN_REQUEST) || (main_state_next == MAIN_RUN);
+      main_phase_q <= main_phase_next;
+      req_q        <= req_next;
       flush_q      <= ack_lost;
     end
   end
@@ -262,7 +340,7 @@ module sos_det_fifo (
   logic [4:0] read_bin_next;
   logic       take;
 
-  assign fifo_valid    = (main_state_q == MAIN_RUN) && (read_gray_q != write_gray_sync);
+  assign fifo_valid    = main_run && (read_gray_q != write_gray_sync);
   assign fifo_word     = storage[read_bin_q[3:0]];
   assign take          = fifo_valid && fifo_take;
   assign read_bin_next = clear_read ? 5'd0 : read_bin_q + {4'd0, take};

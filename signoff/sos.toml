@@ -94,8 +94,8 @@ reason = "FIFO pointers, Gray coded, each through a two-flop sos_sync in the rea
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.req_q", "u_fifo.ack_q"]
-reason = "reset handshake: each side's out-of-reset level through a two-flop sos_sync"
+from = ["u_fifo.req_q", "u_fifo.ack_q", "u_fifo.tick_count_q"]
+reason = "reset handshake: each side's out-of-reset level, and bit 3 of the channel side's cycle count that times the main side's wait, each through a two-flop sos_sync"
 
 [[crossing]]
 scheme = "qualified"
