@@ -195,13 +195,21 @@ first, except for cycle n + 1 when ``row_rq_ready`` was 1 in cycle n and
 does not use passes to the column in the next cycle, and an idle row can never
 hold the column back for longer than one cycle.
 
-The first side's next read is allowed when occupancy[b] + need[b] <= D for
-every bank. The other side's next read is allowed when
-occupancy[b] + need[b] + reserve[b] <= D for every bank, where reserve[b] is
-the first side's need[b] + joint[b] if the first side's ``rq_ready`` is 1 for
-cycle n + 1, and 0 otherwise. So a raised ready of the first side reserves the
-entries that its read could take. The occupancy after cycle n counts the
-entries taken and freed in cycle n.
+A bank is checked only for a read that can take an entry in it. The first
+side's next read is allowed when occupancy[b] + need[b] <= D in every bank
+with need[b] = 1. The other side's next read is allowed when
+occupancy[b] + need[b] + reserve[b] <= D in every bank where it can take an
+entry, that is, where its need[b] is 1, or where joint[b] is 1 and the first
+side's ``rq_ready`` is 1 for cycle n + 1. Here reserve[b] is the first side's
+need[b] + joint[b] if the first side's ``rq_ready`` is 1 for cycle n + 1, and
+0 otherwise. So a raised ready of the first side reserves the entries that
+its read could take. The occupancy after cycle n counts the entries taken and
+freed in cycle n.
+
+In rev A the occupancy never exceeds D. In rev B the early-stall bit can be
+set while a bank holds ``WIN_DEPTH`` entries, one more than D. That bank then
+holds back only the reads that take an entry in it, until write-backs have
+brought its occupancy below D, and every other read goes on.
 
 Write-backs are never held back by the windows, so entries always drain once
 the decoders write back.
@@ -311,12 +319,12 @@ The channel side counts data beats modulo 1,024 in the ``chan_clk`` domain.
 The beat count and the held configuration are reset by ``chan_rst_n`` alone.
 
 ``det_ready`` is a ``chan_clk`` flop. It is 0 while the FIFO (16 words) is
-full, while the channel side is in reset or in a flush (see Resets), and in
-the ``chan_clk`` cycle in which the held configuration word is put into the
-FIFO after a flush. A beat accepted at a ``chan_clk`` edge is written into
-the FIFO at the next ``chan_clk`` edge, and reaches the fill two or three
-``clk`` cycles after that, through the two-flop synchronizers of the Gray
-pointers. Behind the FIFO the fill stages up to 16 data beats (8 with 4
+full, while the channel side is in reset or in a flush and the handshake that
+ends it (see Resets), and in the ``chan_clk`` cycle in which the held
+configuration word is put into the FIFO after a flush. A beat accepted at a
+``chan_clk`` edge is written into the FIFO at the next ``chan_clk`` edge, and
+reaches the fill two or three ``clk`` cycles after that, through the two-flop
+synchronizers of the Gray pointers. Behind the FIFO the fill stages up to 16 data beats (8 with 4
 tracks), so while the fill cannot write, up to 32 data beats (24 with 4
 tracks) are accepted before ``det_ready`` falls.
 
@@ -327,7 +335,9 @@ Each domain has its own reset, asserted asynchronously and released through a
 two-flop synchronizer. Neither reset acts on the other domain's flops
 directly. The two sides of the FIFO agree through a four-phase handshake: the
 main side drives a request level and the channel side an acknowledge level,
-each through a two-flop synchronizer.
+each through a two-flop synchronizer. The main side also sees bit 3 of a
+count of ``chan_clk`` edges through a third one, to measure time in
+``chan_clk`` cycles.
 
 ``rst_n`` alone
   Both bank sets become empty, no set is active, the readout and the fill stop,
@@ -340,15 +350,33 @@ each through a two-flop synchronizer.
   request fall (at most three ``chan_clk`` cycles) are accepted, counted and
   discarded, because the channel side itself is not in reset. A legal
   configuration word accepted then becomes the held configuration. Reads
-  accepted before ``rst_n`` falls return no data. The main side
-  waits for the acknowledge to fall, raises its request, and waits for the
-  acknowledge to rise. The channel side then puts
-  its held configuration word into the FIFO and accepts beats again. It
-  discards data beats until the next beat with beat count 0, so the data set
-  that was being filled is dropped and the next one is filled whole, with the
-  configuration that applies to it. The beat count runs on, so the alignment
-  of data sets is kept. If ``chan_clk`` is stopped, the main side waits in the
-  handshake, and the fill starts once it runs again.
+  accepted before ``rst_n`` falls return no data.
+
+  After ``rst_n`` rises, the main side keeps its request low until it has
+  seen the acknowledge low while bit 3 of the channel side's count of
+  ``chan_clk`` edges changed three times. The bit changes every eight edges,
+  so this takes 8 to 24 ``chan_clk`` cycles and up to eight ``clk`` cycles
+  more, and the wait starts again whenever the main side sees the
+  acknowledge high. The main side then returns its read pointer to 0, raises
+  its request one cycle later and waits for the acknowledge to rise. The
+  channel side raises its acknowledge when it sees the request. If its
+  synchronizer still shows the request high at the third ``chan_clk`` edge
+  after that, it puts its held configuration word into the FIFO at that edge
+  and accepts beats again from the next one. It discards data beats until the
+  next beat with beat count 0, so the data set that was being filled is
+  dropped and the next one is filled whole, with the configuration that
+  applies to it. The beat count runs on, so the alignment of data sets is
+  kept. If ``chan_clk`` is stopped, the main side waits in the handshake, and
+  the fill starts once it runs again.
+
+  ``rst_n`` can fall again at any point of the handshake. A request that it
+  withdraws before the channel side raises its acknowledge never sets
+  ``det_ready``, so the next data set is still filled whole after the next
+  handshake. Once ``rst_n`` has fallen, ``det_ready`` can still rise at the
+  first or second ``chan_clk`` edge after the fall, for a request that was
+  answered just before it. It then falls within three ``chan_clk`` cycles of
+  the fall, and the beats accepted meanwhile are discarded with their data set
+  as above.
 
 ``chan_rst_n`` alone
   The channel side's beat count, held configuration and write pointer return
@@ -356,13 +384,14 @@ each through a two-flop synchronizer.
   reset the channel side holds its acknowledge low for eight ``chan_clk``
   cycles after its reset synchronizer releases, so that the main side sees it
   fall even if it already waits with its request high, and then follows the
-  request. So ``det_ready`` accepts no beat before the twelfth ``chan_clk``
+  request. So ``det_ready`` accepts no beat before the fifteenth ``chan_clk``
   edge after ``chan_rst_n`` rises. This needs ``clk`` to run during
   a channel reset. The main side sees the acknowledge fall, drops the data set being
-  filled, returns its read pointer to 0 and lowers its request. A set whose
+  filled and lowers its request. A set whose
   last beat the fill has taken by the third rising edge of ``clk`` after
   ``chan_rst_n`` falls is kept whole. A later one is dropped whole. The handshake
-  then completes as above, and the held configuration (reset value) is put
+  then completes as above, with the main side's wait counted from the end of
+  the channel reset, and the held configuration (reset value) is put
   into the FIFO ahead of the first beat. The decode and the readout go on
   undisturbed. The detector must start a new data set at beat 0.
 
@@ -387,4 +416,6 @@ read of a word that has an entry                     blocked until the entry is 
 fill against readout on one word                     the fill writes only after the readout has read it
 configuration word in the middle of a data set       applies to the next data set, apart from the rev B
                                                      early-stall bit, which acts on the active set
+early-stall bit set while a bank holds               reads that take an entry in that bank wait until its
+``WIN_DEPTH`` entries (rev B)                        occupancy is below D, other reads go on
 ===================================================  =========================================================
