@@ -19,10 +19,15 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.0
 # pass of layout-28 left 339,211 violations, 81% of the sampled markers on
 # Metal2 and spread over the hub's cell rows (run layout-28d). A reserve
 # over the whole die overflows at the tile channels' mouths, so only the
-# hub's rows keep part of their tracks. The box ends 37 um below the
+# hub's rows keep part of their tracks. The box ends 250 um below the
 # north-west macros and about 380 um west of the south arm's macros, which
 # leaves the channel mouths and the hub's corner beside the south mouths,
-# both crowded with the reserve, with every track.
+# both crowded with the reserve, with every track. With the box 37 um below
+# the north-west macros, the first global route of layout-40's tree
+# overflowed by 1,404 in the 400 um west of the hub's top, where the row
+# port, the scheduler and the fill's staging words for the north-west banks
+# meet the mouths (run layout-41). Ended 250 um below, it routed with no
+# overflow and 7% less wire.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set north_macros_y 1e9
@@ -40,7 +45,7 @@ foreach inst [$block getInsts] {
   }
 }
 set hub [list [ord::dbu_to_microns [$core xMin]] [ord::dbu_to_microns [$core yMin]] \
-  [expr {$south_macros_x - 380.0}] [expr {$north_macros_y - 37.0}]]
+  [expr {$south_macros_x - 380.0}] [expr {$north_macros_y - 250.0}]]
 set_global_routing_region_adjustment $hub -layer Metal2 -adjustment 0.5
 set_global_routing_region_adjustment $hub -layer Metal3 -adjustment 0.5
 puts "Global route: half of Metal2 and Metal3 kept for pin access in the hub, $hub um"
