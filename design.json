@@ -58,7 +58,10 @@
       "+test=backpressure",
       "+test=rst_main",
       "+test=rst_chan",
-      "+test=config"
+      "+test=config",
+      "+test=rst_twice_a",
+      "+test=rst_twice_b",
+      "+test=rst_chan_main"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,12 +1,12 @@
 diff -ruN '--exclude=build' orig/design.json edit/design.json
 --- a/design.json
 +++ b/design.json
-@@ -58,7 +58,8 @@
-       "+test=backpressure",
-       "+test=rst_main",
-       "+test=rst_chan",
--      "+test=config"
-+      "+test=config",
+@@ -61,7 +61,8 @@
+       "+test=config",
+       "+test=rst_twice_a",
+       "+test=rst_twice_b",
+-      "+test=rst_chan_main"
++      "+test=rst_chan_main",
 +      "+test=early_stall"
      ]
    },
@@ -18,8 +18,8 @@ diff -ruN '--exclude=build' orig/model/xcheck.mk edit/model/xcheck.mk
  
  XCHECK_WORK = build/xcheck
  XCHECK_BENCH = $(XCHECK_WORK)/obj/bench
--XCHECK_RUNS = workload collide pause backpressure config rst_main rst_chan
-+XCHECK_RUNS = workload collide pause backpressure config rst_main rst_chan early_stall
+-XCHECK_RUNS = workload collide pause backpressure config rst_main rst_chan rst_twice_a rst_twice_b rst_chan_main
++XCHECK_RUNS = workload collide pause backpressure config rst_main rst_chan rst_twice_a rst_twice_b rst_chan_main early_stall
  XCHECK_CORRUPT = col_rd_data:3000:17
  
  .PHONY: model-xcheck
@@ -141,16 +141,16 @@ diff -ruN '--exclude=build' orig/rtl/sos_top.sv edit/rtl/sos_top.sv
 diff -ruN '--exclude=build' orig/scripts/model_xcheck.py edit/scripts/model_xcheck.py
 --- a/scripts/model_xcheck.py
 +++ b/scripts/model_xcheck.py
-@@ -25,7 +25,7 @@
-            "col_rq_ready", "col_wb_ready", "col_rd_valid", "col_rd_idx", "col_rd_data",
+@@ -26,7 +26,7 @@
             "hd_valid", "hd_data", "hd_last")
  RESET_LOW = ("row_rq_ready", "row_wb_ready", "col_rq_ready", "col_wb_ready", "hd_valid")
--RUNS = ("workload", "collide", "pause", "backpressure", "config", "rst_main", "rst_chan")
-+RUNS = ("workload", "collide", "pause", "backpressure", "config", "rst_main", "rst_chan", "early_stall")
+ RUNS = ("workload", "collide", "pause", "backpressure", "config", "rst_main", "rst_chan", "rst_twice_a", "rst_twice_b",
+-        "rst_chan_main")
++        "rst_chan_main", "early_stall")
  
  MISMATCH = 1
  CANNOT_COMPARE = 2
-@@ -80,6 +80,7 @@
+@@ -81,6 +81,7 @@
      starts = {}
      images = []
      decoded = {}
@@ -158,7 +158,7 @@ diff -ruN '--exclude=build' orig/scripts/model_xcheck.py edit/scripts/model_xche
      depth = None
      passed = False
      with open(path) as log:
-@@ -100,6 +101,8 @@
+@@ -101,6 +102,8 @@
              elif words[0] == "trace-set":
                  set_id, iterations, early_stall, tracks, cycle = (int(word) for word in words[1:6])
                  starts[set_id] = (iterations, early_stall, tracks, cycle)
@@ -167,7 +167,7 @@ diff -ruN '--exclude=build' orig/scripts/model_xcheck.py edit/scripts/model_xche
              elif words[0] == "trace-image":
                  images.append((int(words[1]), int(words[2], 16), len(trace)))
              elif words[0] == "BENCH" and words[1:] == ["PASS"]:
-@@ -110,7 +113,7 @@
+@@ -111,7 +114,7 @@
              match = re.match(r"cycle \d+: set (\d+) decoded, (\d+) cycles", line)
              if match:
                  decoded[int(match.group(1))] = int(match.group(2))
@@ -176,7 +176,7 @@ diff -ruN '--exclude=build' orig/scripts/model_xcheck.py edit/scripts/model_xche
  
  
  def check_generator(starts, images):
-@@ -132,7 +135,16 @@
+@@ -133,7 +136,16 @@
  
  
  # Cycle-by-cycle comparison
@@ -194,7 +194,7 @@ diff -ruN '--exclude=build' orig/scripts/model_xcheck.py edit/scripts/model_xche
      if not trace:
          raise CannotCompare("the log holds no trace lines; was the bench run with +trace?")
      model = None
-@@ -163,8 +175,12 @@
+@@ -164,8 +176,12 @@
  
          # Start a fresh model when rst_n is released. The state after a reset is the model's initial state.
          if model is None:
@@ -208,7 +208,7 @@ diff -ruN '--exclude=build' orig/scripts/model_xcheck.py edit/scripts/model_xche
              reads = [0, 0]
              iterations = None
              if number:
-@@ -196,11 +212,13 @@
+@@ -197,11 +213,13 @@
          if finished and following and following["rst_n"] and (following["row_rq_ready"] or following["col_rq_ready"]):
              if not sets:
                  raise Mismatch(f"a read ready rises in cycle {cycle + 1}, but no further set is complete in the trace")
@@ -224,7 +224,7 @@ diff -ruN '--exclude=build' orig/scripts/model_xcheck.py edit/scripts/model_xche
  
          try:
              model.step(ports["row_rq_valid"], ports["row_wb_valid"], ports["row_wb_data"],
-@@ -257,16 +275,16 @@
+@@ -258,16 +276,16 @@
      if not os.path.exists(log):
          raise CannotCompare(f"no log {log}")
  
@@ -247,7 +247,7 @@ diff -ruN '--exclude=build' orig/scripts/model_xcheck.py edit/scripts/model_xche
 diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
 --- a/tb/sos_tb.sv
 +++ b/tb/sos_tb.sv
-@@ -228,6 +228,17 @@
+@@ -229,6 +229,17 @@
    bit ready_if_read[2];
    bit ready_if_idle[2];
  
@@ -265,7 +265,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
    // Events seen by the scoreboard
    int count_joint_first;
    int count_joint_mid;
-@@ -373,6 +384,9 @@
+@@ -388,6 +399,9 @@
  
    // Scoreboard: reset
    function automatic void clear_main_state();
@@ -275,7 +275,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      active_valid = 1'b0;
      active = null;
      decode_ended = 1'b0;
-@@ -446,6 +460,10 @@
+@@ -461,6 +475,10 @@
      int bank = target_bank();
      Readout previous = bank_readout[bank];
  
@@ -286,7 +286,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      // Check the swap against what the fill could have done
      if (at < set.last_beat_cycle + 2)
        mismatch("row_rq_ready", "0", "1", $sformatf("Swap: set %0d swapped in cycle %0d, before its last beat (cycle %0d) could reach the fill",
-@@ -484,8 +502,48 @@
+@@ -499,8 +517,48 @@
               at, set.id, set.iterations, set.tracks, at - set.last_beat_cycle, latest);
    endfunction
  
@@ -335,7 +335,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      int position[2];
      bit more[2];
      bit base[2];
-@@ -497,7 +555,8 @@
+@@ -512,7 +570,8 @@
      int first = column_goes_first ? COLUMN_SIDE : ROW_SIDE;
      int second = 1 - first;
  
@@ -345,7 +345,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      read_turns_ready = '{1'b0, 1'b0};
      for (int side = 0; side < 2; side++) begin
        exp_rq_ready[side] = 1'b0;
-@@ -538,7 +597,7 @@
+@@ -553,7 +612,7 @@
      for (int side = 0; side < 2; side++) begin
        fits_alone[side] = 1'b1;
        for (int bank = 0; bank < 8; bank++)
@@ -354,7 +354,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
            fits_alone[side] = 1'b0;
      end
      fits[first] = fits_alone[first];
-@@ -547,24 +606,24 @@
+@@ -562,24 +621,24 @@
      fits[second] = 1'b1;
      for (int bank = 0; bank < 8; bank++) begin
        int reserve = exp_rq_ready[first] ? need[first][bank] + joint[bank] : 0;
@@ -384,7 +384,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
            column_behind = 1'b0;
        end
        if (row_alone != exp_rq_ready[0] || column_behind != exp_rq_ready[1])
-@@ -572,6 +631,8 @@
+@@ -587,6 +646,8 @@
      end
  
      // Count why reads are held back
@@ -393,7 +393,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      for (int side = 0; side < 2; side++) begin
        if (base[side] && blocked[side])
          count_blocked++;
-@@ -1018,6 +1079,14 @@
+@@ -1033,6 +1094,14 @@
      if (!main_reset && swap_possible() && cycle > latest_swap() + 1)
        bench_error($sformatf("no swap of set %0d by cycle %0d (Data-set sequence: Swap and Fill)", ready_sets[0].id, latest_swap()));
  
@@ -408,7 +408,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      if (judging)
        compare_outputs();
  
-@@ -1178,6 +1247,7 @@
+@@ -1193,6 +1262,7 @@
          held_iterations = iterations;
          held_tracks = 4 << code;
          held_early = cur_det_data[6];
@@ -416,7 +416,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
        end
        $display("chan cycle %0d: configuration word %016h accepted, held %0d iterations and %0d tracks", chan_cycle, cur_det_data,
                 held_iterations, held_tracks);
-@@ -1311,6 +1381,7 @@
+@@ -1348,6 +1418,7 @@
        held_iterations = 4;
        held_tracks = 16;
        held_early = 1'b0;
@@ -424,7 +424,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
        edges_since_chan_release = 0;
        if (op_index < stream_plan.size() && stream_plan[op_index].kind == OP_SET && (op_beat > 0 || op_inserted))
          next_op();
-@@ -1563,6 +1634,19 @@
+@@ -1632,6 +1703,19 @@
      $display("FIGURE set_cycles %0d", largest);
    endtask
  
@@ -444,7 +444,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
    task automatic run_collide();
      watch_lone_reads = 1'b1;
      add_config(config_word(2, 2));
-@@ -1777,7 +1861,7 @@
+@@ -1985,7 +2069,7 @@
      add_config(config_word(0, 2));
      add_config(config_word(1, 3));
      add_set();
@@ -453,10 +453,10 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      add_config(config_word(3, 0));
      add_config(config_word(1, 2, 1'b1, {57{1'b1}}));
      add_set();
-@@ -1916,6 +2000,7 @@
-       "rst_main": run_rst_main();
-       "rst_chan": run_rst_chan();
-       "config": run_config();
+@@ -2135,6 +2219,7 @@
+       "rst_twice_a": run_rst_twice(0);
+       "rst_twice_b": run_rst_twice(2);
+       "rst_chan_main": run_rst_chan_main();
 +      "early_stall": run_early_stall();
        default: bench_error({"unknown test ", test_name});
      endcase

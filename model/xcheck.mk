@@ -2,7 +2,7 @@
 
 XCHECK_WORK = build/xcheck
 XCHECK_BENCH = $(XCHECK_WORK)/obj/bench
-XCHECK_RUNS = workload collide pause backpressure config rst_main rst_chan
+XCHECK_RUNS = workload collide pause backpressure config rst_main rst_chan rst_twice_a rst_twice_b rst_chan_main
 XCHECK_CORRUPT = col_rd_data:3000:17
 
 .PHONY: model-xcheck

@@ -25,7 +25,8 @@ OUTPUTS = ("row_rq_ready", "row_wb_ready", "row_rd_valid", "row_rd_idx", "row_rd
            "col_rq_ready", "col_wb_ready", "col_rd_valid", "col_rd_idx", "col_rd_data",
            "hd_valid", "hd_data", "hd_last")
 RESET_LOW = ("row_rq_ready", "row_wb_ready", "col_rq_ready", "col_wb_ready", "hd_valid")
-RUNS = ("workload", "collide", "pause", "backpressure", "config", "rst_main", "rst_chan")
+RUNS = ("workload", "collide", "pause", "backpressure", "config", "rst_main", "rst_chan", "rst_twice_a", "rst_twice_b",
+        "rst_chan_main")
 
 MISMATCH = 1
 CANNOT_COMPARE = 2

@@ -14,6 +14,7 @@ module sos_tb;
   localparam int HANDOVER_LIMIT = 4;
   localparam int SCAN_CHAINS = 20;
   localparam int CHAN_ACK_HOLD = 8;
+  localparam int FIFO_WORDS = 16;
   localparam realtime SAMPLE_GUARD = 0.1;
   localparam realtime DRIVE_DELAY = 0.5;
 
@@ -308,8 +309,20 @@ module sos_tb;
   int edges_since_chan_release;
   bit report_next_accept;
 
+  // rst_n pulses shorter than a cycle, and the cycles in which rst_n was low at any time
+  realtime request_rst_pulse;
+  realtime rst_pulse_width;
+  bit rst_low_seen;
+
+  // det_ready as seen at each chan_clk edge, and what can explain a fall
+  bit det_ready_before;
+  bit chan_reset_seen;
+  int words_since_rise;
+  int det_ready_rise_cycle;
+  int det_ready_rises;
+
   // Detector stream_plan
-  typedef enum {OP_CONFIG, OP_SET, OP_IDLE, OP_WAIT_READOUT} op_kind_t;
+  typedef enum {OP_CONFIG, OP_SET, OP_IDLE, OP_WAIT_READOUT, OP_GATE} op_kind_t;
   typedef struct {
     op_kind_t kind;
     logic [63:0] value;
@@ -323,6 +336,8 @@ module sos_tb;
   int op_idle;
   bit op_inserted;
   int set_ordinal;
+  int gates_opened;
+  int completed_ids[$];
 
   // Hard-decision receiver
   int hd_hold_from;
@@ -348,7 +363,7 @@ module sos_tb;
 
   // Port trace for the reference model (+trace), on standard output because the bench writes no files.
   // Each line from the first cycle with rst_n high is "trace" followed by the cycle number in decimal and these
-  // fields in hex: rst_n, row_rq_valid, row_rq_ready, row_rd_valid, row_rd_idx, row_rd_data, row_wb_valid,
+  // fields in hex: rst_n (0 in a cycle in which it was low at any time), row_rq_valid, row_rq_ready, row_rd_valid, row_rd_idx, row_rd_data, row_wb_valid,
   // row_wb_ready, row_wb_data, the same eight for col_*, hd_valid, hd_ready, hd_data and hd_last.
   bit trace_on;
   bit trace_started;
@@ -357,7 +372,7 @@ module sos_tb;
     if (!trace_on || !(trace_started || rst_n === 1'b1))
       return;
     trace_started = 1'b1;
-    $display("trace %0d %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h", cycle, rst_n,
+    $display("trace %0d %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h", cycle, !rst_low_seen,
              row_rq_valid, row_rq_ready, row_rd_valid, row_rd_idx, row_rd_data, row_wb_valid, row_wb_ready, row_wb_data,
              col_rq_valid, col_rq_ready, col_rd_valid, col_rd_idx, col_rd_data, col_wb_valid, col_wb_ready, col_wb_data,
              hd_valid, hd_ready, hd_data, hd_last);
@@ -993,10 +1008,10 @@ module sos_tb;
     bit judging = cycle >= 3;
 
     // Reset: readys and valids low, everything dropped
-    if (!rst_n || cycle <= reset_release_cycle + 2) begin
+    if (rst_low_seen || cycle <= reset_release_cycle + 2) begin
       assert (!judging || !(row_rq_ready || col_rq_ready || row_wb_ready || col_wb_ready || hd_valid))
         else $error("a ready or hd_valid is 1 in cycle %0d while rst_n is low or released less than three edges ago (Resets)", cycle);
-      if (!rst_n) begin
+      if (rst_low_seen) begin
         main_reset = 1'b1;
         clear_main_state();
         for (int side = 0; side < 2; side++) begin
@@ -1007,7 +1022,7 @@ module sos_tb;
         exp_hd_valid = 1'b0;
       end
     end
-    if (main_reset && rst_n)
+    if (main_reset && !rst_low_seen)
       main_reset = 1'b0;
 
     // A raised rq_ready that the scoreboard did not expect marks a swap in the cycle before
@@ -1030,7 +1045,7 @@ module sos_tb;
                     READ_LATENCY);
       for (int stage = READ_LATENCY - 1; stage > 0; stage--)
         accepted_history[side][stage] = accepted_history[side][stage - 1];
-      accepted_history[side][0] = seen_accept && rst_n;
+      accepted_history[side][0] = seen_accept && !rst_low_seen;
     end
 
     if (main_reset) begin
@@ -1199,6 +1214,7 @@ module sos_tb;
       if (filling.beats == SET_BEATS) begin
         filling.last_beat_cycle = edge_cycle;
         ready_sets.push_back(filling);
+        completed_ids.push_back(filling.id);
         $display("chan cycle %0d: set %0d complete in the detector stream (clk cycle %0d)", chan_cycle, filling.id, edge_cycle);
         if (trace_on)
           $display("trace-image %0d %016h", filling.id, image_digest(filling));
@@ -1248,6 +1264,10 @@ module sos_tb;
           if (sets_read_out.size() < int'(op.value))
             return;
         end
+        OP_GATE: begin
+          if (gates_opened < int'(op.value))
+            return;
+        end
       endcase
       next_op();
     end
@@ -1275,6 +1295,23 @@ module sos_tb;
 
     assert (!(accepted && det_forbidden()))
       else $error("det_ready accepted a beat in chan cycle %0d while the channel side is in reset or flushing (Resets)", chan_cycle);
+
+    // Allow det_ready to fall only for a reset or a FIFO that may be full. The channel side sees an rst_n fall
+    // within three edges, and the ready that it lowers then shows at the fourth.
+    if (!chan_rst_n)
+      chan_reset_seen = 1'b1;
+    if (det_ready && !det_ready_before) begin
+      det_ready_rises++;
+      det_ready_rise_cycle = int'($floor((edge_time - CHAN_LOW - CHAN_HIGH) / clk_period)) + 1;
+      words_since_rise = 0;
+      chan_reset_seen = 1'b0;
+    end
+    if (!det_ready && det_ready_before && !chan_reset_seen && edges_since_main_fall > 4 && words_since_rise + 1 < FIFO_WORDS)
+      bench_error($sformatf("det_ready fell in chan cycle %0d with at most %0d words in the FIFO and no reset since it rose (Detector stream: det_ready)",
+                            chan_cycle, words_since_rise + 1));
+    if (accepted)
+      words_since_rise++;
+    det_ready_before = det_ready;
     if (main_flush_open && edges_since_main_fall > 6 && main_out_time >= 0 && edges_since_main_out >= 3)
       main_flush_open = 1'b0;
 
@@ -1318,6 +1355,27 @@ module sos_tb;
     detector_next();
   endfunction
 
+  // Bookkeeping of rst_n edges, which the drive loop applies just after a clk edge
+  function automatic void note_rst_fall(string how);
+    main_fall_time = $realtime;
+    main_out_time = -1;
+    main_flush_open = 1'b1;
+    edges_since_main_fall = 0;
+    edges_since_main_out = 0;
+    report_next_accept = 1'b1;
+    ready_sets.delete();
+    filling = null;
+    discarding = 1'b1;
+    $display("cycle %0d: rst_n %s", cycle + 1, how);
+  endfunction
+
+  function automatic void note_rst_release(string how);
+    reset_release_cycle = cycle + 1;
+    main_out_time = (cycle + 3) * clk_period;
+    if (how != "")
+      $display("cycle %0d: rst_n %s", cycle + 1, how);
+  endfunction
+
   // Processes
   event cycle_done;
   event chan_done;
@@ -1326,6 +1384,7 @@ module sos_tb;
 
   initial begin : main_loop
     rst_n = 1'b0;
+    rst_low_seen = 1'b1;
     test_mode = 1'b0;
     hd_ready = 1'b1;
     row_rq_valid = 1'b1;
@@ -1348,27 +1407,33 @@ module sos_tb;
       #(DRIVE_DELAY);
 
       // Reset requests take effect here, so that the scoreboard sees whole cycles
+      rst_low_seen = 1'b0;
       if (request_rst_n !== drive_rst_n) begin
-        if (!request_rst_n) begin
-          main_fall_time = $realtime;
-          main_out_time = -1;
-          main_flush_open = 1'b1;
-          edges_since_main_fall = 0;
-          edges_since_main_out = 0;
-          report_next_accept = 1'b1;
-          ready_sets.delete();
-          filling = null;
-          discarding = 1'b1;
-          $display("cycle %0d: rst_n asserted", cycle + 1);
-        end else begin
-          reset_release_cycle = cycle + 1;
-          main_out_time = (cycle + 3) * clk_period;
-          $display("cycle %0d: rst_n released", cycle + 1);
-        end
+        if (!request_rst_n)
+          note_rst_fall("asserted");
+        else
+          note_rst_release("released");
         drive_rst_n = request_rst_n;
       end
       drive_hd_ready = hd_ready_for(cycle + 1);
       rst_n = drive_rst_n;
+      rst_low_seen = !drive_rst_n;
+
+      // Fall and rise inside this cycle for a pulse shorter than a cycle
+      if (request_rst_pulse > 0.0) begin
+        note_rst_fall($sformatf("pulsed low for %.2f ns", request_rst_pulse));
+        note_rst_release("");
+        rst_pulse_width = request_rst_pulse;
+        request_rst_pulse = 0.0;
+        rst_n = 1'b0;
+        rst_low_seen = 1'b1;
+        fork
+          begin
+            #(rst_pulse_width);
+            rst_n = 1'b1;
+          end
+        join_none
+      end
       hd_ready = drive_hd_ready;
       row_rq_valid = drive_rq_valid[0];
       col_rq_valid = drive_rq_valid[1];
@@ -1447,20 +1512,24 @@ module sos_tb;
     stream_plan.push_back(op);
   endfunction
 
-  function automatic void add_idle(int chan_cycles);
+  function automatic void add_wait(op_kind_t kind, int value);
     op_t op;
-    op.kind = OP_IDLE;
-    op.value = chan_cycles;
+    op.kind = kind;
+    op.value = value;
     op.insert_at = -1;
     stream_plan.push_back(op);
   endfunction
 
+  function automatic void add_idle(int chan_cycles);
+    add_wait(OP_IDLE, chan_cycles);
+  endfunction
+
   function automatic void add_wait_readout(int sets);
-    op_t op;
-    op.kind = OP_WAIT_READOUT;
-    op.value = sets;
-    op.insert_at = -1;
-    stream_plan.push_back(op);
+    add_wait(OP_WAIT_READOUT, sets);
+  endfunction
+
+  function automatic void add_gate(int number);
+    add_wait(OP_GATE, number);
   endfunction
 
   task automatic wait_cycles(int count);
@@ -1768,6 +1837,145 @@ module sos_tb;
     finish_run('{0, 2, 5, 7});
   endtask
 
+  // Reset cases at a set boundary
+  localparam realtime SHORT_RST_PULSE = 3.0;
+  localparam int FIRST_RST_CYCLES = 30;
+  localparam int CHAN_RST_CYCLES = 4;
+  localparam int CASE_CYCLES = 7000;
+  int case_count;
+
+  // Apply the first reset of a case and release it. Return the cycle in which it rises.
+  task automatic first_reset(bit channel_first, output int release_cycle);
+    int first_fall = cycle + 1;
+    if (channel_first) begin
+      request_chan_rst_n = 1'b0;
+      repeat (CHAN_RST_CYCLES - 1)
+        @(chan_done);
+      request_chan_rst_n = 1'b1;
+      @(chan_done);
+      release_cycle = cycle;
+    end else begin
+      request_rst_n = 1'b0;
+      while (cycle < first_fall + FIRST_RST_CYCLES - 1)
+        @(cycle_done);
+      request_rst_n = 1'b1;
+      release_cycle = cycle + 1;
+    end
+  endtask
+
+  // Measure the cycles from the release of a reset to the rise of det_ready, with the detector idle
+  task automatic measure_handshake(bit channel_first, output int rise);
+    int rises_before = det_ready_rises;
+    int release_cycle;
+    first_reset(channel_first, release_cycle);
+    while (det_ready_rises == rises_before && cycle < release_cycle + 200)
+      @(cycle_done);
+    rise = det_ready_rise_cycle - release_cycle;
+    $display("cycle %0d: det_ready rises %0d cycles after the release of %s", cycle, rise, channel_first ? "chan_rst_n" : "rst_n");
+    wait_cycles(20);
+  endtask
+
+  // Hold the detector at a set boundary, apply the resets and require the next set to come through whole. The
+  // first reset is rst_n for 30 cycles, or chan_rst_n for 4 chan_clk cycles with channel_first. rst_n then falls
+  // offset cycles after that release, low for length cycles, or for less than a cycle when length is 0. After
+  // rst_n alone, beat 0 is offered from the first fall on. After chan_rst_n it is offered only from the fourth
+  // chan_clk edge after the later fall, because beats taken before the flush would drop the set.
+  task automatic reset_case(bit channel_first, int offset, int length);
+    int read_before = sets_read_out.size();
+    int completed_before = completed_ids.size();
+    int rises_before;
+    int release_cycle;
+    int deadline;
+    string text;
+
+    // Wait at the boundary with beat 0 offered once det_ready is low
+    case_count++;
+    add_gate(case_count);
+    if (channel_first)
+      add_config(config_word(1, 2));
+    add_set();
+    while (!(op_index < stream_plan.size() && stream_plan[op_index].kind == OP_GATE && drained_main()))
+      @(cycle_done);
+    rises_before = det_ready_rises;
+    fork
+      first_reset(channel_first, release_cycle);
+      if (!channel_first) begin
+        do
+          @(chan_done);
+        while (det_ready);
+        gates_opened = case_count;
+      end
+    join
+
+    // Take the later rst_n
+    while (cycle < release_cycle + offset - 1)
+      @(cycle_done);
+    if (length == 0) begin
+      request_rst_pulse = SHORT_RST_PULSE;
+      @(cycle_done);
+    end else begin
+      request_rst_n = 1'b0;
+      wait_cycles(length);
+      request_rst_n = 1'b1;
+    end
+    if (channel_first) begin
+      while (edges_since_main_fall < 4)
+        @(chan_done);
+      gates_opened = case_count;
+    end
+
+    // Wait for the next set to be filled, decoded and read out. Beats taken just before a flush start a set that is dropped.
+    deadline = cycle + CASE_CYCLES;
+    while (!(sets_read_out.size() > read_before && drained()) && cycle < deadline) begin
+      if (op_index >= stream_plan.size() && filling == null && completed_ids.size() == completed_before) begin
+        $display("cycle %0d: the set begun before the flush was dropped, the detector sends another", cycle);
+        add_set();
+      end
+      @(cycle_done);
+    end
+    if (channel_first)
+      text = $sformatf("chan_rst_n, then rst_n %0d cycles after its release", offset);
+    else
+      text = $sformatf("rst_n, then rst_n %0d cycles after its release", offset);
+    if (length == 0)
+      text = {text, $sformatf(" for %.1f ns", SHORT_RST_PULSE)};
+    else
+      text = {text, $sformatf(" for %0d cycles", length)};
+    if (cycle >= deadline)
+      bench_error($sformatf("case %0d (%s): no data set read out within %0d cycles (Resets)", case_count, text, CASE_CYCLES));
+    else
+      $display("cycle %0d: case %0d (%s): set %0d read out, det_ready rose %0d times, last %0d cycles after the first release",
+               cycle, case_count, text, sets_read_out[sets_read_out.size() - 1], det_ready_rises - rises_before,
+               det_ready_rise_cycle - release_cycle);
+  endtask
+
+  function automatic bit drained_main();
+    return filling == null && ready_sets.size() == 0 && (!active_valid || decode_ended) && readouts.size() == 0
+           && hd_beats.size() == 0;
+  endfunction
+
+  // rst_n twice, the second falling at every offset across the first handshake. The request rises about six
+  // cycles before det_ready does, and the main side sees the answer about three cycles after. Each offset takes
+  // one of the four lengths, rotated by shift, so that two runs give every offset two lengths.
+  task automatic run_rst_twice(int shift);
+    int rise;
+    add_config(config_word(1, 2));
+    measure_handshake(1'b0, rise);
+    for (int offset = rise - 6; offset <= rise + 3; offset++)
+      reset_case(1'b0, offset, (offset + shift) % 4);
+    finish_run(completed_ids);
+  endtask
+
+  // chan_rst_n, then rst_n falling at every offset as the channel reset's handshake ends
+  task automatic run_rst_chan_main();
+    int rise;
+    add_config(config_word(1, 2));
+    measure_handshake(1'b1, rise);
+    for (int offset = rise - 11; offset <= rise - 2; offset++)
+      reset_case(1'b1, offset, offset % 4);
+    finish_run(completed_ids);
+  endtask
+
   task automatic run_config();
     // Set 0: 1 iteration, 4 tracks. A word in mid-set gives set 1 2 iterations and 8 tracks.
     add_config(config_word(1, 0));
@@ -1801,7 +2009,7 @@ module sos_tb;
       test_name = "workload";
     if (!$value$plusargs("col_latency=%d", column_latency))
       column_latency = 8;
-    cycle_limit = 40000;
+    cycle_limit = test_name inside {"rst_twice_a", "rst_twice_b", "rst_chan_main"} ? 80000 : 40000;
     cycle = 0;
     main_reset = 1'b1;
     reset_release_cycle = 0;
@@ -1869,6 +2077,14 @@ module sos_tb;
     mismatches = 0;
     next_set_id = 0;
     set_ordinal = 0;
+    gates_opened = 0;
+    completed_ids.delete();
+    request_rst_pulse = 0.0;
+    det_ready_before = 1'b0;
+    chan_reset_seen = 1'b1;
+    words_since_rise = 0;
+    det_ready_rise_cycle = 0;
+    det_ready_rises = 0;
     op_index = 0;
     op_beat = 0;
     op_idle = 0;
@@ -1916,6 +2132,9 @@ module sos_tb;
       "rst_main": run_rst_main();
       "rst_chan": run_rst_chan();
       "config": run_config();
+      "rst_twice_a": run_rst_twice(0);
+      "rst_twice_b": run_rst_twice(2);
+      "rst_chan_main": run_rst_chan_main();
       default: bench_error({"unknown test ", test_name});
     endcase
     if (failed) begin
