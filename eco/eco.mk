@@ -9,7 +9,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
   WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
 ECO_ROUTE_ITERATIONS ?= 3
 
-.PHONY: eco-src eco-synth eco-patch eco eco-bench eco-model-xcheck eco-scan-shift eco-signoff
+.PHONY: eco-src eco-synth eco-patch eco eco-bench eco-depth2 eco-model-xcheck eco-scan-shift eco-signoff
 
 # Copy the checkout and apply the rev B patch to the copy
 eco-src:
@@ -46,6 +46,11 @@ eco: eco-patch $(RESULTS)/6_final.odb
 # The patched testbench and the reference model on the patched RTL
 eco-bench: eco-src
 	$(MAKE) -C $(ECO_SOURCES) --no-print-directory bench NUM_CORES=$(NUM_CORES)
+
+# The patched bench at WIN_DEPTH = 2, with the early-stall bit raised over full windows
+eco-depth2: eco-src
+	$(MAKE) -C $(ECO_SOURCES) --no-print-directory test-depth2 NUM_CORES=$(NUM_CORES) \
+	  DEPTH2_RUNS='+test=collide +test=workload +test=early_raise'
 
 eco-model-xcheck: eco-src
 	$(MAKE) -C $(ECO_SOURCES) --no-print-directory model-xcheck NUM_CORES=$(NUM_CORES)

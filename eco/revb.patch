@@ -1,13 +1,14 @@
 diff -ruN '--exclude=build' orig/design.json edit/design.json
 --- a/design.json
 +++ b/design.json
-@@ -61,7 +61,8 @@
+@@ -61,7 +61,9 @@
        "+test=config",
        "+test=rst_twice_a",
        "+test=rst_twice_b",
 -      "+test=rst_chan_main"
 +      "+test=rst_chan_main",
-+      "+test=early_stall"
++      "+test=early_stall",
++      "+test=early_raise"
      ]
    },
    "spec": "doc/interface.rst",
@@ -19,7 +20,7 @@ diff -ruN '--exclude=build' orig/model/xcheck.mk edit/model/xcheck.mk
  XCHECK_WORK = build/xcheck
  XCHECK_BENCH = $(XCHECK_WORK)/obj/bench
 -XCHECK_RUNS = workload collide pause backpressure config rst_main rst_chan rst_twice_a rst_twice_b rst_chan_main
-+XCHECK_RUNS = workload collide pause backpressure config rst_main rst_chan rst_twice_a rst_twice_b rst_chan_main early_stall
++XCHECK_RUNS = workload collide pause backpressure config rst_main rst_chan rst_twice_a rst_twice_b rst_chan_main early_stall early_raise
  XCHECK_CORRUPT = col_rd_data:3000:17
  
  .PHONY: model-xcheck
@@ -141,16 +142,17 @@ diff -ruN '--exclude=build' orig/rtl/sos_top.sv edit/rtl/sos_top.sv
 diff -ruN '--exclude=build' orig/scripts/model_xcheck.py edit/scripts/model_xcheck.py
 --- a/scripts/model_xcheck.py
 +++ b/scripts/model_xcheck.py
-@@ -26,7 +26,7 @@
+@@ -26,7 +26,8 @@
             "hd_valid", "hd_data", "hd_last")
  RESET_LOW = ("row_rq_ready", "row_wb_ready", "col_rq_ready", "col_wb_ready", "hd_valid")
  RUNS = ("workload", "collide", "pause", "backpressure", "config", "rst_main", "rst_chan", "rst_twice_a", "rst_twice_b",
 -        "rst_chan_main")
-+        "rst_chan_main", "early_stall")
++        "rst_chan_main", "early_stall",
++        "early_raise")
  
  MISMATCH = 1
  CANNOT_COMPARE = 2
-@@ -81,6 +81,7 @@
+@@ -81,6 +82,7 @@
      starts = {}
      images = []
      decoded = {}
@@ -158,7 +160,7 @@ diff -ruN '--exclude=build' orig/scripts/model_xcheck.py edit/scripts/model_xche
      depth = None
      passed = False
      with open(path) as log:
-@@ -101,6 +102,8 @@
+@@ -101,6 +103,8 @@
              elif words[0] == "trace-set":
                  set_id, iterations, early_stall, tracks, cycle = (int(word) for word in words[1:6])
                  starts[set_id] = (iterations, early_stall, tracks, cycle)
@@ -167,7 +169,7 @@ diff -ruN '--exclude=build' orig/scripts/model_xcheck.py edit/scripts/model_xche
              elif words[0] == "trace-image":
                  images.append((int(words[1]), int(words[2], 16), len(trace)))
              elif words[0] == "BENCH" and words[1:] == ["PASS"]:
-@@ -111,7 +114,7 @@
+@@ -111,7 +115,7 @@
              match = re.match(r"cycle \d+: set (\d+) decoded, (\d+) cycles", line)
              if match:
                  decoded[int(match.group(1))] = int(match.group(2))
@@ -176,7 +178,7 @@ diff -ruN '--exclude=build' orig/scripts/model_xcheck.py edit/scripts/model_xche
  
  
  def check_generator(starts, images):
-@@ -133,7 +136,16 @@
+@@ -133,7 +137,16 @@
  
  
  # Cycle-by-cycle comparison
@@ -194,7 +196,7 @@ diff -ruN '--exclude=build' orig/scripts/model_xcheck.py edit/scripts/model_xche
      if not trace:
          raise CannotCompare("the log holds no trace lines; was the bench run with +trace?")
      model = None
-@@ -164,8 +176,12 @@
+@@ -164,8 +177,12 @@
  
          # Start a fresh model when rst_n is released. The state after a reset is the model's initial state.
          if model is None:
@@ -208,7 +210,7 @@ diff -ruN '--exclude=build' orig/scripts/model_xcheck.py edit/scripts/model_xche
              reads = [0, 0]
              iterations = None
              if number:
-@@ -197,11 +213,13 @@
+@@ -197,11 +214,13 @@
          if finished and following and following["rst_n"] and (following["row_rq_ready"] or following["col_rq_ready"]):
              if not sets:
                  raise Mismatch(f"a read ready rises in cycle {cycle + 1}, but no further set is complete in the trace")
@@ -224,7 +226,7 @@ diff -ruN '--exclude=build' orig/scripts/model_xcheck.py edit/scripts/model_xche
  
          try:
              model.step(ports["row_rq_valid"], ports["row_wb_valid"], ports["row_wb_data"],
-@@ -258,16 +276,16 @@
+@@ -258,16 +277,16 @@
      if not os.path.exists(log):
          raise CannotCompare(f"no log {log}")
  
@@ -247,7 +249,15 @@ diff -ruN '--exclude=build' orig/scripts/model_xcheck.py edit/scripts/model_xche
 diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
 --- a/tb/sos_tb.sv
 +++ b/tb/sos_tb.sv
-@@ -229,6 +229,17 @@
+@@ -100,6 +100,7 @@
+   string test_name;
+   realtime clk_period = period_from_plusargs();
+   int column_latency;
++  int row_latency;
+   int cycle_limit;
+ 
+   function automatic realtime period_from_plusargs();
+@@ -229,6 +230,17 @@
    bit ready_if_read[2];
    bit ready_if_idle[2];
  
@@ -265,7 +275,18 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
    // Events seen by the scoreboard
    int count_joint_first;
    int count_joint_mid;
-@@ -388,6 +399,9 @@
+@@ -287,6 +299,10 @@
+   int setup_column_reads;
+   int setup_row_reads;
+   int setup_timeout;
++  int column_hold_reads;
++  int column_release;
++  int last_read_cycle;
++  int last_config_cycle;
+ 
+   // Channel side state (chan_clk domain)
+   int chan_cycle;
+@@ -388,6 +404,9 @@
  
    // Scoreboard: reset
    function automatic void clear_main_state();
@@ -275,7 +296,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      active_valid = 1'b0;
      active = null;
      decode_ended = 1'b0;
-@@ -461,6 +475,10 @@
+@@ -461,6 +480,10 @@
      int bank = target_bank();
      Readout previous = bank_readout[bank];
  
@@ -286,7 +307,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      // Check the swap against what the fill could have done
      if (at < set.last_beat_cycle + 2)
        mismatch("row_rq_ready", "0", "1", $sformatf("Swap: set %0d swapped in cycle %0d, before its last beat (cycle %0d) could reach the fill",
-@@ -499,8 +517,48 @@
+@@ -499,8 +522,48 @@
               at, set.id, set.iterations, set.tracks, at - set.last_beat_cycle, latest);
    endfunction
  
@@ -335,7 +356,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      int position[2];
      bit more[2];
      bit base[2];
-@@ -512,7 +570,8 @@
+@@ -512,7 +575,8 @@
      int first = column_goes_first ? COLUMN_SIDE : ROW_SIDE;
      int second = 1 - first;
  
@@ -345,7 +366,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      read_turns_ready = '{1'b0, 1'b0};
      for (int side = 0; side < 2; side++) begin
        exp_rq_ready[side] = 1'b0;
-@@ -553,7 +612,7 @@
+@@ -553,7 +617,7 @@
      for (int side = 0; side < 2; side++) begin
        fits_alone[side] = 1'b1;
        for (int bank = 0; bank < 8; bank++)
@@ -354,7 +375,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
            fits_alone[side] = 1'b0;
      end
      fits[first] = fits_alone[first];
-@@ -562,24 +621,24 @@
+@@ -562,24 +626,24 @@
      fits[second] = 1'b1;
      for (int bank = 0; bank < 8; bank++) begin
        int reserve = exp_rq_ready[first] ? need[first][bank] + joint[bank] : 0;
@@ -384,7 +405,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
            column_behind = 1'b0;
        end
        if (row_alone != exp_rq_ready[0] || column_behind != exp_rq_ready[1])
-@@ -587,6 +646,8 @@
+@@ -587,6 +651,8 @@
      end
  
      // Count why reads are held back
@@ -393,7 +414,26 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      for (int side = 0; side < 2; side++) begin
        if (base[side] && blocked[side])
          count_blocked++;
-@@ -1033,6 +1094,14 @@
+@@ -916,7 +982,7 @@
+     end
+ 
+     for (int side = 0; side < 2; side++) begin
+-      int latency = side == ROW_SIDE ? ROW_LATENCY : column_latency;
++      int latency = side == ROW_SIDE ? row_latency : column_latency;
+ 
+       if (accept_writeback[side])
+         void'(decoder_queue[side].pop_front());
+@@ -989,6 +1055,9 @@
+         drive_rq_valid[side] = 1'b0;
+         drive_wb_valid[side] = 1'b0;
+       end
++      if (side == COLUMN_SIDE && column_hold_reads >= 0 && reads_made[side] >= column_hold_reads
++          && (column_release < 0 || cycle + 1 < column_release))
++        drive_rq_valid[side] = 1'b0;
+     end
+   endfunction
+ 
+@@ -1033,6 +1102,14 @@
      if (!main_reset && swap_possible() && cycle > latest_swap() + 1)
        bench_error($sformatf("no swap of set %0d by cycle %0d (Data-set sequence: Swap and Fill)", ready_sets[0].id, latest_swap()));
  
@@ -408,15 +448,27 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      if (judging)
        compare_outputs();
  
-@@ -1193,6 +1262,7 @@
+@@ -1085,6 +1162,9 @@
+           last_read_ahead[side] = 1'b1;
+       end
+ 
++    if (accept_read[0] || accept_read[1])
++      last_read_cycle = cycle;
++
+     // Writes take effect before the reads of the same cycle
+     issue_writebacks(issue);
+     accept_reads(accept_read, issue);
+@@ -1193,7 +1273,9 @@
          held_iterations = iterations;
          held_tracks = 4 << code;
          held_early = cur_det_data[6];
 +        expect_early(held_early, edge_cycle + 2, filling != null && !discarding ? filling.id : next_set_id);
        end
++      last_config_cycle = edge_cycle;
        $display("chan cycle %0d: configuration word %016h accepted, held %0d iterations and %0d tracks", chan_cycle, cur_det_data,
                 held_iterations, held_tracks);
-@@ -1348,6 +1418,7 @@
+       return;
+@@ -1348,6 +1430,7 @@
        held_iterations = 4;
        held_tracks = 16;
        held_early = 1'b0;
@@ -424,7 +476,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
        edges_since_chan_release = 0;
        if (op_index < stream_plan.size() && stream_plan[op_index].kind == OP_SET && (op_beat > 0 || op_inserted))
          next_op();
-@@ -1632,6 +1703,19 @@
+@@ -1632,6 +1715,70 @@
      $display("FIGURE set_cycles %0d", largest);
    endtask
  
@@ -441,10 +493,61 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
 +    $display("FIGURE set_cycles %0d", largest);
 +  endtask
 +
++  // Early stall raised while every bank holds WIN_DEPTH entries. The column reads blocks 0 to D of segment 0
++  // (D = WIN_DEPTH) and stops. The row, writing back two cycles after its data, then takes D entries in every
++  // bank with rows 0 to 8D - 1 and waits at row 8D, whose word the column holds. The column's next read needs no
++  // entry, so it must go on under the lowered depth, write back its codeword and free the row.
++  localparam int STOP_CYCLES = 3000;
++
++  task automatic run_early_raise();
++    int full_reads[2] = '{16 * WIN_DEPTH, WIN_DEPTH + 1};
++    int waiting = 0;
++    add_config(config_word(2, 2));
++    add_set();
++    add_gate(1);
++    add_config(config_word(2, 2, 1'b1));
++    row_latency = 2;
++    column_hold_reads = WIN_DEPTH + 1;
++
++    // Wait for the row to stop with the windows full
++    while (!(active_valid && reads_made[0] == full_reads[0] && reads_made[1] == full_reads[1] && waiting >= 20)) begin
++      @(cycle_done);
++      waiting = active_valid && reads_made[0] == full_reads[0] && !row_rq_ready ? waiting + 1 : 0;
++      if (active_valid && cycle > swap_cycle + STOP_CYCLES) begin
++        bench_error($sformatf("the row did not stop after %0d reads (row %0d, column %0d reads made)", full_reads[0],
++                              reads_made[0], reads_made[1]));
++        return;
++      end
++    end
++    $display("cycle %0d: row waits after %0d reads and column after %0d, window occupancy %p", cycle, reads_made[0],
++             reads_made[1], occupancy);
++
++    // Send early stall, and let the column read again about 40 cycles later
++    gates_opened = 1;
++    while (last_config_cycle < cycle - 20)
++      @(cycle_done);
++    column_release = last_config_cycle + 40;
++    $display("cycle %0d: early stall accepted in cycle %0d, the column requests again from cycle %0d", cycle,
++             last_config_cycle, column_release);
++
++    // Both sweeps must go on to the end of the set
++    while (!(active.id == 0 && decode_ended)) begin
++      @(cycle_done);
++      if (cycle > last_read_cycle + STOP_CYCLES / 2 && cycle > column_release) begin
++        bench_error($sformatf("decode stopped: no read accepted since cycle %0d, row %0d of %0d reads, column %0d of %0d (Window rule)",
++                              last_read_cycle, reads_made[0], POSITIONS * active.iterations, reads_made[1],
++                              POSITIONS * active.iterations));
++        return;
++      end
++    end
++    $display("cycle %0d: set 0 decoded after the column went on", cycle);
++    finish_run('{0});
++  endtask
++
    task automatic run_collide();
      watch_lone_reads = 1'b1;
      add_config(config_word(2, 2));
-@@ -1985,7 +2069,7 @@
+@@ -1985,7 +2132,7 @@
      add_config(config_word(0, 2));
      add_config(config_word(1, 3));
      add_set();
@@ -453,11 +556,31 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      add_config(config_word(3, 0));
      add_config(config_word(1, 2, 1'b1, {57{1'b1}}));
      add_set();
-@@ -2135,6 +2219,7 @@
+@@ -2009,6 +2156,7 @@
+       test_name = "workload";
+     if (!$value$plusargs("col_latency=%d", column_latency))
+       column_latency = 8;
++    row_latency = ROW_LATENCY;
+     cycle_limit = test_name inside {"rst_twice_a", "rst_twice_b", "rst_chan_main"} ? 80000 : 40000;
+     cycle = 0;
+     main_reset = 1'b1;
+@@ -2073,6 +2221,10 @@
+     vary_last_reads = test_name != "workload";
+     handover_pauses = 0;
+     handover_setup = SETUP_OFF;
++    column_hold_reads = -1;
++    column_release = -1;
++    last_read_cycle = 0;
++    last_config_cycle = -1;
+     failed = 1'b0;
+     mismatches = 0;
+     next_set_id = 0;
+@@ -2135,6 +2287,8 @@
        "rst_twice_a": run_rst_twice(0);
        "rst_twice_b": run_rst_twice(2);
        "rst_chan_main": run_rst_chan_main();
 +      "early_stall": run_early_stall();
++      "early_raise": run_early_raise();
        default: bench_error({"unknown test ", test_name});
      endcase
      if (failed) begin

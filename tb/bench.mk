@@ -26,6 +26,8 @@ bench:
 	scripts/run_bench.sh $(BENCH_WORK)/rtl/obj/bench $(BENCH_WORK)/rtl
 
 # The same bench at WIN_DEPTH = 2. Sign-off runs the design as given, so the override lives in a build copy.
+DEPTH2_RUNS = +test=collide +test=workload
+
 test-depth2:
 	mkdir -p $(BENCH_WORK)/depth2
 	cp $(TB_FILES) $(BENCH_WORK)/depth2/
@@ -34,7 +36,7 @@ test-depth2:
 	$(VERILATOR_BENCH) -GWIN_DEPTH=2 -Mdir $(BENCH_WORK)/depth2/obj $(SRAM_MODELS) $(CELL_MODELS) $(RTL_FILES) \
 	  $(addprefix $(BENCH_WORK)/depth2/,$(notdir $(TB_FILES))) > $(BENCH_WORK)/depth2/build.log 2>&1 \
 	  || { grep -m 10 '%Error' $(BENCH_WORK)/depth2/build.log; exit 1; }
-	scripts/run_bench.sh $(BENCH_WORK)/depth2/obj/bench $(BENCH_WORK)/depth2 +test=collide +test=workload
+	scripts/run_bench.sh $(BENCH_WORK)/depth2/obj/bench $(BENCH_WORK)/depth2 $(DEPTH2_RUNS)
 
 # Four-state check of the control outputs after reset (Icarus)
 xcheck:
