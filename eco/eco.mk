@@ -9,7 +9,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
   WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
 ECO_ROUTE_ITERATIONS ?= 3
 
-.PHONY: eco-src eco-synth eco-patch eco eco-bench eco-depth2 eco-model-xcheck eco-scan-shift eco-signoff
+.PHONY: eco-src eco-synth eco-patch eco eco-bench eco-depth2 eco-model-xcheck eco-late-demo eco-scan-shift eco-signoff
 
 # Copy the checkout and apply the rev B patch to the copy
 eco-src:
@@ -54,6 +54,31 @@ eco-depth2: eco-src
 
 eco-model-xcheck: eco-src
 	$(MAKE) -C $(ECO_SOURCES) --no-print-directory model-xcheck NUM_CORES=$(NUM_CORES)
+
+# A rev B design that applies the early-stall bit a cycle late must fail the bench and the model comparison
+ECO_LATE = build/eco/late
+
+eco-late-demo: eco-src
+	rm -rf $(ECO_LATE)
+	mkdir -p $(ECO_LATE)
+	tar -cf - -C $(ECO_SOURCES) --exclude=./build . | tar -xf - -C $(ECO_LATE)
+	patch -d $(ECO_LATE) -p1 --no-backup-if-mismatch < tests/cases/revb_early_late.patch
+	$(MAKE) -C $(ECO_LATE) --no-print-directory build/xcheck/obj/bench NUM_CORES=$(NUM_CORES)
+	@cd $(ECO_LATE) && if scripts/run_bench.sh build/xcheck/obj/bench build/late +test=early_raise; then \
+	  echo "eco-late-demo: the bench passed a bit applied a cycle late"; exit 1; \
+	fi
+	@cd $(ECO_LATE) && grep -q 'BENCH FAIL cycle [0-9]* [a-z]*_rq_ready expected' build/late/run.test=early_raise.log \
+	  || { echo "eco-late-demo: the bench failed, but on no read ready"; exit 1; }
+	@cd $(ECO_LATE) && python3 scripts/model_xcheck.py --bench build/xcheck/obj/bench --work build/late early_raise \
+	  > build/late/xcheck.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^model-xcheck: (first mismatch|.*early stall)' build/late/xcheck.log; \
+	  if [ $$status -eq 1 ] && grep -q '^model-xcheck: first mismatch in cycle' build/late/xcheck.log; then \
+	    echo "eco-late-demo: the bench and the model comparison failed on the late bit, as they must"; \
+	  else \
+	    echo "eco-late-demo: the model comparison did not report the late bit (status $$status), see $(ECO_LATE)/build/late/xcheck.log"; \
+	    exit 1; \
+	  fi
 
 # Scan shift through every chain of the ECO netlist
 eco-scan-shift:

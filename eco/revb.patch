@@ -139,10 +139,19 @@ diff -ruN '--exclude=build' orig/rtl/sos_top.sv edit/rtl/sos_top.sv
      .ro_done         (ro_done),
      .swap            (swap),
      .active_set      (active_set),
+Binary files orig/scripts/__pycache__/model_xcheck.cpython-311.pyc and edit/scripts/__pycache__/model_xcheck.cpython-311.pyc differ
 diff -ruN '--exclude=build' orig/scripts/model_xcheck.py edit/scripts/model_xcheck.py
 --- a/scripts/model_xcheck.py
 +++ b/scripts/model_xcheck.py
-@@ -26,7 +26,8 @@
+@@ -2,6 +2,7 @@
+ # Reference model against the bench trace
+ 
+ import argparse
++import copy
+ import json
+ import os
+ import re
+@@ -26,7 +27,8 @@
             "hd_valid", "hd_data", "hd_last")
  RESET_LOW = ("row_rq_ready", "row_wb_ready", "col_rq_ready", "col_wb_ready", "hd_valid")
  RUNS = ("workload", "collide", "pause", "backpressure", "config", "rst_main", "rst_chan", "rst_twice_a", "rst_twice_b",
@@ -152,97 +161,252 @@ diff -ruN '--exclude=build' orig/scripts/model_xcheck.py edit/scripts/model_xche
  
  MISMATCH = 1
  CANNOT_COMPARE = 2
-@@ -81,6 +82,7 @@
+@@ -81,6 +83,8 @@
      starts = {}
      images = []
      decoded = {}
-+    early = []
++    events = []
++    periods = None
      depth = None
      passed = False
      with open(path) as log:
-@@ -101,6 +103,8 @@
+@@ -101,17 +105,22 @@
              elif words[0] == "trace-set":
                  set_id, iterations, early_stall, tracks, cycle = (int(word) for word in words[1:6])
                  starts[set_id] = (iterations, early_stall, tracks, cycle)
-+            elif words[0] == "trace-early":
-+                early.append((int(words[1]), int(words[2])))
++            elif words[0] == "trace-config":
++                events.append((int(words[1]), "config", int(words[2], 16)))
++            elif words[0] in ("trace-ready", "trace-rst-fall", "trace-chan-reset"):
++                events.append((int(words[1]), words[0][6:], 0))
              elif words[0] == "trace-image":
                  images.append((int(words[1]), int(words[2], 16), len(trace)))
              elif words[0] == "BENCH" and words[1:] == ["PASS"]:
-@@ -111,7 +115,7 @@
+                 passed = True
+-            match = re.match(r"test \w+: .*WIN_DEPTH (\d+)", line)
++            match = re.match(r"test \w+: clk ([\d.]+) ns, chan_clk ([\d.]+) ns, WIN_DEPTH (\d+)", line)
+             if match:
+-                depth = int(match.group(1))
++                periods = (round(float(match.group(1)) * 1000), round(float(match.group(2)) * 1000))
++                depth = int(match.group(3))
              match = re.match(r"cycle \d+: set (\d+) decoded, (\d+) cycles", line)
              if match:
                  decoded[int(match.group(1))] = int(match.group(2))
 -    return trace, starts, images, decoded, depth, passed
-+    return trace, starts, images, decoded, early, depth, passed
++    return trace, starts, images, decoded, events, periods, depth, passed
  
  
  def check_generator(starts, images):
-@@ -133,7 +137,16 @@
+@@ -132,14 +141,70 @@
+     return sets
  
  
++# Early-stall changes from the detector stream
++def early_changes(events, periods):
++    """Changes of the early-stall flop that the stream asks for, as (write cycle, value, source), in order."""
++    clock_ps, channel_ps = periods
++    held = 0
++    fall = None
++    insert_expected = True
++    changes = []
++    for moment, kind, data in sorted(events):
++        flushed = fall is not None and moment - fall < 3 * channel_ps
++        if kind == "rst-fall":
++            fall = moment
++            insert_expected = True
++        elif kind == "chan-reset":
++            held = 0
++            insert_expected = True
++        elif kind == "config" and data & 15 and (data >> 4) & 3 != 3:
++            held = (data >> 6) & 1
++            if not flushed:
++                changes.append((moment, (moment + channel_ps) // clock_ps + 1, held, f"configuration word {data:x}"))
++        elif kind == "ready" and insert_expected and not flushed:
++            changes.append((moment, moment // clock_ps + 1, held, "held configuration after a flush"))
++            insert_expected = False
++
++    # Drop a word that an rst_n fall catches before the fill has surely taken it
++    falls = [moment for moment, kind, _ in events if kind == "rst-fall"]
++    kept = []
++    for moment, write, value, source in changes:
++        if not any(moment < fall <= (write + 2) * clock_ps for fall in falls):
++            kept.append((write, value, source))
++    return kept
++
++
++class Branch:
++    """The model under one choice of the cycles in which the fill took the early-stall changes."""
++
++    def __init__(self, model):
++        self.model = model
++        self.swaps = []
++        self.taken = {}
++
++    def mismatch(self, ports, cycle):
++        expected = model_outputs(self.model)
++        for port in OUTPUTS:
++            if expected[port] != ports[port]:
++                note = ""
++                if self.swaps and self.swaps[-1][1].swap is None:
++                    note = f" (the model holds the swap of set {self.swaps[-1][0]}: {self.swaps[-1][1].hold_reason})"
++                return (f"first mismatch in cycle {cycle}, port {port}, model {show(port, expected[port])}, "
++                        f"trace {show(port, ports[port])}{note}")
++        return None
++
++
  # Cycle-by-cycle comparison
 -def compare(run, trace, sets, depth):
-+def early_stall_at(early, start, cycle):
-+    """Value of the early-stall flop for the readys after the given cycle, 0 from the last reset."""
-+    value = 0
-+    for at, bit in early:
-+        if start <= at <= cycle:
-+            value = bit
-+    return value
-+
-+
-+def compare(run, trace, sets, depth, early):
++def compare(run, trace, sets, depth, changes):
      if not trace:
          raise CannotCompare("the log holds no trace lines; was the bench run with +trace?")
-     model = None
-@@ -164,8 +177,12 @@
+-    model = None
++    branches = []
+     compared = 0
+     resets = 0
+     swaps = []
++    waiting = deque(changes)
++    settle = None
++    reported = set()
+     progress = time.time()
+ 
+     for number, ports in enumerate(trace):
+@@ -149,8 +214,9 @@
+ 
+         # Hold the readys and hd_valid low in reset, and drop the sets that the reset flushes
+         if not ports["rst_n"]:
+-            if model is not None:
+-                model = None
++            if branches:
++                swaps += branches[0].swaps
++                branches = []
+                 resets += 1
+                 dropped = [item[0] for item in sets if item[4] <= number]
+                 while sets and sets[0][4] <= number:
+@@ -163,24 +229,52 @@
+             continue
  
          # Start a fresh model when rst_n is released. The state after a reset is the model's initial state.
-         if model is None:
+-        if model is None:
 -            model = SosModel(win_depth=depth, revision="A")
++        if not branches:
 +            model = SosModel(win_depth=depth, revision="B")
              model.cycle = cycle
-+            start = cycle
-+            for at, bit in early:
-+                if at >= cycle:
-+                    model.set_early_stall(at, bit)
++            branches = [Branch(model)]
              reads = [0, 0]
              iterations = None
              if number:
-@@ -197,11 +214,13 @@
+                 say(f"{run}: rst_n released in cycle {cycle}, the model starts afresh")
+ 
+-        # Compare every output in this cycle
+-        expected = model_outputs(model)
+-        for port in OUTPUTS:
+-            if expected[port] != ports[port]:
+-                note = ""
+-                if swaps and swaps[-1][1].swap is None:
+-                    note = f" (the model holds the swap of set {swaps[-1][0]}: {swaps[-1][1].hold_reason})"
+-                raise Mismatch(f"first mismatch in cycle {cycle}, port {port}, model {show(port, expected[port])}, "
+-                               f"trace {show(port, ports[port])}{note}")
+-            compared += 1
++        # Compare every output in this cycle, in each choice that still matches
++        errors = [branch.mismatch(ports, cycle) for branch in branches]
++        if all(errors):
++            tried = " (with the early-stall change taken at either clk edge)" if settle is not None else ""
++            raise Mismatch(errors[0] + tried)
++        branches = [branch for branch, error in zip(branches, errors) if error is None]
++        compared += len(OUTPUTS)
++
++        # Report the cycles that the ports left for each change once its window has passed
++        if settle is not None and cycle > settle:
++            for write, (value, source, _) in sorted(branches[0].taken.items()):
++                if write not in reported:
++                    reported.add(write)
++                    choices = sorted({branch.taken[write][2] for branch in branches})
++                    say(f"{run}: early stall {value} from the {source} written in cycle {write} matches the readys "
++                        f"from cycle {' or '.join(str(choice) for choice in choices)}")
++            branches = branches[:1]
++            settle = None
++
++        # Take each change at the second or at the third clk edge after its write, the readys following two cycles later
++        while waiting and waiting[0][0] + 2 < cycle:
++            write, value, source = waiting.popleft()
++            say(f"{run}: early stall {value} from the {source} written in cycle {write} falls in a reset")
++        while waiting and waiting[0][0] + 2 == cycle:
++            write, value, source = waiting.popleft()
++            if all(branch.model.early_stall == value and not branch.model.early_stall_changes for branch in branches):
++                continue
++            forks = []
++            for branch in branches:
++                late = copy.deepcopy(branch)
++                branch.model.set_early_stall(cycle, value)
++                branch.taken[write] = (value, source, cycle + 1)
++                late.model.set_early_stall(cycle + 1, value)
++                late.taken[write] = (value, source, cycle + 2)
++                forks += [branch, late]
++            branches = forks
++            settle = cycle + 2
+ 
+         # Reads of the active set, counted from the trace
+         reads[0] += ports["row_rq_valid"] & ports["row_rq_ready"]
+@@ -197,22 +291,32 @@
          if finished and following and following["rst_n"] and (following["row_rq_ready"] or following["col_rq_ready"]):
              if not sets:
                  raise Mismatch(f"a read ready rises in cycle {cycle + 1}, but no further set is complete in the trace")
 -            set_id, iterations, early_stall, values, _ = sets.popleft()
+-            data_set = model.add_fill(cycle, values, iterations, early_stall, name=f"set {set_id}")
+-            swaps.append((set_id, data_set))
 +            # The set runs with the flop as the fill last loaded it, not with its own word's bit
 +            set_id, iterations, _, values, _ = sets.popleft()
-+            early_stall = early_stall_at(early, start, cycle)
-             data_set = model.add_fill(cycle, values, iterations, early_stall, name=f"set {set_id}")
-             swaps.append((set_id, data_set))
++            for branch in branches:
++                data_set = branch.model.add_fill(cycle, values, iterations, branch.model.early_stall, name=f"set {set_id}")
++                branch.swaps.append((set_id, data_set))
              reads = [0, 0]
 -            say(f"{run}: set {set_id} swapped in cycle {cycle}, given to the model as its fill")
-+            say(f"{run}: set {set_id} swapped in cycle {cycle}, given to the model as its fill, early stall {early_stall}")
++            say(f"{run}: set {set_id} swapped in cycle {cycle}, given to the model as its fill, "
++                f"early stall {branches[0].model.early_stall}")
  
-         try:
-             model.step(ports["row_rq_valid"], ports["row_wb_valid"], ports["row_wb_data"],
-@@ -258,16 +277,16 @@
+-        try:
+-            model.step(ports["row_rq_valid"], ports["row_wb_valid"], ports["row_wb_data"],
+-                       ports["col_rq_valid"], ports["col_wb_valid"], ports["col_wb_data"], ports["hd_ready"])
+-        except ModelError as error:
+-            raise Mismatch(f"the model rejects the traced inputs in cycle {cycle}: {error}")
++        rejected = []
++        for branch in branches:
++            try:
++                branch.model.step(ports["row_rq_valid"], ports["row_wb_valid"], ports["row_wb_data"],
++                                  ports["col_rq_valid"], ports["col_wb_valid"], ports["col_wb_data"], ports["hd_ready"])
++            except ModelError as error:
++                rejected.append(branch)
++                if len(rejected) == len(branches):
++                    raise Mismatch(f"the model rejects the traced inputs in cycle {cycle}: {error}")
++        branches = [branch for branch in branches if branch not in rejected]
+ 
+         if time.time() - progress > 5:
+             say(f"{run}: cycle {cycle}, {number + 1} of {len(trace)} cycles compared")
+             progress = time.time()
+ 
++    if branches:
++        swaps += branches[0].swaps
+     return len(trace), compared, swaps, resets
+ 
+ 
+@@ -258,16 +362,17 @@
      if not os.path.exists(log):
          raise CannotCompare(f"no log {log}")
  
 -    trace, starts, images, decoded, depth, passed = parse_log(log)
-+    trace, starts, images, decoded, early, depth, passed = parse_log(log)
++    trace, starts, images, decoded, events, periods, depth, passed = parse_log(log)
      if depth is None:
-         raise CannotCompare(f"{log} does not name WIN_DEPTH")
+-        raise CannotCompare(f"{log} does not name WIN_DEPTH")
++        raise CannotCompare(f"{log} does not name WIN_DEPTH and the clock periods")
++    changes = early_changes(events, periods)
      say(f"{run}: {len(trace)} cycles traced from cycle {trace[0]['cycle'] if trace else '-'}, "
 -        f"{len(images)} data sets complete, WIN_DEPTH {depth}")
-+        f"{len(images)} data sets complete, WIN_DEPTH {depth}, {len(early)} early-stall changes")
++        f"{len(images)} data sets complete, WIN_DEPTH {depth}, {len(changes)} early-stall changes in the stream")
      if arguments.corrupt:
          corrupt(trace, arguments.corrupt)
  
      sets = check_generator(starts, images)
 -    cycles, compared, swaps, resets = compare(run, trace, sets, depth)
-+    cycles, compared, swaps, resets = compare(run, trace, sets, depth, early)
++    cycles, compared, swaps, resets = compare(run, trace, sets, depth, changes)
      check_set_cycles(run, swaps, decoded)
      if not passed:
          raise Mismatch(f"the bench itself did not pass, see {log}")
@@ -257,25 +421,28 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
    int cycle_limit;
  
    function automatic realtime period_from_plusargs();
-@@ -229,6 +230,17 @@
+@@ -229,6 +230,20 @@
    bit ready_if_read[2];
    bit ready_if_idle[2];
  
-+  // Early-stall bit in force, and the changes that the fill may still take.
-+  // The FIFO crossing leaves the cycle of a change open, so while one waits
-+  // the readys are worked out for both values and the ports show which holds.
-+  // A change is in force at the latest at the swap of its bound set.
++  // Early-stall bit in force, and the changes that the fill has still to take. The fill takes a word at the
++  // second or third clk edge after the chan_clk edge that writes it into the FIFO, so a change written in cycle w
++  // may show in the readys of cycle w + 3 and must show from cycle w + 4. While the fill may hold words ahead of
++  // it, only the swap of the set after it in the stream bounds a change.
 +  bit early_now;
 +  bit early_pending[$];
 +  int early_from[$];
++  int early_last_old[$];
 +  int early_bound[$];
 +  bit early_alt_valid;
 +  bit early_alt_ready[2];
++  bit insert_expected;
++  realtime chan_edge_time;
 +
    // Events seen by the scoreboard
    int count_joint_first;
    int count_joint_mid;
-@@ -287,6 +299,10 @@
+@@ -287,6 +302,10 @@
    int setup_column_reads;
    int setup_row_reads;
    int setup_timeout;
@@ -286,17 +453,17 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
  
    // Channel side state (chan_clk domain)
    int chan_cycle;
-@@ -388,6 +404,9 @@
+@@ -388,6 +407,9 @@
  
    // Scoreboard: reset
    function automatic void clear_main_state();
-+    // The flop returns to 0, and the channel side sends its held word again
++    // Return the flop to 0 and wait for the held word that the channel side puts into the FIFO again
 +    clear_early();
-+    expect_early(held_early, cycle, next_set_id);
++    insert_expected = 1'b1;
      active_valid = 1'b0;
      active = null;
      decode_ended = 1'b0;
-@@ -461,6 +480,10 @@
+@@ -461,6 +483,10 @@
      int bank = target_bank();
      Readout previous = bank_readout[bank];
  
@@ -307,7 +474,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      // Check the swap against what the fill could have done
      if (at < set.last_beat_cycle + 2)
        mismatch("row_rq_ready", "0", "1", $sformatf("Swap: set %0d swapped in cycle %0d, before its last beat (cycle %0d) could reach the fill",
-@@ -499,8 +522,48 @@
+@@ -499,8 +525,65 @@
               at, set.id, set.iterations, set.tracks, at - set.last_beat_cycle, latest);
    endfunction
  
@@ -316,34 +483,51 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
 +    return early ? WIN_DEPTH - 1 : WIN_DEPTH;
 +  endfunction
 +
-+  function automatic void expect_early(bit value, int from, int bound);
++  function automatic void expect_early(bit value, int write_cycle, bit exact, int bound);
 +    bit last = early_pending.size() > 0 ? early_pending[early_pending.size() - 1] : early_now;
 +    if (value == last)
 +      return;
 +    early_pending.push_back(value);
-+    early_from.push_back(from);
++    early_from.push_back(write_cycle + 3);
++    early_last_old.push_back(exact ? write_cycle + 3 : -1);
 +    early_bound.push_back(bound);
++    if (exact)
++      $display("cycle %0d: early stall %0d written into the FIFO in cycle %0d, expected in the readys of cycle %0d or %0d",
++               cycle, value, write_cycle, write_cycle + 3, write_cycle + 4);
++    else
++      $display("cycle %0d: early stall %0d written into the FIFO in cycle %0d, expected in the readys from cycle %0d behind words that the fill may hold",
++               cycle, value, write_cycle, write_cycle + 3);
 +  endfunction
 +
 +  function automatic void take_early(int at);
 +    early_now = early_pending.pop_front();
 +    void'(early_from.pop_front());
++    void'(early_last_old.pop_front());
 +    void'(early_bound.pop_front());
 +    $display("cycle %0d: early stall %0d in force for the readys of cycle %0d", cycle, early_now, at + 1);
-+    if (trace_on)
-+      $display("trace-early %0d %0d", at, early_now);
 +  endfunction
 +
 +  function automatic void clear_early();
 +    early_now = 1'b0;
 +    early_pending.delete();
 +    early_from.delete();
++    early_last_old.delete();
 +    early_bound.delete();
 +    early_alt_valid = 1'b0;
 +  endfunction
 +
++  // Words ahead in the FIFO wait only while a complete set waits for its swap or a readout holds the fill back
++  function automatic bit fill_may_hold();
++    Readout previous = bank_readout[target_bank()];
++    if (ready_sets.size() > (filling != null ? 0 : 1))
++      return 1'b1;
++    return previous != null && previous.last_issue < 0;
++  endfunction
++
    // Scoreboard: readys for the next cycle
    function automatic void next_readys(bit column_goes_first);
++    while (early_pending.size() > 0 && early_last_old[0] >= 0 && cycle + 1 > early_last_old[0])
++      take_early(cycle);
 +    early_alt_valid = early_pending.size() > 0 && cycle + 1 >= early_from[0];
 +    if (early_alt_valid) begin
 +      readys_at(depth_for(early_pending[0]), column_goes_first, 1'b0);
@@ -356,7 +540,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      int position[2];
      bit more[2];
      bit base[2];
-@@ -512,7 +575,8 @@
+@@ -512,7 +595,8 @@
      int first = column_goes_first ? COLUMN_SIDE : ROW_SIDE;
      int second = 1 - first;
  
@@ -366,7 +550,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      read_turns_ready = '{1'b0, 1'b0};
      for (int side = 0; side < 2; side++) begin
        exp_rq_ready[side] = 1'b0;
-@@ -553,7 +617,7 @@
+@@ -553,7 +637,7 @@
      for (int side = 0; side < 2; side++) begin
        fits_alone[side] = 1'b1;
        for (int bank = 0; bank < 8; bank++)
@@ -375,7 +559,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
            fits_alone[side] = 1'b0;
      end
      fits[first] = fits_alone[first];
-@@ -562,24 +626,24 @@
+@@ -562,24 +646,24 @@
      fits[second] = 1'b1;
      for (int bank = 0; bank < 8; bank++) begin
        int reserve = exp_rq_ready[first] ? need[first][bank] + joint[bank] : 0;
@@ -405,7 +589,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
            column_behind = 1'b0;
        end
        if (row_alone != exp_rq_ready[0] || column_behind != exp_rq_ready[1])
-@@ -587,6 +651,8 @@
+@@ -587,6 +671,8 @@
      end
  
      // Count why reads are held back
@@ -414,7 +598,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      for (int side = 0; side < 2; side++) begin
        if (base[side] && blocked[side])
          count_blocked++;
-@@ -916,7 +982,7 @@
+@@ -916,7 +1002,7 @@
      end
  
      for (int side = 0; side < 2; side++) begin
@@ -423,7 +607,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
  
        if (accept_writeback[side])
          void'(decoder_queue[side].pop_front());
-@@ -989,6 +1055,9 @@
+@@ -989,6 +1075,9 @@
          drive_rq_valid[side] = 1'b0;
          drive_wb_valid[side] = 1'b0;
        end
@@ -433,7 +617,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      end
    endfunction
  
-@@ -1033,6 +1102,14 @@
+@@ -1033,6 +1122,14 @@
      if (!main_reset && swap_possible() && cycle > latest_swap() + 1)
        bench_error($sformatf("no swap of set %0d by cycle %0d (Data-set sequence: Swap and Fill)", ready_sets[0].id, latest_swap()));
  
@@ -448,7 +632,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      if (judging)
        compare_outputs();
  
-@@ -1085,6 +1162,9 @@
+@@ -1085,6 +1182,9 @@
            last_read_ahead[side] = 1'b1;
        end
  
@@ -458,25 +642,65 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      // Writes take effect before the reads of the same cycle
      issue_writebacks(issue);
      accept_reads(accept_read, issue);
-@@ -1193,7 +1273,9 @@
+@@ -1193,7 +1293,15 @@
          held_iterations = iterations;
          held_tracks = 4 << code;
          held_early = cur_det_data[6];
-+        expect_early(held_early, edge_cycle + 2, filling != null && !discarding ? filling.id : next_set_id);
++        if (trace_on)
++          $display("trace-config %0d %016h", longint'(chan_edge_time * 1000.0), cur_det_data);
++
++        // Expect the change unless a main-side flush takes the word with it
++        if (!(main_flush_open && edges_since_main_fall <= 3))
++          expect_early(held_early, int'($floor((chan_edge_time + CHAN_HIGH + CHAN_LOW) / clk_period)) + 1, !fill_may_hold(),
++                       filling != null && !discarding ? filling.id : next_set_id);
        end
 +      last_config_cycle = edge_cycle;
        $display("chan cycle %0d: configuration word %016h accepted, held %0d iterations and %0d tracks", chan_cycle, cur_det_data,
                 held_iterations, held_tracks);
        return;
-@@ -1348,6 +1430,7 @@
+@@ -1284,6 +1392,7 @@
+   function automatic void chan_cycle_step(realtime edge_time);
+     bit accepted = cur_det_valid && det_ready;
+     int edge_cycle = int'($floor(edge_time / clk_period)) + 1;
++    chan_edge_time = edge_time;
+ 
+     // Count edges after the reset events
+     if (edge_time > main_fall_time)
+@@ -1305,6 +1414,14 @@
+       det_ready_rise_cycle = int'($floor((edge_time - CHAN_LOW - CHAN_HIGH) / clk_period)) + 1;
+       words_since_rise = 0;
+       chan_reset_seen = 1'b0;
++      if (trace_on)
++        $display("trace-ready %0d", longint'((edge_time - CHAN_LOW - CHAN_HIGH) * 1000.0));
++
++      // det_ready rises at the edge that writes the held word after a flush, unless a later rst_n flushes it again
++      if (insert_expected && edges_since_main_fall > 4) begin
++        expect_early(held_early, det_ready_rise_cycle, 1'b1, next_set_id);
++        insert_expected = 1'b0;
++      end
+     end
+     if (!det_ready && det_ready_before && !chan_reset_seen && edges_since_main_fall > 4 && words_since_rise + 1 < FIFO_WORDS)
+       bench_error($sformatf("det_ready fell in chan cycle %0d with at most %0d words in the FIFO and no reset since it rose (Detector stream: det_ready)",
+@@ -1348,6 +1465,9 @@
        held_iterations = 4;
        held_tracks = 16;
        held_early = 1'b0;
-+      expect_early(1'b0, cycle, next_set_id);
++      insert_expected = 1'b1;
++      if (trace_on && edges_since_chan_release > 0)
++        $display("trace-chan-reset %0d", longint'(edge_time * 1000.0));
        edges_since_chan_release = 0;
        if (op_index < stream_plan.size() && stream_plan[op_index].kind == OP_SET && (op_beat > 0 || op_inserted))
          next_op();
-@@ -1632,6 +1715,70 @@
+@@ -1357,6 +1477,8 @@
+ 
+   // Bookkeeping of rst_n edges, which the drive loop applies just after a clk edge
+   function automatic void note_rst_fall(string how);
++    if (trace_on)
++      $display("trace-rst-fall %0d", longint'($realtime * 1000.0));
+     main_fall_time = $realtime;
+     main_out_time = -1;
+     main_flush_open = 1'b1;
+@@ -1632,6 +1754,88 @@
      $display("FIGURE set_cycles %0d", largest);
    endtask
  
@@ -493,45 +717,41 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
 +    $display("FIGURE set_cycles %0d", largest);
 +  endtask
 +
-+  // Early stall raised while every bank holds WIN_DEPTH entries. The column reads blocks 0 to D of segment 0
-+  // (D = WIN_DEPTH) and stops. The row, writing back two cycles after its data, then takes D entries in every
++  // Early stall raised while every bank holds WIN_DEPTH entries. In set 0 the column reads blocks 0 to D of
++  // segment 0 (D = WIN_DEPTH) and stops. The row, writing back two cycles after its data, takes D entries in every
 +  // bank with rows 0 to 8D - 1 and waits at row 8D, whose word the column holds. The column's next read needs no
-+  // entry, so it must go on under the lowered depth, write back its codeword and free the row.
++  // entry, so it must go on under the lowered depth, write back its codeword and free the row. Set 1 runs with
++  // the bit set, and the column stops after blocks 0 to D - 1. The row then waits at row 8D - 8 with D - 1 entries
++  // in every bank, and clearing the bit must raise row_rq_ready in the cycle that the stream gives.
 +  localparam int STOP_CYCLES = 3000;
 +
-+  task automatic run_early_raise();
-+    int full_reads[2] = '{16 * WIN_DEPTH, WIN_DEPTH + 1};
++  // Wait until the row waits after the given reads, then send the next configuration word and let the column
++  // request again about 40 cycles later
++  task automatic raise_or_clear(int set_id, int row_reads, int column_reads);
 +    int waiting = 0;
-+    add_config(config_word(2, 2));
-+    add_set();
-+    add_gate(1);
-+    add_config(config_word(2, 2, 1'b1));
-+    row_latency = 2;
-+    column_hold_reads = WIN_DEPTH + 1;
-+
-+    // Wait for the row to stop with the windows full
-+    while (!(active_valid && reads_made[0] == full_reads[0] && reads_made[1] == full_reads[1] && waiting >= 20)) begin
++    while (!(active_valid && active.id == set_id && reads_made[0] == row_reads && reads_made[1] == column_reads
++             && waiting >= 20)) begin
 +      @(cycle_done);
-+      waiting = active_valid && reads_made[0] == full_reads[0] && !row_rq_ready ? waiting + 1 : 0;
-+      if (active_valid && cycle > swap_cycle + STOP_CYCLES) begin
-+        bench_error($sformatf("the row did not stop after %0d reads (row %0d, column %0d reads made)", full_reads[0],
-+                              reads_made[0], reads_made[1]));
++      waiting = active_valid && reads_made[0] == row_reads && !row_rq_ready ? waiting + 1 : 0;
++      if (active_valid && active.id == set_id && cycle > swap_cycle + STOP_CYCLES) begin
++        bench_error($sformatf("set %0d: the row did not wait after %0d reads (row %0d, column %0d reads made)", set_id,
++                              row_reads, reads_made[0], reads_made[1]));
 +        return;
 +      end
 +    end
-+    $display("cycle %0d: row waits after %0d reads and column after %0d, window occupancy %p", cycle, reads_made[0],
-+             reads_made[1], occupancy);
-+
-+    // Send early stall, and let the column read again about 40 cycles later
-+    gates_opened = 1;
++    $display("cycle %0d: set %0d, row waits after %0d reads and column after %0d, window occupancy %p", cycle, set_id,
++             reads_made[0], reads_made[1], occupancy);
++    gates_opened++;
 +    while (last_config_cycle < cycle - 20)
 +      @(cycle_done);
 +    column_release = last_config_cycle + 40;
-+    $display("cycle %0d: early stall accepted in cycle %0d, the column requests again from cycle %0d", cycle,
++    $display("cycle %0d: configuration word accepted in cycle %0d, the column requests again from cycle %0d", cycle,
 +             last_config_cycle, column_release);
++  endtask
 +
-+    // Both sweeps must go on to the end of the set
-+    while (!(active.id == 0 && decode_ended)) begin
++  // Both sweeps must go on to the end of the set
++  task automatic decode_to_end(int set_id);
++    while (!(active.id == set_id && decode_ended)) begin
 +      @(cycle_done);
 +      if (cycle > last_read_cycle + STOP_CYCLES / 2 && cycle > column_release) begin
 +        bench_error($sformatf("decode stopped: no read accepted since cycle %0d, row %0d of %0d reads, column %0d of %0d (Window rule)",
@@ -540,14 +760,36 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
 +        return;
 +      end
 +    end
-+    $display("cycle %0d: set 0 decoded after the column went on", cycle);
-+    finish_run('{0});
++    $display("cycle %0d: set %0d decoded after the column went on", cycle, set_id);
++  endtask
++
++  task automatic run_early_raise();
++    add_config(config_word(2, 2));
++    add_set();
++    add_gate(1);
++    add_config(config_word(2, 2, 1'b1));
++    add_set();
++    add_gate(2);
++    add_config(config_word(2, 2));
++    row_latency = 2;
++
++    // Set 0: raise the bit over full windows
++    column_hold_reads = WIN_DEPTH + 1;
++    raise_or_clear(0, 16 * WIN_DEPTH, WIN_DEPTH + 1);
++    decode_to_end(0);
++
++    // Set 1: clear the bit while the row waits only for the lowered depth
++    column_hold_reads = WIN_DEPTH;
++    column_release = -1;
++    raise_or_clear(1, 16 * (WIN_DEPTH - 1), WIN_DEPTH);
++    decode_to_end(1);
++    finish_run('{0, 1});
 +  endtask
 +
    task automatic run_collide();
      watch_lone_reads = 1'b1;
      add_config(config_word(2, 2));
-@@ -1985,7 +2132,7 @@
+@@ -1985,7 +2189,7 @@
      add_config(config_word(0, 2));
      add_config(config_word(1, 3));
      add_set();
@@ -556,7 +798,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      add_config(config_word(3, 0));
      add_config(config_word(1, 2, 1'b1, {57{1'b1}}));
      add_set();
-@@ -2009,6 +2156,7 @@
+@@ -2009,6 +2213,7 @@
        test_name = "workload";
      if (!$value$plusargs("col_latency=%d", column_latency))
        column_latency = 8;
@@ -564,10 +806,11 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      cycle_limit = test_name inside {"rst_twice_a", "rst_twice_b", "rst_chan_main"} ? 80000 : 40000;
      cycle = 0;
      main_reset = 1'b1;
-@@ -2073,6 +2221,10 @@
+@@ -2073,6 +2278,11 @@
      vary_last_reads = test_name != "workload";
      handover_pauses = 0;
      handover_setup = SETUP_OFF;
++    insert_expected = 1'b1;
 +    column_hold_reads = -1;
 +    column_release = -1;
 +    last_read_cycle = 0;
@@ -575,7 +818,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      failed = 1'b0;
      mismatches = 0;
      next_set_id = 0;
-@@ -2135,6 +2287,8 @@
+@@ -2135,6 +2345,8 @@
        "rst_twice_a": run_rst_twice(0);
        "rst_twice_b": run_rst_twice(2);
        "rst_chan_main": run_rst_chan_main();
