@@ -23,24 +23,68 @@ File                              Change
                                   as outputs
 ``rtl/sos_sched.sv``              the stored occupancy counts step with the bit
 ``rtl/sos_top.sv``                wiring
-``tb/sos_tb.sv``                  the window rule at the bit in force, the
-                                  ``early_stall`` run, the bit in ``config``
-``scripts/model_xcheck.py``       the reference model as rev B, with the
-                                  bench's ``trace-early`` lines
-``design.json``, ``xcheck.mk``    the ``early_stall`` run
+``tb/sos_tb.sv``                  the window rule at the bit in force and the
+                                  cycles in which the bit may change, the
+                                  ``early_stall`` and ``early_raise`` runs, the
+                                  bit in ``config``, the detector events in the
+                                  trace
+``scripts/model_xcheck.py``       the reference model as rev B, with the bit
+                                  taken from the detector events
+``design.json``, ``xcheck.mk``    the ``early_stall`` and ``early_raise`` runs
 ================================  =============================================
 
-The fill takes a configuration word two or three cycles after it enters the
-FIFO, so the testbench cannot know the cycle in which the bit changes. While
-a change waits, it works out the readys for both values, takes the new one in
-the first cycle in which only the new readys match the ports, and takes it at
-the latest at the swap of the first set that follows the word in the stream.
-It prints ``trace-early`` lines, from which the model comparison loads the
-model's early-stall bit.
+When the bit changes
+--------------------
+
+Both checks work out the cycle of a change from the detector stream. A
+configuration word accepted at a ``chan_clk`` edge is written into the FIFO
+at the next ``chan_clk`` edge, and the held word that the channel side puts
+in after a flush is written at the edge at which ``det_ready`` rises. Call
+the ``clk`` cycle that contains the write edge w. The fill takes the word at
+the second or the third rising edge of ``clk`` after the write (edge w + 1
+or w + 2), and the readys follow the new depth from the second cycle after
+that. The new bit can therefore show in the readys of cycle w + 3 and must
+show from cycle w + 4. The RTL takes the word at the third edge, so a design
+one cycle slower falls outside the window.
+
+The testbench works out the readys for both values of the bit in cycle
+w + 3, takes the new value there if only its readys match the ports, and
+holds the ports to the new value from cycle w + 4. A change that shows
+earlier or later fails the run. A word that enters the FIFO within three
+``chan_clk`` edges of an ``rst_n`` fall is flushed and changes nothing. While
+the fill may hold words back ahead of the configuration word (a complete set
+waits for its swap, or the readout of the bank set being filled has not
+finished), the window stays open until the swap of the set that follows the
+word in the stream.
+
+With ``+trace`` the bench prints the detector events that the comparison
+needs, with the time of their edge in ps: ``trace-config`` for each accepted
+configuration word, ``trace-ready`` for each rise of ``det_ready``,
+``trace-rst-fall`` and ``trace-chan-reset``. ``scripts/model_xcheck.py``
+derives from them each change of the bit and its write cycle, runs the model
+with the change taken at either edge, drops a choice at its first mismatch,
+and fails when neither matches. It prints the cycles that the ports left for
+each change.
+
+Runs
+----
 
 The ``early_stall`` run sends four sets of 4 iterations with the bit set and
 the next format's column latency of 24 cycles, and prints ``FIGURE
 set_cycles``. The limit is 2,191 cycles.
+
+The ``early_raise`` run sets the bit while every bank holds ``WIN_DEPTH``
+entries. In set 0 (2 iterations, bit clear) the column reads blocks 0 to D
+of segment 0 (D = ``WIN_DEPTH``) and stops requesting. The row writes back
+each codeword two cycles after its data and takes D entries in every bank
+with rows 0 to 8D - 1, then waits at row 8D, whose word the column holds. A
+configuration word then sets the bit, and the column requests again about
+40 cycles after it. The column's next read takes no entry, so both sweeps
+must go on to the end of the set. Set 1 runs with the bit set, and the column
+stops after blocks 0 to D - 1. The row then waits at row 8D - 8 with D - 1
+entries in every bank, and a configuration word that clears the bit must
+raise ``row_rq_ready`` within the window above. The run fails when no read is
+accepted for 1,500 cycles, and both sets must be read out.
 
 Building it
 -----------
@@ -50,9 +94,15 @@ Command                    What it does
 =========================  ====================================================
 ``make eco-src``           copies the checkout to ``build/eco/src`` and
                            applies the patch
-``make eco-bench``         the patched testbench on the patched RTL, all 8 runs
+``make eco-bench``         the patched testbench on the patched RTL, all 12 runs
+``make eco-depth2``        ``collide``, ``workload`` and ``early_raise`` of the
+                           patched bench at ``WIN_DEPTH`` = 2
 ``make eco-model-xcheck``  every run of the patched bench against the rev B
                            reference model, cycle by cycle
+``make eco-late-demo``     the patched sources with the bit handed to the
+                           scheduler one cycle late
+                           (``tests/cases/revb_early_late.patch``), on which
+                           ``early_raise`` and its model comparison must fail
 ``make eco-synth``         synthesis of the patched RTL (FLOW_VARIANT ``revb``),
                            the netlist that equivalence compares with
 ``make eco-patch``         the changed registers and the gates to copy

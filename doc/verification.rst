@@ -98,6 +98,16 @@ and one for the held configuration word. After ``rst_n`` falls, beats may be
 taken for up to three ``chan_clk`` edges. They are counted and then
 discarded with the data set being filled.
 
+Once ``det_ready`` has risen, it may fall again only within four ``chan_clk``
+edges of an ``rst_n`` fall, while ``chan_rst_n`` is low, or once the FIFO can
+be full, that is, after 15 beats since the rise (the held configuration word
+takes the sixteenth place). Any other fall fails the run.
+
+An ``rst_n`` pulse shorter than a ``clk`` cycle falls 0.5 ns after a rising
+edge and rises 3 ns later. The scoreboard treats every cycle in which
+``rst_n`` was low at any time as a reset cycle, and the trace shows ``rst_n``
+as 0 in it.
+
 In ``test=rst_main``, ``test_mode`` is raised for 10 cycles while ``rst_n``
 is low and ``chan_rst_n`` is high (``scan_en`` stays 0). The reset bypass
 hands the channel side its own reset pin, which is inactive, so the held
@@ -142,7 +152,28 @@ Run                            What it shows
                                side waits for the acknowledge.
 ``test=config``                Configuration changes between and within data sets, each track
                                count, and reserved values, which are ignored.
+``test=rst_twice_a``,          ``rst_n`` for 30 cycles while the detector waits at a set
+``test=rst_twice_b``           boundary with ``det_valid`` high, then ``rst_n`` again at every
+                               cycle offset from 6 cycles before to 3 cycles after the rise of
+                               ``det_ready`` that a plain ``rst_n`` gives (measured at the start
+                               of the run). The second ``rst_n`` lasts 3 ns inside one cycle or
+                               1 to 3 cycles, one length per offset in each run and two
+                               different lengths over the two runs. The next data set must be
+                               filled whole, decoded and read out after every case.
+``test=rst_chan_main``         ``chan_rst_n``, then ``rst_n`` at every cycle offset from 11 to 2
+                               cycles before the rise of ``det_ready`` that ends a plain channel
+                               reset, with the four lengths in turn. The detector sends the
+                               configuration again and offers beat 0 from the fourth ``chan_clk``
+                               edge after the ``rst_n`` fall. The next data set must come through
+                               as above.
+``test=early_raise``           Rev B only. The early-stall bit set while every bank holds
+                               ``WIN_DEPTH`` entries, and cleared while the row waits only for
+                               the lowered depth (see ``doc/revision_b.rst``).
 =============================  ==============================================================
+
+Each case of the three reset runs needs a whole data set, about 3,000
+cycles, so each run holds ten cases and takes about 3 s on RTL. ``make test-depth2`` runs ``collide`` and ``workload``, and
+``make eco-depth2`` adds ``early_raise`` of rev B.
 
 Comparison with the reference model
 -----------------------------------
@@ -155,6 +186,8 @@ crosses clocks and the model has none. The model's outputs are compared with
 the traced ones in every cycle. After ``rst_n`` the model starts afresh, since
 the state after reset is the model's starting state. A flipped bit in the
 trace (``--corrupt``) is reported as a mismatch, which the target also runs.
+In rev B the comparison takes the early-stall bit from the detector events
+in the trace, as ``doc/revision_b.rst`` (When the bit changes) describes.
 
 Results
 -------
@@ -380,3 +413,12 @@ These were found by the runs named and are not yet closed.
 * The testbench does not see inside the design, so the crossing's own timing
   (Gray pointers, synchronizers) is judged only through the swap window and the
   beats that come out. Sign-off's crossing check covers the structure.
+* The watch on ``det_ready`` cannot judge a fall after 15 or more beats since
+  its rise, because the FIFO may then be full.
+* The reset runs give each offset two of the four lengths, 20 of the 40 pairs,
+  because every case costs a whole data set. The offsets follow the rise of
+  ``det_ready`` measured once at the start of each run.
+* In rev B, a change of the early-stall bit behind words that the fill holds
+  back is bounded in the bench only by the next swap, and the model
+  comparison tries only the two clk edges after its write, so it would fail
+  such a run. No run sends a configuration word while the fill is held back.
