@@ -139,7 +139,6 @@ diff -ruN '--exclude=build' orig/rtl/sos_top.sv edit/rtl/sos_top.sv
      .ro_done         (ro_done),
      .swap            (swap),
      .active_set      (active_set),
-Binary files orig/scripts/__pycache__/model_xcheck.cpython-311.pyc and edit/scripts/__pycache__/model_xcheck.cpython-311.pyc differ
 diff -ruN '--exclude=build' orig/scripts/model_xcheck.py edit/scripts/model_xcheck.py
 --- a/scripts/model_xcheck.py
 +++ b/scripts/model_xcheck.py
@@ -550,21 +549,21 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      read_turns_ready = '{1'b0, 1'b0};
      for (int side = 0; side < 2; side++) begin
        exp_rq_ready[side] = 1'b0;
-@@ -553,7 +637,7 @@
+@@ -554,7 +638,7 @@
      for (int side = 0; side < 2; side++) begin
        fits_alone[side] = 1'b1;
        for (int bank = 0; bank < 8; bank++)
--        if (occupancy[bank] + need[side][bank] > WIN_DEPTH)
-+        if (occupancy[bank] + need[side][bank] > depth)
+-        if (need[side][bank] != 0 && occupancy[bank] + need[side][bank] > WIN_DEPTH)
++        if (need[side][bank] != 0 && occupancy[bank] + need[side][bank] > depth)
            fits_alone[side] = 1'b0;
      end
      fits[first] = fits_alone[first];
-@@ -562,24 +646,24 @@
-     fits[second] = 1'b1;
+@@ -564,25 +648,25 @@
      for (int bank = 0; bank < 8; bank++) begin
        int reserve = exp_rq_ready[first] ? need[first][bank] + joint[bank] : 0;
--      if (occupancy[bank] + need[second][bank] + reserve > WIN_DEPTH)
-+      if (occupancy[bank] + need[second][bank] + reserve > depth)
+       bit can_take = need[second][bank] != 0 || (joint[bank] != 0 && exp_rq_ready[first]);
+-      if (can_take && occupancy[bank] + need[second][bank] + reserve > WIN_DEPTH)
++      if (can_take && occupancy[bank] + need[second][bank] + reserve > depth)
          fits[second] = 1'b0;
      end
      exp_rq_ready[second] = base[second] && !blocked[second] && fits[second];
@@ -584,12 +583,13 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
        bit column_behind = base[1] && !blocked[1];
        for (int bank = 0; bank < 8; bank++) begin
          int reserve = row_alone ? need[0][bank] + joint[bank] : 0;
--        if (occupancy[bank] + need[1][bank] + reserve > WIN_DEPTH)
-+        if (occupancy[bank] + need[1][bank] + reserve > depth)
+         bit can_take = need[1][bank] != 0 || (joint[bank] != 0 && row_alone);
+-        if (can_take && occupancy[bank] + need[1][bank] + reserve > WIN_DEPTH)
++        if (can_take && occupancy[bank] + need[1][bank] + reserve > depth)
            column_behind = 1'b0;
        end
        if (row_alone != exp_rq_ready[0] || column_behind != exp_rq_ready[1])
-@@ -587,6 +671,8 @@
+@@ -590,6 +674,8 @@
      end
  
      // Count why reads are held back
@@ -598,7 +598,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      for (int side = 0; side < 2; side++) begin
        if (base[side] && blocked[side])
          count_blocked++;
-@@ -916,7 +1002,7 @@
+@@ -919,7 +1005,7 @@
      end
  
      for (int side = 0; side < 2; side++) begin
@@ -607,7 +607,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
  
        if (accept_writeback[side])
          void'(decoder_queue[side].pop_front());
-@@ -989,6 +1075,9 @@
+@@ -992,6 +1078,9 @@
          drive_rq_valid[side] = 1'b0;
          drive_wb_valid[side] = 1'b0;
        end
@@ -617,7 +617,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      end
    endfunction
  
-@@ -1033,6 +1122,14 @@
+@@ -1036,6 +1125,14 @@
      if (!main_reset && swap_possible() && cycle > latest_swap() + 1)
        bench_error($sformatf("no swap of set %0d by cycle %0d (Data-set sequence: Swap and Fill)", ready_sets[0].id, latest_swap()));
  
@@ -632,7 +632,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      if (judging)
        compare_outputs();
  
-@@ -1085,6 +1182,9 @@
+@@ -1088,6 +1185,9 @@
            last_read_ahead[side] = 1'b1;
        end
  
@@ -642,7 +642,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      // Writes take effect before the reads of the same cycle
      issue_writebacks(issue);
      accept_reads(accept_read, issue);
-@@ -1193,7 +1293,15 @@
+@@ -1196,7 +1296,15 @@
          held_iterations = iterations;
          held_tracks = 4 << code;
          held_early = cur_det_data[6];
@@ -658,7 +658,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
        $display("chan cycle %0d: configuration word %016h accepted, held %0d iterations and %0d tracks", chan_cycle, cur_det_data,
                 held_iterations, held_tracks);
        return;
-@@ -1284,6 +1392,7 @@
+@@ -1287,6 +1395,7 @@
    function automatic void chan_cycle_step(realtime edge_time);
      bit accepted = cur_det_valid && det_ready;
      int edge_cycle = int'($floor(edge_time / clk_period)) + 1;
@@ -666,7 +666,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
  
      // Count edges after the reset events
      if (edge_time > main_fall_time)
-@@ -1305,6 +1414,14 @@
+@@ -1308,6 +1417,14 @@
        det_ready_rise_cycle = int'($floor((edge_time - CHAN_LOW - CHAN_HIGH) / clk_period)) + 1;
        words_since_rise = 0;
        chan_reset_seen = 1'b0;
@@ -681,7 +681,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      end
      if (!det_ready && det_ready_before && !chan_reset_seen && edges_since_main_fall > 4 && words_since_rise + 1 < FIFO_WORDS)
        bench_error($sformatf("det_ready fell in chan cycle %0d with at most %0d words in the FIFO and no reset since it rose (Detector stream: det_ready)",
-@@ -1348,6 +1465,9 @@
+@@ -1351,6 +1468,9 @@
        held_iterations = 4;
        held_tracks = 16;
        held_early = 1'b0;
@@ -691,7 +691,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
        edges_since_chan_release = 0;
        if (op_index < stream_plan.size() && stream_plan[op_index].kind == OP_SET && (op_beat > 0 || op_inserted))
          next_op();
-@@ -1357,6 +1477,8 @@
+@@ -1360,6 +1480,8 @@
  
    // Bookkeeping of rst_n edges, which the drive loop applies just after a clk edge
    function automatic void note_rst_fall(string how);
@@ -700,7 +700,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      main_fall_time = $realtime;
      main_out_time = -1;
      main_flush_open = 1'b1;
-@@ -1632,6 +1754,88 @@
+@@ -1635,6 +1757,88 @@
      $display("FIGURE set_cycles %0d", largest);
    endtask
  
@@ -789,7 +789,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
    task automatic run_collide();
      watch_lone_reads = 1'b1;
      add_config(config_word(2, 2));
-@@ -1985,7 +2189,7 @@
+@@ -1988,7 +2192,7 @@
      add_config(config_word(0, 2));
      add_config(config_word(1, 3));
      add_set();
@@ -798,7 +798,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      add_config(config_word(3, 0));
      add_config(config_word(1, 2, 1'b1, {57{1'b1}}));
      add_set();
-@@ -2009,6 +2213,7 @@
+@@ -2012,6 +2216,7 @@
        test_name = "workload";
      if (!$value$plusargs("col_latency=%d", column_latency))
        column_latency = 8;
@@ -806,7 +806,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      cycle_limit = test_name inside {"rst_twice_a", "rst_twice_b", "rst_chan_main"} ? 80000 : 40000;
      cycle = 0;
      main_reset = 1'b1;
-@@ -2073,6 +2278,11 @@
+@@ -2076,6 +2281,11 @@
      vary_last_reads = test_name != "workload";
      handover_pauses = 0;
      handover_setup = SETUP_OFF;
@@ -818,7 +818,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      failed = 1'b0;
      mismatches = 0;
      next_set_id = 0;
-@@ -2135,6 +2345,8 @@
+@@ -2138,6 +2348,8 @@
        "rst_twice_a": run_rst_twice(0);
        "rst_twice_b": run_rst_twice(2);
        "rst_chan_main": run_rst_chan_main();

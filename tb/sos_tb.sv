@@ -549,11 +549,12 @@ module sos_tb;
             joint[bank_of(index)] = 1;
       end
 
-    // Check the first side alone, then the other against its reservation
+    // Check the first side alone, then the other against its reservation, each only in the banks where its
+    // read can take an entry
     for (int side = 0; side < 2; side++) begin
       fits_alone[side] = 1'b1;
       for (int bank = 0; bank < 8; bank++)
-        if (occupancy[bank] + need[side][bank] > WIN_DEPTH)
+        if (need[side][bank] != 0 && occupancy[bank] + need[side][bank] > WIN_DEPTH)
           fits_alone[side] = 1'b0;
     end
     fits[first] = fits_alone[first];
@@ -562,7 +563,8 @@ module sos_tb;
     fits[second] = 1'b1;
     for (int bank = 0; bank < 8; bank++) begin
       int reserve = exp_rq_ready[first] ? need[first][bank] + joint[bank] : 0;
-      if (occupancy[bank] + need[second][bank] + reserve > WIN_DEPTH)
+      bit can_take = need[second][bank] != 0 || (joint[bank] != 0 && exp_rq_ready[first]);
+      if (can_take && occupancy[bank] + need[second][bank] + reserve > WIN_DEPTH)
         fits[second] = 1'b0;
     end
     exp_rq_ready[second] = base[second] && !blocked[second] && fits[second];
@@ -579,7 +581,8 @@ module sos_tb;
       bit column_behind = base[1] && !blocked[1];
       for (int bank = 0; bank < 8; bank++) begin
         int reserve = row_alone ? need[0][bank] + joint[bank] : 0;
-        if (occupancy[bank] + need[1][bank] + reserve > WIN_DEPTH)
+        bit can_take = need[1][bank] != 0 || (joint[bank] != 0 && row_alone);
+        if (can_take && occupancy[bank] + need[1][bank] + reserve > WIN_DEPTH)
           column_behind = 1'b0;
       end
       if (row_alone != exp_rq_ready[0] || column_behind != exp_rq_ready[1])
