@@ -1927,7 +1927,8 @@ module sos_tb;
       gates_opened = case_count;
     end
 
-    // Wait for the next set to be filled, decoded and read out. Beats taken just before a flush start a set that is dropped.
+    // Wait for the next set to be filled, decoded and read out. Beats taken just before a flush start a set that
+    // is dropped, and the detector then sends another.
     deadline = cycle + CASE_CYCLES;
     while (!(sets_read_out.size() > read_before && drained()) && cycle < deadline) begin
       if (op_index >= stream_plan.size() && filling == null && completed_ids.size() == completed_before) begin
