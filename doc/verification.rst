@@ -92,11 +92,15 @@ each hand-over that it sees and fails if it sees none.
 Resets
 ------
 
-After ``chan_rst_n`` rises, ``det_ready`` must stay 0 for 11 ``chan_clk``
+After ``chan_rst_n`` rises, ``det_ready`` must stay 0 for 14 ``chan_clk``
 edges: two for the reset synchronizer, eight with the acknowledge held low,
-and one for the held configuration word. After ``rst_n`` falls, beats may be
-taken for up to three ``chan_clk`` edges. They are counted and then
-discarded with the data set being filled.
+and four for the answer to the main side's request. After ``rst_n`` falls,
+beats may be taken for up to three ``chan_clk`` edges. They are counted and
+then discarded with the data set being filled. After ``rst_n`` rises, no
+beat may be taken at the first 13 ``chan_clk`` edges, because the main side
+waits at least eight ``chan_clk`` cycles before it raises its request, the
+channel side sees the request two edges later, and it puts the held word in
+three edges after that.
 
 Once ``det_ready`` has risen, it may fall again only within four ``chan_clk``
 edges of an ``rst_n`` fall, while ``chan_rst_n`` is low, or once the FIFO can
@@ -154,13 +158,15 @@ Run                            What it shows
                                count, and reserved values, which are ignored.
 ``test=rst_twice_a``,          ``rst_n`` for 30 cycles while the detector waits at a set
 ``test=rst_twice_b``           boundary with ``det_valid`` high, then ``rst_n`` again at every
-                               cycle offset from 6 cycles before to 3 cycles after the rise of
-                               ``det_ready`` that a plain ``rst_n`` gives (measured at the start
-                               of the run). The second ``rst_n`` lasts 3 ns inside one cycle or
-                               1 to 3 cycles, one length per offset in each run and two
-                               different lengths over the two runs. The next data set must be
-                               filled whole, decoded and read out after every case.
-``test=rst_chan_main``         ``chan_rst_n``, then ``rst_n`` at every cycle offset from 11 to 2
+                               cycle offset across the handshake that follows. The offsets run
+                               from 12 cycles before to 1 cycle after the rise of ``det_ready``
+                               that a plain ``rst_n`` gives, measured at the start of the run:
+                               up to the channel side's answer in ``rst_twice_a`` (12 to 5 before)
+                               and from there in ``rst_twice_b``. The second ``rst_n`` lasts 3 ns
+                               inside one cycle or 1, 2 or 3 cycles, the four lengths in turn.
+                               The next data set must be filled whole, decoded and read out after
+                               every case.
+``test=rst_chan_main``         ``chan_rst_n``, then ``rst_n`` at every cycle offset from 12 to 4
                                cycles before the rise of ``det_ready`` that ends a plain channel
                                reset, with the four lengths in turn. The detector sends the
                                configuration again and offers beat 0 from the fourth ``chan_clk``
@@ -171,8 +177,18 @@ Run                            What it shows
                                the lowered depth (see ``doc/revision_b.rst``).
 =============================  ==============================================================
 
-Each case of the three reset runs needs a whole data set, about 3,000
-cycles, so each run holds ten cases and takes about 3 s on RTL. ``make test-depth2`` runs ``collide`` and ``workload``, and
+The main side's wait after ``rst_n`` follows the channel side's count of
+``chan_clk`` edges, so the reset runs start each case at one phase of that
+count (a multiple of 16 edges after ``chan_rst_n``). A case needs a whole data
+set, about 3,100 cycles, or about 5,300 when a beat taken just before the
+second flush drops the set that the detector began. The three runs hold 8, 6
+and 9 cases and take 2 s to 3.5 s each on RTL.
+
+The random gaps and dropped valids of ``test=collide`` are drawn from the
+cycle number within the set, so a change of the start-up timing does not
+move them.
+
+``make test-depth2`` runs ``collide`` and ``workload``, and
 ``make eco-depth2`` adds ``early_raise`` of rev B.
 
 Comparison with the reference model
@@ -327,8 +343,8 @@ readys that the scheduler precomputes for each combination of valids.
   ``row_rq_ready`` must stay at 1 if the row's read still fits.
 
 The run prints how often each case occurred. It fails unless the column's
-unused ready was changed by a row read at least once and the second case
-occurred at least once. The estimate is made only in ``test=collide``, because
+unused ready was changed by a row read at least once (with ``WIN_DEPTH``
+above 2) and the second case occurred at least once. The estimate is made only in ``test=collide``, because
 it costs time in every cycle in which both read readys are 1.
 
 Results
@@ -385,12 +401,12 @@ Known weaknesses
 
 These were found by the runs named and are not yet closed.
 
-* A row read changes the column's unused ready once in ``test=collide``, so the
-  catch of mutant 91 has no margin. If a change of the RTL's timing removes
-  that cycle, the run fails with ``check failed: column ready left unused and
-  then lowered or raised by a lone row read``. At ``WIN_DEPTH`` = 2 the
-  column's yield never fires, and the check passes on one such cycle that the
-  random gaps give.
+* A row read changes the column's unused ready three times in
+  ``test=collide``, so the catch of mutant 91 has little margin. If a change of
+  the RTL's timing removes those cycles, the run fails with ``check failed:
+  column ready left unused and then lowered or raised by a lone row read``. At
+  ``WIN_DEPTH`` = 2 the column's yield never fires, so the run requires that
+  case only at larger depths.
 * Survivor 112 cannot be seen at the ports. It forces the column's buffer
   room to 1 in cycles in which the column reads nothing, and in those cycles
   the buffer always ends with at most one write-back. A buffer that starts the
@@ -415,9 +431,10 @@ These were found by the runs named and are not yet closed.
   beats that come out. Sign-off's crossing check covers the structure.
 * The watch on ``det_ready`` cannot judge a fall after 15 or more beats since
   its rise, because the FIFO may then be full.
-* The reset runs give each offset two of the four lengths, 20 of the 40 pairs,
-  because every case costs a whole data set. The offsets follow the rise of
-  ``det_ready`` measured once at the start of each run.
+* The reset runs give each offset one of the four lengths, 23 of the 92 pairs
+  of offset and length, because every case costs a whole data set. The
+  offsets follow the rise of ``det_ready`` measured once at the start of each
+  run.
 * In rev B, a change of the early-stall bit behind words that the fill holds
   back is bounded in the bench only by the next swap, and the model
   comparison tries only the two clk edges after its write, so it would fail

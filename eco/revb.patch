@@ -607,7 +607,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
  
        if (accept_writeback[side])
          void'(decoder_queue[side].pop_front());
-@@ -992,6 +1078,9 @@
+@@ -994,6 +1080,9 @@
          drive_rq_valid[side] = 1'b0;
          drive_wb_valid[side] = 1'b0;
        end
@@ -617,7 +617,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      end
    endfunction
  
-@@ -1036,6 +1125,14 @@
+@@ -1038,6 +1127,14 @@
      if (!main_reset && swap_possible() && cycle > latest_swap() + 1)
        bench_error($sformatf("no swap of set %0d by cycle %0d (Data-set sequence: Swap and Fill)", ready_sets[0].id, latest_swap()));
  
@@ -632,7 +632,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      if (judging)
        compare_outputs();
  
-@@ -1088,6 +1185,9 @@
+@@ -1090,6 +1187,9 @@
            last_read_ahead[side] = 1'b1;
        end
  
@@ -642,7 +642,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      // Writes take effect before the reads of the same cycle
      issue_writebacks(issue);
      accept_reads(accept_read, issue);
-@@ -1196,7 +1296,15 @@
+@@ -1198,7 +1298,15 @@
          held_iterations = iterations;
          held_tracks = 4 << code;
          held_early = cur_det_data[6];
@@ -658,7 +658,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
        $display("chan cycle %0d: configuration word %016h accepted, held %0d iterations and %0d tracks", chan_cycle, cur_det_data,
                 held_iterations, held_tracks);
        return;
-@@ -1287,6 +1395,7 @@
+@@ -1289,6 +1397,7 @@
    function automatic void chan_cycle_step(realtime edge_time);
      bit accepted = cur_det_valid && det_ready;
      int edge_cycle = int'($floor(edge_time / clk_period)) + 1;
@@ -666,7 +666,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
  
      // Count edges after the reset events
      if (edge_time > main_fall_time)
-@@ -1308,6 +1417,14 @@
+@@ -1310,6 +1419,14 @@
        det_ready_rise_cycle = int'($floor((edge_time - CHAN_LOW - CHAN_HIGH) / clk_period)) + 1;
        words_since_rise = 0;
        chan_reset_seen = 1'b0;
@@ -681,7 +681,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      end
      if (!det_ready && det_ready_before && !chan_reset_seen && edges_since_main_fall > 4 && words_since_rise + 1 < FIFO_WORDS)
        bench_error($sformatf("det_ready fell in chan cycle %0d with at most %0d words in the FIFO and no reset since it rose (Detector stream: det_ready)",
-@@ -1351,6 +1468,9 @@
+@@ -1353,6 +1470,9 @@
        held_iterations = 4;
        held_tracks = 16;
        held_early = 1'b0;
@@ -691,16 +691,16 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
        edges_since_chan_release = 0;
        if (op_index < stream_plan.size() && stream_plan[op_index].kind == OP_SET && (op_beat > 0 || op_inserted))
          next_op();
-@@ -1360,6 +1480,8 @@
+@@ -1362,6 +1482,8 @@
  
    // Bookkeeping of rst_n edges, which the drive loop applies just after a clk edge
    function automatic void note_rst_fall(string how);
 +    if (trace_on)
 +      $display("trace-rst-fall %0d", longint'($realtime * 1000.0));
      main_fall_time = $realtime;
-     main_out_time = -1;
+     main_rise_time = -1;
      main_flush_open = 1'b1;
-@@ -1635,6 +1757,88 @@
+@@ -1637,6 +1759,88 @@
      $display("FIGURE set_cycles %0d", largest);
    endtask
  
@@ -789,7 +789,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
    task automatic run_collide();
      watch_lone_reads = 1'b1;
      add_config(config_word(2, 2));
-@@ -1988,7 +2192,7 @@
+@@ -2003,7 +2207,7 @@
      add_config(config_word(0, 2));
      add_config(config_word(1, 3));
      add_set();
@@ -798,7 +798,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      add_config(config_word(3, 0));
      add_config(config_word(1, 2, 1'b1, {57{1'b1}}));
      add_set();
-@@ -2012,6 +2216,7 @@
+@@ -2027,6 +2231,7 @@
        test_name = "workload";
      if (!$value$plusargs("col_latency=%d", column_latency))
        column_latency = 8;
@@ -806,7 +806,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      cycle_limit = test_name inside {"rst_twice_a", "rst_twice_b", "rst_chan_main"} ? 80000 : 40000;
      cycle = 0;
      main_reset = 1'b1;
-@@ -2076,6 +2281,11 @@
+@@ -2091,6 +2296,11 @@
      vary_last_reads = test_name != "workload";
      handover_pauses = 0;
      handover_setup = SETUP_OFF;
@@ -818,9 +818,9 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      failed = 1'b0;
      mismatches = 0;
      next_set_id = 0;
-@@ -2138,6 +2348,8 @@
-       "rst_twice_a": run_rst_twice(0);
-       "rst_twice_b": run_rst_twice(2);
+@@ -2153,6 +2363,8 @@
+       "rst_twice_a": run_rst_twice(-12, -5);
+       "rst_twice_b": run_rst_twice(-4, 1);
        "rst_chan_main": run_rst_chan_main();
 +      "early_stall": run_early_stall();
 +      "early_raise": run_early_raise();

@@ -302,10 +302,10 @@ module sos_tb;
 
   // Reset windows seen from the chan_clk side
   realtime main_fall_time;
-  realtime main_out_time;
+  realtime main_rise_time;
   bit main_flush_open;
   int edges_since_main_fall;
-  int edges_since_main_out;
+  int edges_since_main_rise;
   int edges_since_chan_release;
   bit report_next_accept;
 
@@ -969,14 +969,16 @@ module sos_tb;
       drive_wb_valid[side] = decoder_queue[side].size() > 0 && decoder_queue[side][0].eligible <= cycle + 1;
       drive_wb_data[side] = decoder_queue[side].size() > 0 ? decoder_queue[side][0].data : '0;
       drive_rq_valid[side] = !(pause_end[side] >= cycle + 1) && !(side == ROW_SIDE && handover_end >= cycle + 1);
-      if (decoder_gaps[side] && mix64({32'(cycle + 1), 31'(side), 1'b1})[1:0] == 2'b00)
+
+      // Draw the gaps from the cycle within the set, so that the start-up timing does not move them
+      if (decoder_gaps[side] && mix64({32'(cycle + 1 - swap_cycle), 31'(side), 1'b1})[1:0] == 2'b00)
         drive_rq_valid[side] = 1'b0;
-      if (writeback_gaps[side] && mix64({32'(cycle + 1), 31'(side), 1'b0})[1:0] != 2'b00)
+      if (writeback_gaps[side] && mix64({32'(cycle + 1 - swap_cycle), 31'(side), 1'b0})[1:0] != 2'b00)
         drive_wb_valid[side] = 1'b0;
 
       // Drop each valid in half the cycles, independently, and slow row write-backs to one cycle in eight
       if (even_gaps) begin
-        logic [63:0] coins = mix64({32'(cycle + 1), 32'h6576656e});
+        logic [63:0] coins = mix64({32'(cycle + 1 - swap_cycle), 32'h6576656e});
         if (coins[2 * side])
           drive_rq_valid[side] = 1'b0;
         if (coins[2 * side + 1])
@@ -1176,15 +1178,15 @@ module sos_tb;
 
   // Channel side: one chan_clk cycle
 
-  // After rst_n falls, the channel side sees the request through two flops and lowers det_ready at the third
-  // chan_clk edge, so beats taken at the first three edges are legal and then flushed. The next beat needs the
-  // acknowledge round trip: at least six edges after the fall, and three after the main side leaves reset.
-  // After chan_rst_n the reset synchronizer takes two edges, the acknowledge then stays low for eight cycles
-  // and the configuration word takes one more, so no beat can be taken at the first eleven edges.
+  // After rst_n falls, the channel side sees the request fall within three chan_clk edges, so beats taken at
+  // those edges are legal and then flushed. After rst_n rises, the main side waits at least eight chan_clk
+  // cycles before it raises its request, which the channel side sees two edges later. It puts the held word in
+  // three edges after that, so no beat can be taken at the first thirteen edges after the rise. After chan_rst_n
+  // the reset synchronizer takes two edges, the acknowledge stays low for eight cycles and the answer to the
+  // request takes four more, so no beat can be taken at the first fourteen edges.
   function automatic bit det_forbidden();
-    bit main_window = main_flush_open && edges_since_main_fall >= 4
-                      && (edges_since_main_fall <= 6 || main_out_time < 0 || edges_since_main_out < 3);
-    bit chan_window = !chan_rst_n || edges_since_chan_release <= 3 + CHAN_ACK_HOLD;
+    bit main_window = main_flush_open && edges_since_main_fall >= 4 && (main_rise_time < 0 || edges_since_main_rise <= 13);
+    bit chan_window = !chan_rst_n || edges_since_chan_release <= 6 + CHAN_ACK_HOLD;
     return main_window || chan_window;
   endfunction
 
@@ -1291,8 +1293,8 @@ module sos_tb;
     // Count edges after the reset events
     if (edge_time > main_fall_time)
       edges_since_main_fall++;
-    if (main_out_time >= 0 && edge_time > main_out_time)
-      edges_since_main_out++;
+    if (main_rise_time >= 0 && edge_time > main_rise_time)
+      edges_since_main_rise++;
     if (chan_rst_n)
       edges_since_chan_release++;
 
@@ -1315,7 +1317,7 @@ module sos_tb;
     if (accepted)
       words_since_rise++;
     det_ready_before = det_ready;
-    if (main_flush_open && edges_since_main_fall > 6 && main_out_time >= 0 && edges_since_main_out >= 3)
+    if (main_flush_open && edges_since_main_fall > 3 && main_rise_time >= 0 && edges_since_main_rise > 13)
       main_flush_open = 1'b0;
 
     // Track how long the detector is held back outside the reset windows
@@ -1361,10 +1363,10 @@ module sos_tb;
   // Bookkeeping of rst_n edges, which the drive loop applies just after a clk edge
   function automatic void note_rst_fall(string how);
     main_fall_time = $realtime;
-    main_out_time = -1;
+    main_rise_time = -1;
     main_flush_open = 1'b1;
     edges_since_main_fall = 0;
-    edges_since_main_out = 0;
+    edges_since_main_rise = 0;
     report_next_accept = 1'b1;
     ready_sets.delete();
     filling = null;
@@ -1372,9 +1374,9 @@ module sos_tb;
     $display("cycle %0d: rst_n %s", cycle + 1, how);
   endfunction
 
-  function automatic void note_rst_release(string how);
+  function automatic void note_rst_release(string how, realtime rise_time);
     reset_release_cycle = cycle + 1;
-    main_out_time = (cycle + 3) * clk_period;
+    main_rise_time = rise_time;
     if (how != "")
       $display("cycle %0d: rst_n %s", cycle + 1, how);
   endfunction
@@ -1415,7 +1417,7 @@ module sos_tb;
         if (!request_rst_n)
           note_rst_fall("asserted");
         else
-          note_rst_release("released");
+          note_rst_release("released", $realtime);
         drive_rst_n = request_rst_n;
       end
       drive_hd_ready = hd_ready_for(cycle + 1);
@@ -1425,7 +1427,7 @@ module sos_tb;
       // Fall and rise inside this cycle for a pulse shorter than a cycle
       if (request_rst_pulse > 0.0) begin
         note_rst_fall($sformatf("pulsed low for %.2f ns", request_rst_pulse));
-        note_rst_release("");
+        note_rst_release("", $realtime + request_rst_pulse);
         rst_pulse_width = request_rst_pulse;
         request_rst_pulse = 0.0;
         rst_n = 1'b0;
@@ -1682,7 +1684,10 @@ module sos_tb;
     require(count_read_and_writeback >= 1, "read and write-back accepted in one cycle");
     require(largest_occupancy >= 1, "collision entries taken");
     require(count_row_idle_for_column >= 1, "row ready left unused while the column requests without a ready after its read");
-    require(count_turned[1] >= 1, "column ready left unused and then lowered or raised by a lone row read");
+
+    // The column never yields at WIN_DEPTH = 2, so its case is required only at larger depths
+    if (WIN_DEPTH > 2)
+      require(count_turned[1] >= 1, "column ready left unused and then lowered or raised by a lone row read");
   endtask
 
   task automatic run_pause();
@@ -1849,7 +1854,13 @@ module sos_tb;
 
   // Apply the first reset of a case and release it. Return the cycle in which it rises.
   task automatic first_reset(bit channel_first, output int release_cycle);
-    int first_fall = cycle + 1;
+    int first_fall;
+
+    // Start at one phase of the channel side's count of chan_clk edges, which times the main side's wait
+    while (edges_since_chan_release % 16 != 0)
+      @(chan_done);
+    @(cycle_done);
+    first_fall = cycle + 1;
     if (channel_first) begin
       request_chan_rst_n = 1'b0;
       repeat (CHAN_RST_CYCLES - 1)
@@ -1874,7 +1885,10 @@ module sos_tb;
     while (det_ready_rises == rises_before && cycle < release_cycle + 200)
       @(cycle_done);
     rise = det_ready_rise_cycle - release_cycle;
-    $display("cycle %0d: det_ready rises %0d cycles after the release of %s", cycle, rise, channel_first ? "chan_rst_n" : "rst_n");
+    if (channel_first)
+      $display("cycle %0d: det_ready rises %0d cycles after the release of chan_rst_n", cycle, rise);
+    else
+      $display("cycle %0d: det_ready rises %0d cycles after the release of rst_n", cycle, rise);
     wait_cycles(20);
   endtask
 
@@ -1958,15 +1972,15 @@ module sos_tb;
            && hd_beats.size() == 0;
   endfunction
 
-  // rst_n twice, the second falling at every offset across the first handshake. The request rises about six
-  // cycles before det_ready does, and the main side sees the answer about three cycles after. Each offset takes
-  // one of the four lengths, rotated by shift, so that two runs give every offset two lengths.
-  task automatic run_rst_twice(int shift);
+  // rst_n twice, the second falling at every offset of a part of the first handshake, with the four lengths in
+  // turn. The request rises five chan_clk edges, about eleven cycles, before det_ready does, and the channel
+  // side answers it two edges later.
+  task automatic run_rst_twice(int first, int last);
     int rise;
     add_config(config_word(1, 2));
     measure_handshake(1'b0, rise);
-    for (int offset = rise - 6; offset <= rise + 3; offset++)
-      reset_case(1'b0, offset, (offset + shift) % 4);
+    for (int offset = rise + first; offset <= rise + last; offset++)
+      reset_case(1'b0, offset, offset % 4);
     finish_run(completed_ids);
   endtask
 
@@ -1975,7 +1989,7 @@ module sos_tb;
     int rise;
     add_config(config_word(1, 2));
     measure_handshake(1'b1, rise);
-    for (int offset = rise - 11; offset <= rise - 2; offset++)
+    for (int offset = rise - 12; offset <= rise - 4; offset++)
       reset_case(1'b1, offset, offset % 4);
     finish_run(completed_ids);
   endtask
@@ -2098,10 +2112,10 @@ module sos_tb;
     discarding = 1'b0;
     sets_swapped = 0;
     main_fall_time = 0.0;
-    main_out_time = -1;
+    main_rise_time = -1;
     main_flush_open = 1'b1;
     edges_since_main_fall = 0;
-    edges_since_main_out = 0;
+    edges_since_main_rise = 0;
     report_next_accept = 1'b1;
     hd_hold_from = -1;
     hd_hold_until = -1;
@@ -2136,8 +2150,8 @@ module sos_tb;
       "rst_main": run_rst_main();
       "rst_chan": run_rst_chan();
       "config": run_config();
-      "rst_twice_a": run_rst_twice(0);
-      "rst_twice_b": run_rst_twice(2);
+      "rst_twice_a": run_rst_twice(-12, -5);
+      "rst_twice_b": run_rst_twice(-4, 1);
       "rst_chan_main": run_rst_chan_main();
       default: bench_error({"unknown test ", test_name});
     endcase
