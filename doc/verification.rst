@@ -182,7 +182,7 @@ The main side's wait after ``rst_n`` follows the channel side's count of
 count (a multiple of 16 edges after ``chan_rst_n``). A case needs a whole data
 set, about 3,100 cycles, or about 5,300 when a beat taken just before the
 second flush drops the set that the detector began. The three runs hold 8, 6
-and 9 cases and take 2 s to 3.5 s each on RTL.
+and 9 cases (see Results).
 
 The random gaps and dropped valids of ``test=collide`` are drawn from the
 cycle number within the set, so a change of the start-up timing does not
@@ -395,6 +395,33 @@ about 10% (the unchanged ``test=workload`` took 0.93 s and 0.99 s in the two
 sign-off runs). Run one after the other on the same host, the old and the new
 testbench used 6.04 s and 6.13 s of processor time for the seven runs, the
 mean of three rounds. The bench limit of 7 s therefore has little margin.
+
+Reset and early-stall runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These figures are from the RTL of commit c05b18f. ``make bench`` passes all
+ten runs and ``make eco-bench`` all twelve, ``make test-depth2`` and
+``make eco-depth2`` pass their runs, and ``make model-xcheck`` and
+``make eco-model-xcheck`` compare every run without a mismatch (178,974 and
+196,723 cycles). ``make eco-late-demo`` fails, as it must, in both checks::
+
+  BENCH FAIL cycle 4803 row_rq_ready expected 1 seen 0 (Readys and Window rule)
+  model-xcheck: first mismatch in cycle 4803, port row_rq_ready, model 1, trace 0
+  (with the early-stall change taken at either clk edge)
+
+The times are from sign-off's bench check (``signoff run signoff/sos.toml
+--only lock,design,bench``), on a host shared with other work.
+
+=====================  =====  ======  ======================
+Run                    Cases  Cycles  Time in sign-off
+=====================  =====  ======  ======================
+``rst_twice_a``        8      24,834  2.42 s
+``rst_twice_b``        6      32,022  2.73 s
+``rst_chan_main``      9      27,651  2.54 s
+=====================  =====  ======  ======================
+
+The ten runs of rev A took 17.8 s together there. In ``make eco-bench``,
+``early_raise`` took 0.58 s and the twelve runs of rev B 15.9 s.
 
 Known weaknesses
 ----------------

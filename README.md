@@ -247,8 +247,9 @@ Open:
   reworked scheduler: `g_grant_copy[6].row_rd_q` without its reset (a
   reset-pulse trial did not show it) and `col_room_idle_q` stuck at 1 in
   one valid combination (argued equivalent at the ports; its proof ran out
-  of time). Both are listed in `doc/verification.rst`, and the bench's
-  seven runs take 6.75 s against their 7 s limit on a busy host.
+  of time). Both are listed in `doc/verification.rst`. The bench's ten
+  runs take 17.8 s in sign-off on a busy host, the longest 2.7 s against
+  the limit of 7 s a run.
 * Release 1.0 is not tagged: no clean `make signoff` has run.
 
 ## Tools you need
