@@ -92,11 +92,25 @@ each hand-over that it sees and fails if it sees none.
 Resets
 ------
 
-After ``chan_rst_n`` rises, ``det_ready`` must stay 0 for 11 ``chan_clk``
+After ``chan_rst_n`` rises, ``det_ready`` must stay 0 for 14 ``chan_clk``
 edges: two for the reset synchronizer, eight with the acknowledge held low,
-and one for the held configuration word. After ``rst_n`` falls, beats may be
-taken for up to three ``chan_clk`` edges. They are counted and then
-discarded with the data set being filled.
+and four for the answer to the main side's request. After ``rst_n`` falls,
+beats may be taken for up to three ``chan_clk`` edges. They are counted and
+then discarded with the data set being filled. After ``rst_n`` rises, no
+beat may be taken at the first 13 ``chan_clk`` edges, because the main side
+waits at least eight ``chan_clk`` cycles before it raises its request, the
+channel side sees the request two edges later, and it puts the held word in
+three edges after that.
+
+Once ``det_ready`` has risen, it may fall again only within four ``chan_clk``
+edges of an ``rst_n`` fall, while ``chan_rst_n`` is low, or once the FIFO can
+be full, that is, after 15 beats since the rise (the held configuration word
+takes the sixteenth place). Any other fall fails the run.
+
+An ``rst_n`` pulse shorter than a ``clk`` cycle falls 0.5 ns after a rising
+edge and rises 3 ns later. The scoreboard treats every cycle in which
+``rst_n`` was low at any time as a reset cycle, and the trace shows ``rst_n``
+as 0 in it.
 
 In ``test=rst_main``, ``test_mode`` is raised for 10 cycles while ``rst_n``
 is low and ``chan_rst_n`` is high (``scan_en`` stays 0). The reset bypass
@@ -142,7 +156,40 @@ Run                            What it shows
                                side waits for the acknowledge.
 ``test=config``                Configuration changes between and within data sets, each track
                                count, and reserved values, which are ignored.
+``test=rst_twice_a``,          ``rst_n`` for 30 cycles while the detector waits at a set
+``test=rst_twice_b``           boundary with ``det_valid`` high, then ``rst_n`` again at every
+                               cycle offset across the handshake that follows. The offsets run
+                               from 12 cycles before to 1 cycle after the rise of ``det_ready``
+                               that a plain ``rst_n`` gives, measured at the start of the run:
+                               up to the channel side's answer in ``rst_twice_a`` (12 to 5 before)
+                               and from there in ``rst_twice_b``. The second ``rst_n`` lasts 3 ns
+                               inside one cycle or 1, 2 or 3 cycles, the four lengths in turn.
+                               The next data set must be filled whole, decoded and read out after
+                               every case.
+``test=rst_chan_main``         ``chan_rst_n``, then ``rst_n`` at every cycle offset from 12 to 4
+                               cycles before the rise of ``det_ready`` that ends a plain channel
+                               reset, with the four lengths in turn. The detector sends the
+                               configuration again and offers beat 0 from the fourth ``chan_clk``
+                               edge after the ``rst_n`` fall. The next data set must come through
+                               as above.
+``test=early_raise``           Rev B only. The early-stall bit set while every bank holds
+                               ``WIN_DEPTH`` entries, and cleared while the row waits only for
+                               the lowered depth (see ``doc/revision_b.rst``).
 =============================  ==============================================================
+
+The main side's wait after ``rst_n`` follows the channel side's count of
+``chan_clk`` edges, so the reset runs start each case at one phase of that
+count (a multiple of 16 edges after ``chan_rst_n``). A case needs a whole data
+set, about 3,100 cycles, or about 5,300 when a beat taken just before the
+second flush drops the set that the detector began. The three runs hold 8, 6
+and 9 cases (see Results).
+
+The random gaps and dropped valids of ``test=collide`` are drawn from the
+cycle number within the set, so a change of the start-up timing does not
+move them.
+
+``make test-depth2`` runs ``collide`` and ``workload``, and
+``make eco-depth2`` adds ``early_raise`` of rev B.
 
 Comparison with the reference model
 -----------------------------------
@@ -155,6 +202,8 @@ crosses clocks and the model has none. The model's outputs are compared with
 the traced ones in every cycle. After ``rst_n`` the model starts afresh, since
 the state after reset is the model's starting state. A flipped bit in the
 trace (``--corrupt``) is reported as a mismatch, which the target also runs.
+In rev B the comparison takes the early-stall bit from the detector events
+in the trace, as ``doc/revision_b.rst`` (When the bit changes) describes.
 
 Results
 -------
@@ -294,8 +343,8 @@ readys that the scheduler precomputes for each combination of valids.
   ``row_rq_ready`` must stay at 1 if the row's read still fits.
 
 The run prints how often each case occurred. It fails unless the column's
-unused ready was changed by a row read at least once and the second case
-occurred at least once. The estimate is made only in ``test=collide``, because
+unused ready was changed by a row read at least once (with ``WIN_DEPTH``
+above 2) and the second case occurred at least once. The estimate is made only in ``test=collide``, because
 it costs time in every cycle in which both read readys are 1.
 
 Results
@@ -347,17 +396,44 @@ sign-off runs). Run one after the other on the same host, the old and the new
 testbench used 6.04 s and 6.13 s of processor time for the seven runs, the
 mean of three rounds. The bench limit of 7 s therefore has little margin.
 
+Reset and early-stall runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These figures are from the RTL of commit c05b18f. ``make bench`` passes all
+ten runs and ``make eco-bench`` all twelve, ``make test-depth2`` and
+``make eco-depth2`` pass their runs, and ``make model-xcheck`` and
+``make eco-model-xcheck`` compare every run without a mismatch (178,974 and
+196,723 cycles). ``make eco-late-demo`` fails, as it must, in both checks::
+
+  BENCH FAIL cycle 4803 row_rq_ready expected 1 seen 0 (Readys and Window rule)
+  model-xcheck: first mismatch in cycle 4803, port row_rq_ready, model 1, trace 0
+  (with the early-stall change taken at either clk edge)
+
+The times are from sign-off's bench check (``signoff run signoff/sos.toml
+--only lock,design,bench``), on a host shared with other work.
+
+=====================  =====  ======  ======================
+Run                    Cases  Cycles  Time in sign-off
+=====================  =====  ======  ======================
+``rst_twice_a``        8      24,834  2.42 s
+``rst_twice_b``        6      32,022  2.73 s
+``rst_chan_main``      9      27,651  2.54 s
+=====================  =====  ======  ======================
+
+The ten runs of rev A took 17.8 s together there. In ``make eco-bench``,
+``early_raise`` took 0.58 s and the twelve runs of rev B 15.9 s.
+
 Known weaknesses
 ----------------
 
 These were found by the runs named and are not yet closed.
 
-* A row read changes the column's unused ready once in ``test=collide``, so the
-  catch of mutant 91 has no margin. If a change of the RTL's timing removes
-  that cycle, the run fails with ``check failed: column ready left unused and
-  then lowered or raised by a lone row read``. At ``WIN_DEPTH`` = 2 the
-  column's yield never fires, and the check passes on one such cycle that the
-  random gaps give.
+* A row read changes the column's unused ready three times in
+  ``test=collide``, so the catch of mutant 91 has little margin. If a change of
+  the RTL's timing removes those cycles, the run fails with ``check failed:
+  column ready left unused and then lowered or raised by a lone row read``. At
+  ``WIN_DEPTH`` = 2 the column's yield never fires, so the run requires that
+  case only at larger depths.
 * Survivor 112 cannot be seen at the ports. It forces the column's buffer
   room to 1 in cycles in which the column reads nothing, and in those cycles
   the buffer always ends with at most one write-back. A buffer that starts the
@@ -380,3 +456,13 @@ These were found by the runs named and are not yet closed.
 * The testbench does not see inside the design, so the crossing's own timing
   (Gray pointers, synchronizers) is judged only through the swap window and the
   beats that come out. Sign-off's crossing check covers the structure.
+* The watch on ``det_ready`` cannot judge a fall after 15 or more beats since
+  its rise, because the FIFO may then be full.
+* The reset runs give each offset one of the four lengths, 23 of the 92 pairs
+  of offset and length, because every case costs a whole data set. The
+  offsets follow the rise of ``det_ready`` measured once at the start of each
+  run.
+* In rev B, a change of the early-stall bit behind words that the fill holds
+  back is bounded in the bench only by the next swap, and the model
+  comparison tries only the two clk edges after its write, so it would fail
+  such a run. No run sends a configuration word while the fill is held back.

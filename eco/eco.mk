@@ -9,8 +9,8 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
   WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
 ECO_ROUTE_ITERATIONS ?= 3
 
-.PHONY: eco-src eco-synth eco-patch eco eco-bench eco-model-xcheck eco-scan-shift eco-signoff eco-ci eco-xcheck \
-  eco-clock-report eco-check-floorplan
+.PHONY: eco-src eco-synth eco-patch eco eco-bench eco-depth2 eco-model-xcheck eco-late-demo eco-scan-shift eco-signoff \
+  eco-ci eco-xcheck eco-clock-report eco-check-floorplan
 
 # Copy the checkout and apply the rev B patch to the copy
 # eco-src always makes a new copy. The other targets make one only when the
@@ -62,6 +62,36 @@ eco-model-xcheck: $(ECO_APPLIED)
 
 eco-xcheck: $(ECO_APPLIED)
 	$(MAKE) -C $(ECO_SOURCES) --no-print-directory xcheck
+
+# The patched bench at WIN_DEPTH = 2, with the early-stall bit raised over full windows
+eco-depth2: $(ECO_APPLIED)
+	$(MAKE) -C $(ECO_SOURCES) --no-print-directory test-depth2 NUM_CORES=$(NUM_CORES) \
+	  DEPTH2_RUNS='+test=collide +test=workload +test=early_raise'
+
+# A rev B design that applies the early-stall bit a cycle late must fail the bench and the model comparison
+ECO_LATE = build/eco/late
+
+eco-late-demo: $(ECO_APPLIED)
+	rm -rf $(ECO_LATE)
+	mkdir -p $(ECO_LATE)
+	tar -cf - -C $(ECO_SOURCES) --exclude=./build . | tar -xf - -C $(ECO_LATE)
+	patch -d $(ECO_LATE) -p1 --no-backup-if-mismatch < tests/cases/revb_early_late.patch
+	$(MAKE) -C $(ECO_LATE) --no-print-directory build/xcheck/obj/bench NUM_CORES=$(NUM_CORES)
+	@cd $(ECO_LATE) && if scripts/run_bench.sh build/xcheck/obj/bench build/late +test=early_raise; then \
+	  echo "eco-late-demo: the bench passed a bit applied a cycle late"; exit 1; \
+	fi
+	@cd $(ECO_LATE) && grep -q 'BENCH FAIL cycle [0-9]* [a-z]*_rq_ready expected' build/late/run.test=early_raise.log \
+	  || { echo "eco-late-demo: the bench failed, but on no read ready"; exit 1; }
+	@cd $(ECO_LATE) && python3 scripts/model_xcheck.py --bench build/xcheck/obj/bench --work build/late early_raise \
+	  > build/late/xcheck.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^model-xcheck: (first mismatch|.*early stall)' build/late/xcheck.log; \
+	  if [ $$status -eq 1 ] && grep -q '^model-xcheck: first mismatch in cycle' build/late/xcheck.log; then \
+	    echo "eco-late-demo: the bench and the model comparison failed on the late bit, as they must"; \
+	  else \
+	    echo "eco-late-demo: the model comparison did not report the late bit (status $$status), see $(ECO_LATE)/build/late/xcheck.log"; \
+	    exit 1; \
+	  fi
 
 # Scan shift through every chain of the ECO netlist
 eco-scan-shift:

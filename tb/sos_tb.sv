@@ -14,6 +14,7 @@ module sos_tb;
   localparam int HANDOVER_LIMIT = 4;
   localparam int SCAN_CHAINS = 20;
   localparam int CHAN_ACK_HOLD = 8;
+  localparam int FIFO_WORDS = 16;
   localparam realtime SAMPLE_GUARD = 0.1;
   localparam realtime DRIVE_DELAY = 0.5;
 
@@ -301,15 +302,27 @@ module sos_tb;
 
   // Reset windows seen from the chan_clk side
   realtime main_fall_time;
-  realtime main_out_time;
+  realtime main_rise_time;
   bit main_flush_open;
   int edges_since_main_fall;
-  int edges_since_main_out;
+  int edges_since_main_rise;
   int edges_since_chan_release;
   bit report_next_accept;
 
+  // rst_n pulses shorter than a cycle, and the cycles in which rst_n was low at any time
+  realtime request_rst_pulse;
+  realtime rst_pulse_width;
+  bit rst_low_seen;
+
+  // det_ready as seen at each chan_clk edge, and what can explain a fall
+  bit det_ready_before;
+  bit chan_reset_seen;
+  int words_since_rise;
+  int det_ready_rise_cycle;
+  int det_ready_rises;
+
   // Detector stream_plan
-  typedef enum {OP_CONFIG, OP_SET, OP_IDLE, OP_WAIT_READOUT} op_kind_t;
+  typedef enum {OP_CONFIG, OP_SET, OP_IDLE, OP_WAIT_READOUT, OP_GATE} op_kind_t;
   typedef struct {
     op_kind_t kind;
     logic [63:0] value;
@@ -323,6 +336,8 @@ module sos_tb;
   int op_idle;
   bit op_inserted;
   int set_ordinal;
+  int gates_opened;
+  int completed_ids[$];
 
   // Hard-decision receiver
   int hd_hold_from;
@@ -348,7 +363,7 @@ module sos_tb;
 
   // Port trace for the reference model (+trace), on standard output because the bench writes no files.
   // Each line from the first cycle with rst_n high is "trace" followed by the cycle number in decimal and these
-  // fields in hex: rst_n, row_rq_valid, row_rq_ready, row_rd_valid, row_rd_idx, row_rd_data, row_wb_valid,
+  // fields in hex: rst_n (0 in a cycle in which it was low at any time), row_rq_valid, row_rq_ready, row_rd_valid, row_rd_idx, row_rd_data, row_wb_valid,
   // row_wb_ready, row_wb_data, the same eight for col_*, hd_valid, hd_ready, hd_data and hd_last.
   bit trace_on;
   bit trace_started;
@@ -357,7 +372,7 @@ module sos_tb;
     if (!trace_on || !(trace_started || rst_n === 1'b1))
       return;
     trace_started = 1'b1;
-    $display("trace %0d %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h", cycle, rst_n,
+    $display("trace %0d %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h", cycle, !rst_low_seen,
              row_rq_valid, row_rq_ready, row_rd_valid, row_rd_idx, row_rd_data, row_wb_valid, row_wb_ready, row_wb_data,
              col_rq_valid, col_rq_ready, col_rd_valid, col_rd_idx, col_rd_data, col_wb_valid, col_wb_ready, col_wb_data,
              hd_valid, hd_ready, hd_data, hd_last);
@@ -534,11 +549,12 @@ module sos_tb;
             joint[bank_of(index)] = 1;
       end
 
-    // Check the first side alone, then the other against its reservation
+    // Check the first side alone, then the other against its reservation, each only in the banks where its
+    // read can take an entry
     for (int side = 0; side < 2; side++) begin
       fits_alone[side] = 1'b1;
       for (int bank = 0; bank < 8; bank++)
-        if (occupancy[bank] + need[side][bank] > WIN_DEPTH)
+        if (need[side][bank] != 0 && occupancy[bank] + need[side][bank] > WIN_DEPTH)
           fits_alone[side] = 1'b0;
     end
     fits[first] = fits_alone[first];
@@ -547,7 +563,8 @@ module sos_tb;
     fits[second] = 1'b1;
     for (int bank = 0; bank < 8; bank++) begin
       int reserve = exp_rq_ready[first] ? need[first][bank] + joint[bank] : 0;
-      if (occupancy[bank] + need[second][bank] + reserve > WIN_DEPTH)
+      bit can_take = need[second][bank] != 0 || (joint[bank] != 0 && exp_rq_ready[first]);
+      if (can_take && occupancy[bank] + need[second][bank] + reserve > WIN_DEPTH)
         fits[second] = 1'b0;
     end
     exp_rq_ready[second] = base[second] && !blocked[second] && fits[second];
@@ -564,7 +581,8 @@ module sos_tb;
       bit column_behind = base[1] && !blocked[1];
       for (int bank = 0; bank < 8; bank++) begin
         int reserve = row_alone ? need[0][bank] + joint[bank] : 0;
-        if (occupancy[bank] + need[1][bank] + reserve > WIN_DEPTH)
+        bit can_take = need[1][bank] != 0 || (joint[bank] != 0 && row_alone);
+        if (can_take && occupancy[bank] + need[1][bank] + reserve > WIN_DEPTH)
           column_behind = 1'b0;
       end
       if (row_alone != exp_rq_ready[0] || column_behind != exp_rq_ready[1])
@@ -951,14 +969,16 @@ module sos_tb;
       drive_wb_valid[side] = decoder_queue[side].size() > 0 && decoder_queue[side][0].eligible <= cycle + 1;
       drive_wb_data[side] = decoder_queue[side].size() > 0 ? decoder_queue[side][0].data : '0;
       drive_rq_valid[side] = !(pause_end[side] >= cycle + 1) && !(side == ROW_SIDE && handover_end >= cycle + 1);
-      if (decoder_gaps[side] && mix64({32'(cycle + 1), 31'(side), 1'b1})[1:0] == 2'b00)
+
+      // Draw the gaps from the cycle within the set, so that the start-up timing does not move them
+      if (decoder_gaps[side] && mix64({32'(cycle + 1 - swap_cycle), 31'(side), 1'b1})[1:0] == 2'b00)
         drive_rq_valid[side] = 1'b0;
-      if (writeback_gaps[side] && mix64({32'(cycle + 1), 31'(side), 1'b0})[1:0] != 2'b00)
+      if (writeback_gaps[side] && mix64({32'(cycle + 1 - swap_cycle), 31'(side), 1'b0})[1:0] != 2'b00)
         drive_wb_valid[side] = 1'b0;
 
       // Drop each valid in half the cycles, independently, and slow row write-backs to one cycle in eight
       if (even_gaps) begin
-        logic [63:0] coins = mix64({32'(cycle + 1), 32'h6576656e});
+        logic [63:0] coins = mix64({32'(cycle + 1 - swap_cycle), 32'h6576656e});
         if (coins[2 * side])
           drive_rq_valid[side] = 1'b0;
         if (coins[2 * side + 1])
@@ -993,10 +1013,10 @@ module sos_tb;
     bit judging = cycle >= 3;
 
     // Reset: readys and valids low, everything dropped
-    if (!rst_n || cycle <= reset_release_cycle + 2) begin
+    if (rst_low_seen || cycle <= reset_release_cycle + 2) begin
       assert (!judging || !(row_rq_ready || col_rq_ready || row_wb_ready || col_wb_ready || hd_valid))
         else $error("a ready or hd_valid is 1 in cycle %0d while rst_n is low or released less than three edges ago (Resets)", cycle);
-      if (!rst_n) begin
+      if (rst_low_seen) begin
         main_reset = 1'b1;
         clear_main_state();
         for (int side = 0; side < 2; side++) begin
@@ -1007,7 +1027,7 @@ module sos_tb;
         exp_hd_valid = 1'b0;
       end
     end
-    if (main_reset && rst_n)
+    if (main_reset && !rst_low_seen)
       main_reset = 1'b0;
 
     // A raised rq_ready that the scoreboard did not expect marks a swap in the cycle before
@@ -1030,7 +1050,7 @@ module sos_tb;
                     READ_LATENCY);
       for (int stage = READ_LATENCY - 1; stage > 0; stage--)
         accepted_history[side][stage] = accepted_history[side][stage - 1];
-      accepted_history[side][0] = seen_accept && rst_n;
+      accepted_history[side][0] = seen_accept && !rst_low_seen;
     end
 
     if (main_reset) begin
@@ -1158,15 +1178,15 @@ module sos_tb;
 
   // Channel side: one chan_clk cycle
 
-  // After rst_n falls, the channel side sees the request through two flops and lowers det_ready at the third
-  // chan_clk edge, so beats taken at the first three edges are legal and then flushed. The next beat needs the
-  // acknowledge round trip: at least six edges after the fall, and three after the main side leaves reset.
-  // After chan_rst_n the reset synchronizer takes two edges, the acknowledge then stays low for eight cycles
-  // and the configuration word takes one more, so no beat can be taken at the first eleven edges.
+  // After rst_n falls, the channel side sees the request fall within three chan_clk edges, so beats taken at
+  // those edges are legal and then flushed. After rst_n rises, the main side waits at least eight chan_clk
+  // cycles before it raises its request, which the channel side sees two edges later. It puts the held word in
+  // three edges after that, so no beat can be taken at the first thirteen edges after the rise. After chan_rst_n
+  // the reset synchronizer takes two edges, the acknowledge stays low for eight cycles and the answer to the
+  // request takes four more, so no beat can be taken at the first fourteen edges.
   function automatic bit det_forbidden();
-    bit main_window = main_flush_open && edges_since_main_fall >= 4
-                      && (edges_since_main_fall <= 6 || main_out_time < 0 || edges_since_main_out < 3);
-    bit chan_window = !chan_rst_n || edges_since_chan_release <= 3 + CHAN_ACK_HOLD;
+    bit main_window = main_flush_open && edges_since_main_fall >= 4 && (main_rise_time < 0 || edges_since_main_rise <= 13);
+    bit chan_window = !chan_rst_n || edges_since_chan_release <= 6 + CHAN_ACK_HOLD;
     return main_window || chan_window;
   endfunction
 
@@ -1199,6 +1219,7 @@ module sos_tb;
       if (filling.beats == SET_BEATS) begin
         filling.last_beat_cycle = edge_cycle;
         ready_sets.push_back(filling);
+        completed_ids.push_back(filling.id);
         $display("chan cycle %0d: set %0d complete in the detector stream (clk cycle %0d)", chan_cycle, filling.id, edge_cycle);
         if (trace_on)
           $display("trace-image %0d %016h", filling.id, image_digest(filling));
@@ -1248,6 +1269,10 @@ module sos_tb;
           if (sets_read_out.size() < int'(op.value))
             return;
         end
+        OP_GATE: begin
+          if (gates_opened < int'(op.value))
+            return;
+        end
       endcase
       next_op();
     end
@@ -1268,14 +1293,31 @@ module sos_tb;
     // Count edges after the reset events
     if (edge_time > main_fall_time)
       edges_since_main_fall++;
-    if (main_out_time >= 0 && edge_time > main_out_time)
-      edges_since_main_out++;
+    if (main_rise_time >= 0 && edge_time > main_rise_time)
+      edges_since_main_rise++;
     if (chan_rst_n)
       edges_since_chan_release++;
 
     assert (!(accepted && det_forbidden()))
       else $error("det_ready accepted a beat in chan cycle %0d while the channel side is in reset or flushing (Resets)", chan_cycle);
-    if (main_flush_open && edges_since_main_fall > 6 && main_out_time >= 0 && edges_since_main_out >= 3)
+
+    // Allow det_ready to fall only for a reset or a FIFO that may be full. The channel side sees an rst_n fall
+    // within three edges, and the ready that it lowers then shows at the fourth.
+    if (!chan_rst_n)
+      chan_reset_seen = 1'b1;
+    if (det_ready && !det_ready_before) begin
+      det_ready_rises++;
+      det_ready_rise_cycle = int'($floor((edge_time - CHAN_LOW - CHAN_HIGH) / clk_period)) + 1;
+      words_since_rise = 0;
+      chan_reset_seen = 1'b0;
+    end
+    if (!det_ready && det_ready_before && !chan_reset_seen && edges_since_main_fall > 4 && words_since_rise + 1 < FIFO_WORDS)
+      bench_error($sformatf("det_ready fell in chan cycle %0d with at most %0d words in the FIFO and no reset since it rose (Detector stream: det_ready)",
+                            chan_cycle, words_since_rise + 1));
+    if (accepted)
+      words_since_rise++;
+    det_ready_before = det_ready;
+    if (main_flush_open && edges_since_main_fall > 3 && main_rise_time >= 0 && edges_since_main_rise > 13)
       main_flush_open = 1'b0;
 
     // Track how long the detector is held back outside the reset windows
@@ -1318,6 +1360,27 @@ module sos_tb;
     detector_next();
   endfunction
 
+  // Bookkeeping of rst_n edges, which the drive loop applies just after a clk edge
+  function automatic void note_rst_fall(string how);
+    main_fall_time = $realtime;
+    main_rise_time = -1;
+    main_flush_open = 1'b1;
+    edges_since_main_fall = 0;
+    edges_since_main_rise = 0;
+    report_next_accept = 1'b1;
+    ready_sets.delete();
+    filling = null;
+    discarding = 1'b1;
+    $display("cycle %0d: rst_n %s", cycle + 1, how);
+  endfunction
+
+  function automatic void note_rst_release(string how, realtime rise_time);
+    reset_release_cycle = cycle + 1;
+    main_rise_time = rise_time;
+    if (how != "")
+      $display("cycle %0d: rst_n %s", cycle + 1, how);
+  endfunction
+
   // Processes
   event cycle_done;
   event chan_done;
@@ -1326,6 +1389,7 @@ module sos_tb;
 
   initial begin : main_loop
     rst_n = 1'b0;
+    rst_low_seen = 1'b1;
     test_mode = 1'b0;
     hd_ready = 1'b1;
     row_rq_valid = 1'b1;
@@ -1348,27 +1412,33 @@ module sos_tb;
       #(DRIVE_DELAY);
 
       // Reset requests take effect here, so that the scoreboard sees whole cycles
+      rst_low_seen = 1'b0;
       if (request_rst_n !== drive_rst_n) begin
-        if (!request_rst_n) begin
-          main_fall_time = $realtime;
-          main_out_time = -1;
-          main_flush_open = 1'b1;
-          edges_since_main_fall = 0;
-          edges_since_main_out = 0;
-          report_next_accept = 1'b1;
-          ready_sets.delete();
-          filling = null;
-          discarding = 1'b1;
-          $display("cycle %0d: rst_n asserted", cycle + 1);
-        end else begin
-          reset_release_cycle = cycle + 1;
-          main_out_time = (cycle + 3) * clk_period;
-          $display("cycle %0d: rst_n released", cycle + 1);
-        end
+        if (!request_rst_n)
+          note_rst_fall("asserted");
+        else
+          note_rst_release("released", $realtime);
         drive_rst_n = request_rst_n;
       end
       drive_hd_ready = hd_ready_for(cycle + 1);
       rst_n = drive_rst_n;
+      rst_low_seen = !drive_rst_n;
+
+      // Fall and rise inside this cycle for a pulse shorter than a cycle
+      if (request_rst_pulse > 0.0) begin
+        note_rst_fall($sformatf("pulsed low for %.2f ns", request_rst_pulse));
+        note_rst_release("", $realtime + request_rst_pulse);
+        rst_pulse_width = request_rst_pulse;
+        request_rst_pulse = 0.0;
+        rst_n = 1'b0;
+        rst_low_seen = 1'b1;
+        fork
+          begin
+            #(rst_pulse_width);
+            rst_n = 1'b1;
+          end
+        join_none
+      end
       hd_ready = drive_hd_ready;
       row_rq_valid = drive_rq_valid[0];
       col_rq_valid = drive_rq_valid[1];
@@ -1447,20 +1517,24 @@ module sos_tb;
     stream_plan.push_back(op);
   endfunction
 
-  function automatic void add_idle(int chan_cycles);
+  function automatic void add_wait(op_kind_t kind, int value);
     op_t op;
-    op.kind = OP_IDLE;
-    op.value = chan_cycles;
+    op.kind = kind;
+    op.value = value;
     op.insert_at = -1;
     stream_plan.push_back(op);
   endfunction
 
+  function automatic void add_idle(int chan_cycles);
+    add_wait(OP_IDLE, chan_cycles);
+  endfunction
+
   function automatic void add_wait_readout(int sets);
-    op_t op;
-    op.kind = OP_WAIT_READOUT;
-    op.value = sets;
-    op.insert_at = -1;
-    stream_plan.push_back(op);
+    add_wait(OP_WAIT_READOUT, sets);
+  endfunction
+
+  function automatic void add_gate(int number);
+    add_wait(OP_GATE, number);
   endfunction
 
   task automatic wait_cycles(int count);
@@ -1610,7 +1684,10 @@ module sos_tb;
     require(count_read_and_writeback >= 1, "read and write-back accepted in one cycle");
     require(largest_occupancy >= 1, "collision entries taken");
     require(count_row_idle_for_column >= 1, "row ready left unused while the column requests without a ready after its read");
-    require(count_turned[1] >= 1, "column ready left unused and then lowered or raised by a lone row read");
+
+    // The column never yields at WIN_DEPTH = 2, so its case is required only at larger depths
+    if (WIN_DEPTH > 2)
+      require(count_turned[1] >= 1, "column ready left unused and then lowered or raised by a lone row read");
   endtask
 
   task automatic run_pause();
@@ -1768,6 +1845,155 @@ module sos_tb;
     finish_run('{0, 2, 5, 7});
   endtask
 
+  // Reset cases at a set boundary
+  localparam realtime SHORT_RST_PULSE = 3.0;
+  localparam int FIRST_RST_CYCLES = 30;
+  localparam int CHAN_RST_CYCLES = 4;
+  localparam int CASE_CYCLES = 7000;
+  int case_count;
+
+  // Apply the first reset of a case and release it. Return the cycle in which it rises.
+  task automatic first_reset(bit channel_first, output int release_cycle);
+    int first_fall;
+
+    // Start at one phase of the channel side's count of chan_clk edges, which times the main side's wait
+    while (edges_since_chan_release % 16 != 0)
+      @(chan_done);
+    @(cycle_done);
+    first_fall = cycle + 1;
+    if (channel_first) begin
+      request_chan_rst_n = 1'b0;
+      repeat (CHAN_RST_CYCLES - 1)
+        @(chan_done);
+      request_chan_rst_n = 1'b1;
+      @(chan_done);
+      release_cycle = cycle;
+    end else begin
+      request_rst_n = 1'b0;
+      while (cycle < first_fall + FIRST_RST_CYCLES - 1)
+        @(cycle_done);
+      request_rst_n = 1'b1;
+      release_cycle = cycle + 1;
+    end
+  endtask
+
+  // Measure the cycles from the release of a reset to the rise of det_ready, with the detector idle
+  task automatic measure_handshake(bit channel_first, output int rise);
+    int rises_before = det_ready_rises;
+    int release_cycle;
+    first_reset(channel_first, release_cycle);
+    while (det_ready_rises == rises_before && cycle < release_cycle + 200)
+      @(cycle_done);
+    rise = det_ready_rise_cycle - release_cycle;
+    if (channel_first)
+      $display("cycle %0d: det_ready rises %0d cycles after the release of chan_rst_n", cycle, rise);
+    else
+      $display("cycle %0d: det_ready rises %0d cycles after the release of rst_n", cycle, rise);
+    wait_cycles(20);
+  endtask
+
+  // Hold the detector at a set boundary, apply the resets and require the next set to come through whole. The
+  // first reset is rst_n for 30 cycles, or chan_rst_n for 4 chan_clk cycles with channel_first. rst_n then falls
+  // offset cycles after that release, low for length cycles, or for less than a cycle when length is 0. After
+  // rst_n alone, beat 0 is offered from the first fall on. After chan_rst_n it is offered only from the fourth
+  // chan_clk edge after the later fall, because beats taken before the flush would drop the set.
+  task automatic reset_case(bit channel_first, int offset, int length);
+    int read_before = sets_read_out.size();
+    int completed_before = completed_ids.size();
+    int rises_before;
+    int release_cycle;
+    int deadline;
+    string text;
+
+    // Wait at the boundary with beat 0 offered once det_ready is low
+    case_count++;
+    add_gate(case_count);
+    if (channel_first)
+      add_config(config_word(1, 2));
+    add_set();
+    while (!(op_index < stream_plan.size() && stream_plan[op_index].kind == OP_GATE && drained_main()))
+      @(cycle_done);
+    rises_before = det_ready_rises;
+    fork
+      first_reset(channel_first, release_cycle);
+      if (!channel_first) begin
+        do
+          @(chan_done);
+        while (det_ready);
+        gates_opened = case_count;
+      end
+    join
+
+    // Take the later rst_n
+    while (cycle < release_cycle + offset - 1)
+      @(cycle_done);
+    if (length == 0) begin
+      request_rst_pulse = SHORT_RST_PULSE;
+      @(cycle_done);
+    end else begin
+      request_rst_n = 1'b0;
+      wait_cycles(length);
+      request_rst_n = 1'b1;
+    end
+    if (channel_first) begin
+      while (edges_since_main_fall < 4)
+        @(chan_done);
+      gates_opened = case_count;
+    end
+
+    // Wait for the next set to be filled, decoded and read out. Beats taken just before a flush start a set that
+    // is dropped, and the detector then sends another.
+    deadline = cycle + CASE_CYCLES;
+    while (!(sets_read_out.size() > read_before && drained()) && cycle < deadline) begin
+      if (op_index >= stream_plan.size() && filling == null && completed_ids.size() == completed_before) begin
+        $display("cycle %0d: the set begun before the flush was dropped, the detector sends another", cycle);
+        add_set();
+      end
+      @(cycle_done);
+    end
+    if (channel_first)
+      text = $sformatf("chan_rst_n, then rst_n %0d cycles after its release", offset);
+    else
+      text = $sformatf("rst_n, then rst_n %0d cycles after its release", offset);
+    if (length == 0)
+      text = {text, $sformatf(" for %.1f ns", SHORT_RST_PULSE)};
+    else
+      text = {text, $sformatf(" for %0d cycles", length)};
+    if (cycle >= deadline)
+      bench_error($sformatf("case %0d (%s): no data set read out within %0d cycles (Resets)", case_count, text, CASE_CYCLES));
+    else
+      $display("cycle %0d: case %0d (%s): set %0d read out, det_ready rose %0d times, last %0d cycles after the first release",
+               cycle, case_count, text, sets_read_out[sets_read_out.size() - 1], det_ready_rises - rises_before,
+               det_ready_rise_cycle - release_cycle);
+  endtask
+
+  function automatic bit drained_main();
+    return filling == null && ready_sets.size() == 0 && (!active_valid || decode_ended) && readouts.size() == 0
+           && hd_beats.size() == 0;
+  endfunction
+
+  // rst_n twice, the second falling at every offset of a part of the first handshake, with the four lengths in
+  // turn. The request rises five chan_clk edges, about eleven cycles, before det_ready does, and the channel
+  // side answers it two edges later.
+  task automatic run_rst_twice(int first, int last);
+    int rise;
+    add_config(config_word(1, 2));
+    measure_handshake(1'b0, rise);
+    for (int offset = rise + first; offset <= rise + last; offset++)
+      reset_case(1'b0, offset, offset % 4);
+    finish_run(completed_ids);
+  endtask
+
+  // chan_rst_n, then rst_n falling at every offset as the channel reset's handshake ends
+  task automatic run_rst_chan_main();
+    int rise;
+    add_config(config_word(1, 2));
+    measure_handshake(1'b1, rise);
+    for (int offset = rise - 12; offset <= rise - 4; offset++)
+      reset_case(1'b1, offset, offset % 4);
+    finish_run(completed_ids);
+  endtask
+
   task automatic run_config();
     // Set 0: 1 iteration, 4 tracks. A word in mid-set gives set 1 2 iterations and 8 tracks.
     add_config(config_word(1, 0));
@@ -1801,7 +2027,7 @@ module sos_tb;
       test_name = "workload";
     if (!$value$plusargs("col_latency=%d", column_latency))
       column_latency = 8;
-    cycle_limit = 40000;
+    cycle_limit = test_name inside {"rst_twice_a", "rst_twice_b", "rst_chan_main"} ? 80000 : 40000;
     cycle = 0;
     main_reset = 1'b1;
     reset_release_cycle = 0;
@@ -1869,6 +2095,14 @@ module sos_tb;
     mismatches = 0;
     next_set_id = 0;
     set_ordinal = 0;
+    gates_opened = 0;
+    completed_ids.delete();
+    request_rst_pulse = 0.0;
+    det_ready_before = 1'b0;
+    chan_reset_seen = 1'b1;
+    words_since_rise = 0;
+    det_ready_rise_cycle = 0;
+    det_ready_rises = 0;
     op_index = 0;
     op_beat = 0;
     op_idle = 0;
@@ -1878,10 +2112,10 @@ module sos_tb;
     discarding = 1'b0;
     sets_swapped = 0;
     main_fall_time = 0.0;
-    main_out_time = -1;
+    main_rise_time = -1;
     main_flush_open = 1'b1;
     edges_since_main_fall = 0;
-    edges_since_main_out = 0;
+    edges_since_main_rise = 0;
     report_next_accept = 1'b1;
     hd_hold_from = -1;
     hd_hold_until = -1;
@@ -1916,6 +2150,9 @@ module sos_tb;
       "rst_main": run_rst_main();
       "rst_chan": run_rst_chan();
       "config": run_config();
+      "rst_twice_a": run_rst_twice(-12, -5);
+      "rst_twice_b": run_rst_twice(-4, 1);
+      "rst_chan_main": run_rst_chan_main();
       default: bench_error({"unknown test ", test_name});
     endcase
     if (failed) begin
