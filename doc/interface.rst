@@ -322,11 +322,12 @@ The beat count and the held configuration are reset by ``chan_rst_n`` alone.
 full, while the channel side is in reset or in a flush and the handshake that
 ends it (see Resets), and in the ``chan_clk`` cycle in which the held
 configuration word is put into the FIFO after a flush. A beat accepted at a
-``chan_clk`` edge is written into the FIFO at the next ``chan_clk`` edge, and
-reaches the fill two or three ``clk`` cycles after that, through the two-flop
-synchronizers of the Gray pointers. Behind the FIFO the fill stages up to 16 data beats (8 with 4
-tracks), so while the fill cannot write, up to 32 data beats (24 with 4
-tracks) are accepted before ``det_ready`` falls.
+``chan_clk`` edge is written into the FIFO at the next ``chan_clk`` edge. If
+that write falls in ``clk`` cycle w, the word reaches the fill in cycle w + 2
+or w + 3, through the two-flop synchronizers of the Gray pointers. Behind the
+FIFO the fill stages up to 16 data beats (8 with 4 tracks), so while the fill
+cannot write, up to 32 data beats (24 with 4 tracks) are accepted before
+``det_ready`` falls.
 
 Resets
 ------
