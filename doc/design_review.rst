@@ -551,3 +551,81 @@ to R6-9) from runs layout-19g to layout-37.
        passes 1 and 2 are replaced by one pass over every net with eight
        maze rounds and the marker cost.
      - ``runs/route-steps-1.rst``
+   * - R7-1
+     - In rev B, an early-stall bit set during a decode stopped both sweeps
+       for good. The patch steps every stored occupancy up by one when the
+       bit loads, so a bank that holds ``WIN_DEPTH`` entries reads one more,
+       and the window rule compared every bank, also those in which the
+       read takes no entry. With the column paused after position 5 and
+       every bank holding five row entries, no read of either side was
+       accepted again (80 of 512 row reads, 6 of 512 column reads; 32 and 3
+       at depth 2).
+     - high
+     - The rule checks a bank only for a read that can take an entry in
+       it, in the interface specification, the RTL (rev A's scheduler, so
+       the patch still changes only the occupancy registers) and the
+       reference model. In rev A no bank exceeds the limit, so the readys
+       are unchanged there. The Progress argument covers a change of the
+       bit in any cycle, and the Murphi rev B run lets the bit change in
+       any cycle (one iteration only, within five minutes).
+     - ``early_raise`` at depths 5 and 2 (``make eco-bench``,
+       ``make eco-depth2``); Murphi ``pipeline_rev_b`` and
+       ``pipeline_rev_b_every_bank`` (the old rule, which must fail)
+   * - R7-2
+     - A second ``rst_n`` while the first reset's handshake ended let the
+       main side take the acknowledge of a request that the reset had cut
+       short. The channel side then cleared its write pointer under the
+       running reader, the handshake repeated, and the next data set, whose
+       1,024 beats ``det_ready`` had accepted, was never decoded (340 of 540
+       trials over the second pulse's offset and length; 48 of 990 after a
+       channel reset).
+     - high
+     - After a reset or flush the main side keeps its request low until it
+       has seen the acknowledge low while a ``chan_clk`` count's bit 3
+       changed three times, and clears its read pointer only then. The
+       channel side answers with its acknowledge but writes the held word
+       and opens ``det_ready`` only if the request is still high three
+       edges later. The argument is in the specification (Clocks and
+       resets).
+     - ``rst_twice_a``, ``rst_twice_b``, ``rst_chan_main`` and the
+       ``det_ready`` watch in every run
+   * - R7-3
+     - The rev B ECO put its flop into the chain of the nearest flop and
+       stopped when that chain held 700, while 15 of the 18 ``clk`` chains
+       held 700. The floorplan check asked only for one chain of at most
+       699 anywhere, so it passed a floorplan on which ``make eco`` stops.
+     - medium
+     - The ECO and the floorplan check choose the chain with the same code
+       (``flow/scan_room.tcl``): the nearest reset flop on ``clk`` and on
+       the flag flops' reset tree, in a chain of at most 699, within 100 um
+       of the flag flops' centre. The stitcher makes the chain nearest that
+       centre one of the shorter chains.
+     - ``make check-floorplan`` in CI; ``make check-floorplan-fails``
+       (a copy whose chains have room only far away must fail)
+   * - R7-4
+     - Neither ``make signoff`` nor CI applied the rev B patch or ran rev
+       B's testbench, so the patch could stop applying unseen.
+     - medium
+     - ``make ci`` applies the patch without fuzz and runs
+       ``signoff run signoff/sos_eco.toml --only lock,design,bench``;
+       ``make signoff`` builds and checks both revisions.
+     - CI (``eco-src``, ``eco-signoff`` steps)
+   * - R7-5
+     - Rev B's testbench took a new early-stall bit at the latest at the
+       next swap, and the model comparison loaded the bit from the
+       testbench's own trace, so a design that applied the bit late passed
+       both.
+     - medium
+     - The testbench bounds the change to the documented latency (written
+       into the FIFO at the ``chan_clk`` edge after acceptance, taken in
+       ``clk`` cycle w + 2 or w + 3, readys two cycles later), and the model
+       comparison derives the bit from the stream's configuration words.
+     - ``make eco-late-demo`` (the bit one cycle late must fail both)
+   * - R7-6
+     - Layout-40's and layout-41's first global route overflowed by 1,404
+       in the 400 um west of the hub's top, where half of Metal2 and Metal3
+       was kept back up to 37 um below the north-west channel mouths.
+     - medium
+     - The hub's reserve ends 250 um below the north-west macros. The same
+       tree then routed with no overflow and 7% less wire.
+     - ``runs/layout-41.rst``
