@@ -70,8 +70,8 @@ saved it at its deadline.
 | Global route | no overflow | routed base: 2,834 (layout-6). Current flow: 0 with every Metal2 and Metal4 track given to the global router (layout-29c, layout-33); 0 with half of Metal2 and Metal3 kept back in the hub and placement density 0.52 (layout-31, trial); 27,983 with the reserve for pin access from `signoff help closing` (Metal2 0.65, Metal3 0.5, above 0.15) on layout-28's database, at the tile channels' mouths (open, R6-4); 1,404 on layout-40's first route (open) | layout-6; layout-29c, layout-28d; layout-40 |
 | Detailed route, first pass | | 339,211 violations, 136,845 of them Metal2 shorts, 1 h 20 min on 8 threads (layout-28's global route); 345,241 on layout-29c's (1 h 51 min, 7 threads), 294,348 with Metal2 and Metal3 half kept back in the hub (1 h 31 min); 231,834 with that and placement density 0.52, then 123,238 after the second pass (53 and 35 min on 8 and 10 threads; trial); 239,348 on layout-39 through the pass-by-pass script (36 min on 10 threads); open | layout-28d, layout-29n, layout-29r, layout-31, layout-39r |
 | Nets over a macro | none needed | 5,210 in the trial of layout-19 (5,389 in layout-18's); 5,946 in layout-6's | layout-19, layout-6 |
-| Coverage | 90% of lines and branches | 100% and 100% | RTL of 9e5e2c1 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (two control survivors listed in `doc/verification.rst`) | RTL of 9a1ebc9, testbench of 38e7c29 |
+| Coverage | 90% of lines and branches | 99.6% of lines (839 of 842) and 99.7% of branches (375 of 376); the miss is the main handshake's default branch for the two phase codes that the request never holds | CI by hand of 8647971 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20; survivors 9 (`u_fifo.main_phase_q` without reset), 24 (a scheduler pick's choice inverted), 109 and 113 (listed in `doc/verification.rst`) | CI by hand of 8647971 |
 | Static IR drop | <= 3% per rail | sign-off's static drop passes; the flow's own analysis gives 2.35% on VDD and 2.11% on VSS | layout-6 |
 | Signal layers | Metal1 to Metal5 | routed on Metal2 to Metal5; 1,504 router violations left (open) | layout-6 |
 | Power, workload at 137 MHz | | 169.70 mW (sign-off power, extracted) | layout-6 |
@@ -106,13 +106,16 @@ Closed:
   the review of the revised floorplan and pipeline R4-1 to R4-8; the
   placement and global-route findings R5-1 to R5-6 and R6-1 to R6-9, of
   which R5-3, R5-4, R5-6, R6-4 and R6-8 are open and R6-5 and R6-9 in
-  part).
+  part; the findings of the two RTL mends, rev B's build path and the
+  hub reserve, R7-1 to R7-6).
 * The Murphi models pass at depths 1 and 2 and in rev B (`runs/model-1.rst`).
   Their pipeline model has a read latency of 1 that stands in for the
   block's and was not changed with it.
-* The pipelined RTL passes all seven testbench runs and the run at depth 2,
-  and agrees with the reference model in every cycle (`make model-xcheck`:
-  94,002 cycles, 1,220,874 outputs). Every SRAM pin saw the same values in
+* The RTL passes all ten testbench runs and the runs at depth 2, and
+  agrees with the reference model in every cycle (`make model-xcheck`: 10
+  runs, 178,974 cycles, 2,321,350 outputs, CI by hand of commit 8647971).
+  Rev B passes its twelve runs, its depth-2 runs and its model comparison
+  (`make eco-bench`, `make eco-depth2`, `make eco-model-xcheck`). Every SRAM pin saw the same values in
   the same cycles before and after commit f8dd8fa, over all seven runs.
   Coverage 100% of lines and branches, mutants 29 of 30 and 19 of 20
   (RTL of commit 9e5e2c1); on the reworked scheduler (commit 9a1ebc9) 30 of
@@ -185,6 +188,32 @@ Closed:
   from about -1.1 ns (layout-31) to +0.064 ns and +0.138 ns (layout-38),
   and the whole design from -0.948 ns to -0.777 ns (layout-39). Function
   unchanged: bench 7 of 7, depth-2 runs and `make model-xcheck` pass.
+* The window rule checks a bank only for a read that can take an entry in
+  it (R7-1), in the interface specification, the RTL and the reference
+  model, so an early-stall bit set during a decode no longer stops both
+  sweeps. Rev B's run `early_raise` failed at depths 5 and 2 before the
+  change (80 of 512 row reads, 6 of 512 column reads) and passes after
+  it; rev A's readys are unchanged. The Progress argument covers a change
+  of the bit in any cycle, and the Murphi rev B run lets the bit change in
+  any cycle (one iteration, so it leaves out a read that waits on a word
+  with an entry).
+* The FIFO's reset handshake takes no stale acknowledge (R7-2): after a
+  reset or flush the main side waits with its request low until the
+  acknowledge has stayed low over three changes of a `chan_clk` count
+  bit, and the channel side opens `det_ready` only for a request still
+  high three edges after its answer. The runs `rst_twice_a`, `rst_twice_b`
+  and `rst_chan_main` and the `det_ready` watch failed before the change
+  and pass after it.
+* Rev B's build path (R7-3, R7-4, R7-5): the ECO and the floorplan check
+  choose the ECO flop's scan chain with the same code (chain 7, 699 flops,
+  on layout-42's placement), `make ci` applies the patch and runs
+  `signoff run signoff/sos_eco.toml --only lock,design,bench`,
+  `make signoff` builds and checks both revisions, and rev B's testbench
+  and model comparison hold the early-stall bit to its documented latency
+  (`make eco-late-demo` fails a bit applied one cycle late).
+* The hub's Metal2/Metal3 reserve ends 250 um below the north-west
+  macros (R7-6, `runs/layout-41.rst`): layout-40's tree, which overflowed
+  by 1,404 at the hub's north-west corner, then routes with no overflow.
 * `make wire-delay` measures the buffered wire at slow: 0.19 ns/mm on
   Metal5, 0.24 on Metal4, 0.34 on Metal3 (sg13g2_buf_16 every 1 mm).
   `make route-trial` reports a placed database's global-route overflow by
@@ -242,14 +271,18 @@ Open:
   version's global router dropped it net by net where it overflowed
   (GRT-0273) and restarted its overflow loop each time. The global route
   therefore does not reserve the wider tracks.
-* Rev B's detailed route, final report, GDS and whole sign-off have not been
-  run; its views wait for that database. Two control mutants survive on the
-  reworked scheduler: `g_grant_copy[6].row_rd_q` without its reset (a
-  reset-pulse trial did not show it) and `col_room_idle_q` stuck at 1 in
-  one valid combination (argued equivalent at the ports; its proof ran out
-  of time). Both are listed in `doc/verification.rst`. The bench's ten
-  runs take 17.8 s in sign-off on a busy host, the longest 2.7 s against
-  the limit of 7 s a run.
+* Neither revision has been laid out again with the mended RTL to the end:
+  rev A's new layout, rev B's ECO on it and the sign-off of both have not
+  run. Rev B's views wait for that database.
+* Four mutants survive (CI by hand of commit 8647971): 9
+  (`u_fifo.main_phase_q` without its reset, new with the handshake mend),
+  24 (`u_sched.g_pick[12].choice[1]` inverted in a shared-ready pick),
+  and the control survivors 109 (`g_grant_copy[6].row_rd_q` without its
+  reset) and 113 (`col_room_idle_q` stuck at 1 in one valid combination,
+  argued equivalent at the ports; its proof ran out of time), listed in
+  `doc/verification.rst`. The bench's ten runs take 17.8 s in sign-off on
+  a busy host, the longest 2.7 s against the limit of 7 s a run; rev B has
+  twelve runs, sign-off's maximum.
 * Release 1.0 is not tagged: no clean `make signoff` has run.
 
 ## Tools you need
