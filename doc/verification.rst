@@ -451,8 +451,11 @@ These were found by the runs named and are not yet closed.
   find more survivors there.
 * The hand-over case in ``test=pause`` is set up for an odd ``WIN_DEPTH``. At an
   even depth the run reports that the case did not occur and fails.
-* The bound on ``det_ready`` after ``chan_rst_n`` (no beat before the twelfth
-  ``chan_clk`` edge) has no spare edge against the RTL.
+* The bound on ``det_ready`` after ``chan_rst_n`` (no beat at the first
+  fourteen ``chan_clk`` edges after the release) is not met tightly by the
+  RTL: in ``rst_chan`` the first beat after a channel reset came 18 edges
+  after the release (CI by hand of commit 8647971), so a design that opened
+  ``det_ready`` up to three edges early would pass.
 * The testbench does not see inside the design, so the crossing's own timing
   (Gray pointers, synchronizers) is judged only through the swap window and the
   beats that come out. Sign-off's crossing check covers the structure.
