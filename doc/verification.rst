@@ -135,6 +135,8 @@ Run                            What it shows
                                half the cycles, so that every combination of valids meets full
                                windows. In set 4 the row's write-backs are offered in one cycle
                                of eight, so that ``row_rq_ready`` rises while the row is idle.
+                               From set 2 on, the row leaves its ready unused after a column
+                               read that lowers ``col_rq_ready`` (see Unused readys).
 ``test=depth2``                Progress at ``WIN_DEPTH`` = 2, with the occupancy never above
                                the depth. ``make test-depth2`` builds the testbench with the
                                depth overridden in a build copy, because sign-off runs the
@@ -326,26 +328,32 @@ finished its reads ahead of the other. A run fails unless each side made a last
 read with its own ``wb_valid`` low. The row finishes first in ``test=pause``
 and ``test=collide``, and the column finishes first in every other run.
 
-Unused readys in set 2 of test=collide
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Unused readys in test=collide
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Set 2 adds two kinds of unused ready to its random gaps. Both are aimed at the
-readys that the scheduler precomputes for each combination of valids.
+Sets 2 to 4 add two kinds of unused ready to their random gaps. Both are aimed
+at the readys that the scheduler precomputes for each combination of valids.
 
-* A side leaves its raised ready unused when a read of the other side alone in
-  that cycle would change the side's ready for the next cycle. The scoreboard
-  estimates this from the state after the cycle before, with the reader
-  checked first, and it ignores the write-backs issued in the cycle. The column
-  is then checked against the row's new reservation.
-* The row leaves its raised ready unused in the cycle after a column read that
-  lowered ``col_rq_ready``, while the column keeps requesting and both
-  write-backs are offered. The column is then checked first without a ready, so
-  ``row_rq_ready`` must stay at 1 if the row's read still fits.
+* In set 2 only, a side leaves its raised ready unused when a read of the
+  other side alone in that cycle would change the side's ready for the next
+  cycle. The scoreboard estimates this from the state after the cycle before,
+  with the reader checked first, and it ignores the write-backs issued in the
+  cycle. The column is then checked against the row's new reservation.
+* In sets 2 to 4, the row leaves its raised ready unused in the cycle after a
+  column read that lowered ``col_rq_ready``, while the column keeps
+  requesting. In set 2 this is done only when both write-backs are offered.
+  In sets 3 and 4 each decoder offers its next write-back early if it holds
+  one. The column is then checked first without a ready, and
+  ``col_rq_ready`` often rises again in the next cycle. ``row_rq_ready`` must
+  then follow the column-first order of a cycle in which the column did not
+  read.
 
 The run prints how often each case occurred. It fails unless the column's
 unused ready was changed by a row read at least once (with ``WIN_DEPTH``
-above 2) and the second case occurred at least once. The estimate is made only in ``test=collide``, because
-it costs time in every cycle in which both read readys are 1.
+above 2), the second case occurred at least once, and ``col_rq_ready`` rose
+in the cycle after it at least once. The estimate is made only in
+``test=collide``, because it costs time in every cycle in which both read
+readys are 1.
 
 Results
 ~~~~~~~
@@ -423,6 +431,59 @@ Run                    Cases  Cycles  Time in sign-off
 The ten runs of rev A took 17.8 s together there. In ``make eco-bench``,
 ``early_raise`` took 0.58 s and the twelve runs of rev B 15.9 s.
 
+Survivors on the reset-handshake RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the RTL of commit 8647971 the mutant check left survivors 9 and 24 over all
+modules, and 109 and 113 in control logic. Survivors 109 and 113 are the grant
+copy reset and the column buffer room of the weaknesses below, under new
+numbers. The figures come from ``signoff run signoff/sos.toml -j 3 --only
+lock,design,bench,coverage,mutants`` before and after the testbench change.
+
+==================================  ===================  =========================
+Check                               Before               After
+==================================  ===================  =========================
+Survivor 9 (``main_phase_q``        survives             survives, equivalent at
+without its reset)                                       the ports (see below)
+Survivor 24 (row shared ready,      survives             caught in ``collide`` set 3
+column read inverted)
+Survivors 109 and 113               survive              survive, not retried
+Mutants over all modules            28 of 30             29 of 30
+Control mutants                     18 of 20             18 of 20
+Line and branch coverage            PASS, one branch     PASS, the same branch
+                                    unreached            unreached
+``test=collide`` in sign-off        1.55 s               1.36 s
+Longest run (``rst_twice_b``)       3.96 s               3.24 s
+==================================  ===================  =========================
+
+Survivor 24 inverts the column's read in the select of the row's shared ready,
+for the valids in which the row does not request, the column does and both
+write-backs are offered, after a column read in the cycle before. The column
+is then checked first. When its ready was 0, the mutant takes the row's ready
+of a cycle in which the column read, so it counts the column's next read as
+taken and lowers ``row_rq_ready``. The row's unused ready after such a column
+read existed only in set 2, and there the column never became ready again in
+the next cycle while a column read would have changed the row's ready. With the
+early write-backs of sets 3 and 4 the mutant fails::
+
+  BENCH FAIL cycle 9197 row_rq_ready expected 1 seen 0 (Readys and Window rule)
+
+An internal probe in a build copy of the testbench counted three cycles of the
+run in which the mutant changes ``row_rq_ready``, all in sets 3 and 4.
+
+Survivor 9 cannot change an output in functional operation. The main side's
+reset comes from the two-flop reset synchronizer and ends only at a ``clk``
+edge, so every ``rst_n`` keeps it in reset across at least one edge. At that
+edge the flop without its reset loads its next value, which is 0
+(``MAIN_QUIET_0``, the same code as ``MAIN_REQUEST``), because ``req_q`` is 0
+and the acknowledge synchronizer holds its reset value 1, and ``MAIN_RAISE``
+also leads to ``MAIN_REQUEST``. So the phase holds its reset value when the
+reset ends, whatever it held before. The ten runs pass with the mutant,
+``rst_twice_a``, ``rst_twice_b`` and ``rst_chan_main`` included. With
+``test_mode`` at 1 the reset bypasses the synchronizer, and an ``rst_n`` pulse
+between two ``clk`` edges could leave the phase as it was. No run covers that
+case, because ``test_mode`` must be 0 in functional operation.
+
 Known weaknesses
 ----------------
 
@@ -434,17 +495,21 @@ These were found by the runs named and are not yet closed.
   column ready left unused and then lowered or raised by a lone row read``. At
   ``WIN_DEPTH`` = 2 the column's yield never fires, so the run requires that
   case only at larger depths.
-* Survivor 112 cannot be seen at the ports. It forces the column's buffer
-  room to 1 in cycles in which the column reads nothing, and in those cycles
+* Survivor 113 (112 in the draw on the RTL of 9a1ebc9) cannot be seen at the
+  ports. It forces the column's buffer room to 1 in cycles in which the column reads nothing, and in those cycles
   the buffer always ends with at most one write-back. A buffer that starts the
   cycle with two entries has ``wb_ready`` at 0 and issues one. A buffer with one
   entry or none can take at most one write-back and issues the one that it
   holds. The sign-off proof of this mutant ran out of time, so it is counted
   as a survivor.
-* Survivor 107 was not caught. A trial run pulsed ``rst_n`` low for 1.5 ns
-  inside a ``clk`` cycle, at two places in the cycle, while the row read in
+* Survivor 109 (107 in the draw on the RTL of 9a1ebc9) was not caught. A trial
+  run pulsed ``rst_n`` low for 1.5 ns inside a ``clk`` cycle, at two places in the cycle, while the row read in
   every cycle. Its port trace with the mutant equalled the trace without it,
   so the trial is not part of the testbench.
+* Mutant 24 changes ``row_rq_ready`` in three cycles of ``test=collide``, so
+  its catch has little margin too. The run requires only that
+  ``col_rq_ready`` rises after an unused row ready of this kind, which happens
+  108 times in the run, mostly without the mutant's condition.
 * Only 9 cycles of all runs (6 in ``collide``, 3 in ``pause``) have readys
   that differ between the row-first and the column-first order. The mutants
   of that logic which were drawn are caught, but another draw (``--seed``) may

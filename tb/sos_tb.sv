@@ -244,6 +244,7 @@ module sos_tb;
   int count_order_changed;
   int count_yields[2];
   int count_row_idle_for_column;
+  int count_column_after_idle;
   int count_turned[2];
   bit turned_seen[2][4];
   bit last_read_seen[2][8];
@@ -269,6 +270,8 @@ module sos_tb;
   bit yield_to_reads;
   bit row_idles_for_column;
   bit column_read_before;
+  bit row_idled_for_column;
+  bit row_idle_offers_writebacks;
   bit vary_last_reads;
   int pause_at_read[2];
   int pause_set[2];
@@ -1075,8 +1078,9 @@ module sos_tb;
     taken = exp_hd_valid && cur_hd_ready;
 
     // Count an unused row ready next to a column that read in the cycle before and now requests without a ready
-    if (exp_rq_ready[0] && !cur_rq_valid[0] && cur_rq_valid[1] && !exp_rq_ready[1] && column_read_before
-        && cur_wb_valid[0] && cur_wb_valid[1])
+    row_idled_for_column = exp_rq_ready[0] && !cur_rq_valid[0] && cur_rq_valid[1] && !exp_rq_ready[1] && column_read_before
+                           && cur_wb_valid[0] && cur_wb_valid[1];
+    if (row_idled_for_column)
       count_row_idle_for_column++;
     column_read_before = accept_read[1];
 
@@ -1125,6 +1129,8 @@ module sos_tb;
       idle_before[side] = ready_if_idle[side];
     end
     next_outputs(handover);
+    if (row_idled_for_column && exp_rq_ready[1])
+      count_column_after_idle++;
 
     // Count a side that left its ready unused while the other side's lone read changed its next ready
     for (int reader = 0; reader < 2; reader++)
@@ -1134,10 +1140,18 @@ module sos_tb;
         turned_seen[1 - reader][{cur_wb_valid[1], cur_wb_valid[0]}] = 1'b1;
       end
 
-    // Leave the row's ready unused after a column read that lowers the column's ready, with both write-backs offered
-    if (row_idles_for_column && exp_rq_ready[0] && !exp_rq_ready[1] && accept_read[1] && drive_rq_valid[1]
-        && drive_wb_valid[0] && drive_wb_valid[1])
-      drive_rq_valid[0] = 1'b0;
+    // Leave the row's ready unused after a column read that lowers the column's ready, while the column requests.
+    // Both write-backs must be offered, or else each decoder offers its next write-back early if it has one.
+    if (row_idles_for_column && exp_rq_ready[0] && !exp_rq_ready[1] && accept_read[1] && drive_rq_valid[1]) begin
+      if (row_idle_offers_writebacks) begin
+        drive_rq_valid[0] = 1'b0;
+        for (int side = 0; side < 2; side++)
+          if (decoder_queue[side].size() > 0)
+            drive_wb_valid[side] = 1'b1;
+      end else if (drive_wb_valid[0] && drive_wb_valid[1]) begin
+        drive_rq_valid[0] = 1'b0;
+      end
+    end
 
     // Leave one ready unused when the other side's lone read would change it
     if (yield_to_reads && drive_rq_valid[0] && drive_rq_valid[1])
@@ -1587,8 +1601,8 @@ module sos_tb;
              count_blocked, count_window_stall, count_reserve_stall, largest_occupancy, WIN_DEPTH);
     $display("events: hand-overs %0d, column-first cycles with other readys than the row-first order %0d",
              count_handover, count_order_changed);
-    $display("events: row ready left unused next to a column without a ready after its read %0d",
-             count_row_idle_for_column);
+    $display("events: row ready left unused next to a column without a ready after its read %0d, column ready in the next cycle %0d",
+             count_row_idle_for_column, count_column_after_idle);
     for (int side = 0; side < 2; side++)
       $display("events: %s ready left unused for a lone read of the other side %0d, changed by the read %0d, %s %p",
                side_name(side), count_yields[side], count_turned[side], "by write-back valids (none, row, col, both)",
@@ -1666,13 +1680,15 @@ module sos_tb;
 
     // Sets 3 and 4 drop each of the four valids in half the cycles, so that every combination of valids meets
     // the readys with the windows full. In set 4 the row's write-backs are slower still, so that its tracker
-    // fills and row_rq_ready rises in cycles without a row request.
+    // fills and row_rq_ready rises in cycles without a row request. The row still leaves its ready unused after a
+    // column read that lowers the column's ready, now with early write-backs, and the column's ready often rises
+    // again in the next cycle with the column first.
     while (!(active_valid && active.id == 2 && decode_ended))
       @(cycle_done);
     decoder_gaps[0] = 1'b0;
     writeback_gaps[1] = 1'b0;
     yield_to_reads = 1'b0;
-    row_idles_for_column = 1'b0;
+    row_idle_offers_writebacks = 1'b1;
     even_gaps = 1'b1;
     while (!(active_valid && active.id == 3 && decode_ended))
       @(cycle_done);
@@ -1684,6 +1700,7 @@ module sos_tb;
     require(count_read_and_writeback >= 1, "read and write-back accepted in one cycle");
     require(largest_occupancy >= 1, "collision entries taken");
     require(count_row_idle_for_column >= 1, "row ready left unused while the column requests without a ready after its read");
+    require(count_column_after_idle >= 1, "col_rq_ready raised in the cycle after such an unused row ready");
 
     // The column never yields at WIN_DEPTH = 2, so its case is required only at larger depths
     if (WIN_DEPTH > 2)
@@ -2075,7 +2092,10 @@ module sos_tb;
     count_order_changed = 0;
     count_yields = '{0, 0};
     count_row_idle_for_column = 0;
+    count_column_after_idle = 0;
     column_read_before = 1'b0;
+    row_idled_for_column = 1'b0;
+    row_idle_offers_writebacks = 1'b0;
     count_turned = '{0, 0};
     foreach (turned_seen[side, index])
       turned_seen[side][index] = 1'b0;
