@@ -14,6 +14,11 @@ proc report_route_slack {label} {
 # (edge usage 65535) on layout-19g's. The repair is kept either way, and a
 # full route then replaces the broken one.
 proc finish_incremental_route {label} {
+  if {!$::route_session_open} {
+    estimate_parasitics -global_routing
+    return
+  }
+  set ::route_session_open 0
   if {[catch {global_route -end_incremental} message]} {
     puts "Global route: the incremental route after $label stopped ($message), so every net is routed again"
     route_every_net
@@ -37,13 +42,16 @@ proc route_every_net {} {
 # where the router stops during it
 # On layout-32's database the router stopped inside the setup repair's
 # second pass with GRT-0229 (vertical edge usage 65535 at a gcell beside
-# the south arm's west macros), which ended the stage. The repair's cells
-# stay; every net is routed again and the repair runs once more in a new
-# session, where a second stop ends the stage. The broken session is not
-# ended: its -end_incremental stopped the program on an assertion in the
-# router's congestion report (layout-32).
+# the south arm's west macros). The repair's cells stay; every net is
+# routed again and the repair runs once more in a new session. The broken
+# session is not ended: its -end_incremental stopped the program on an
+# assertion in the router's congestion report (layout-32). On layout-42
+# the second session stopped too (GRT-0228), so a second stop keeps the
+# repair's cells, routes every net again and goes on without a session.
+set ::route_session_open 0
 proc repair_inside_route {label body} {
   global_route -start_incremental
+  set ::route_session_open 1
   if {![catch {uplevel 1 $body} message]} {
     return
   }
@@ -54,7 +62,14 @@ proc repair_inside_route {label body} {
   route_every_net
   estimate_parasitics -global_routing
   global_route -start_incremental
-  uplevel 1 $body
+  if {![catch {uplevel 1 $body} message]} {
+    return
+  }
+  puts "Global route: the router stopped again during $label ($message), so the repair ends here and every net is routed again"
+  odb::dbDatabase_endEco [ord::get_db_block]
+  set ::route_session_open 0
+  uplevel 1 {legalize_repair $block $masters}
+  route_every_net
 }
 
 # Give every clock net the wide rule before any repair
@@ -100,22 +115,23 @@ repair_inside_route "setup repair" {
 finish_incremental_route "setup repair"
 report_route_slack "after setup repair"
 
-# Repair hold to a margin of 0.10 ns
+# Repair hold with delay cells at the pins, then to zero
 # In run layout-4 hold at slow fell from +0.025 ns here to -0.106 ns after
-# detailed routing. The misses deeper than 0.2 ns first get delay cells at
-# their pins: repair_timing stopped with RSZ-0064 on layout-28 at -0.765 ns,
-# after working for over 1,000 iterations on the scan inputs of
+# detailed routing. repair_timing stopped with RSZ-0064 on layout-28 at
+# -0.765 ns, after working for over 1,000 iterations on the scan inputs of
 # u_hd.sign_lanes, whose gated clock comes late, although their setup slack
-# was over 2 ns. Each round puts one delay cell in front of every endpoint
-# under the margin whose setup slack covers the cell's delay at the slow
-# corner.
-# After it, the misses that repair leaves get delay cells at the pin too.
+# was over 2 ns; on layout-42 it worked for over 740 iterations on one scan
+# input of the fill's staging words (-0.171 ns) without inserting a cell,
+# and -max_iterations did not stop it. So every endpoint under 0.05 ns whose
+# setup slack covers a delay cell at the slow corner first gets one at its
+# pin, in up to four rounds, and repair_timing then works only on what is
+# left under zero.
 set masters [cell_masters $block]
 repair_inside_route "hold repair" {
-  mend_hold_endpoints -0.2 1.5 4
-  repair_timing -hold -hold_margin 0.10 -verbose
-  report_route_slack "after hold repair"
   mend_hold_endpoints 0.05 1.5 4
+  if {[sta::worst_slack -min] < 0.0} {
+    repair_timing -hold -hold_margin 0.0 -verbose
+  }
   legalize_repair $block $masters
 }
 finish_incremental_route "hold repair"
