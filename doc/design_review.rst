@@ -629,3 +629,18 @@ to R6-9) from runs layout-19g to layout-37.
      - The hub's reserve ends 250 um below the north-west macros. The same
        tree then routed with no overflow and 7% less wire.
      - ``runs/layout-41.rst``
+   * - R7-7
+     - On layout-42 the global router's incremental session stopped in the
+       setup repair with an edge usage of 65535, at gcell (78, 204) and,
+       after a full route, again at (216, 173), in every try, which ended
+       the stage. The hold repair then worked for over 740 iterations on
+       one scan input (-0.171 ns) without inserting a cell, and
+       ``-max_iterations`` did not bound it.
+     - high
+     - A second stop keeps the repair's cells, legalizes them and routes
+       every net again. Hold misses under 0.05 ns with 1.5 ns of setup
+       slack get a delay cell at the pin before ``repair_timing``, which
+       then works only on misses under zero. The stage ends at -0.387 ns
+       and +0.023 ns in 22 minutes. The router's stops are not traced, and
+       the setup repair ends early because of them.
+     - ``runs/layout-42.rst``

@@ -105,3 +105,4 @@ route-steps-1,2026-12-25,layout-31's databases (flow 60241f4) with single-step d
 layout-40,2026-12-25,RTL 07dbfd4 + flow 5b98c43 + tile regions on whole rows (4365a5b),placement + tree + first global route (stopped in the stage's repair),-21.409 (first global route),-1217.7,-1.672 (first global route),1404,not run,,placed -0.164 (TNS -0.4); tree -0.414 / hold -0.402; the first placement stopped with DPL-0017 on a tie cell at a region corner; 17.07 m of wire
 layout-39r,2026-12-25,layout-39's global route through make and flow/detail_route_steps.tcl (b5a8c22),detailed route pass 0 (saved at the deadline),,,,,239348 after pass 0,,2184 s on 10 threads; saved before pass 1 and stopped as written
 layout-41,2026-12-26,RTL 07dbfd4 + flow 4365a5b (commit 3d2defd),placement + tree + first global route (stopped),not read,not read,not read,1404,not run,,placed -0.164 (TNS -0.4) as layout-40; overflow in the hub's north-west corner; with the hub reserve ended 250 um below the north-west macros the same tree routes with 0 overflow and 15.89 m (trial)
+layout-42,2026-12-26,RTL c05b18f (mends) + flow 0059d3e,placement + tree + global route stage (+ detailed route pass 0),-0.387,-2.0,0.023 (flow),0,269045 after pass 0 (saved),,placed +0.080 (TNS 0); tree -0.451 / hold +0.030; first route 15.44 m and -1.053 before repair; incremental router stopped twice in the setup repair (GRT-0229/0228); 494 hold delay cells; worst u_fill.fill_done

@@ -28,36 +28,32 @@ routed database. The RTL has since been pipelined for the long wires and the
 floorplan laid out again. No detailed route of the pipelined RTL has run to
 its end.
 
-The current flow (commit 4365a5b, RTL of commit 07dbfd4) places the hub at
-a density of 0.52 and keeps half of Metal2 and Metal3 back over the hub for
-the global route, which cut the detailed router's first pass from 345,241 to
-231,834 violations (layout-31, `runs/layout-31.rst`). The scheduler's readys
-and the fill's control were reworked for it (`runs/layout-34.rst`): the
-ready registers now place with slack (+0.064 ns and +0.138 ns, layout-38),
-and layout-39 (RTL of commit 64bc444) places at -0.777 ns (TNS -2.7 ns)
-and ends its tree at -0.831 ns. Its global route stage ends at
--1.123 ns setup (TNS -3.5 ns) and +0.069 ns hold with no overflow, the
-worst path at the fill's new limit register, which commit 07dbfd4 shortens.
-Layout-40 (RTL of commit 07dbfd4, tile regions on whole rows since commit
-4365a5b) places at -0.164 ns (TNS -0.4 ns) and ends its tree at -0.414 ns;
-but its first
-global route overflowed by 1,404 and read -21.409 ns, and the run was
-stopped there. Layout-37, with the beat registers held but the rest of the fill
-as before, ended its global route stage's setup repair at -0.190 ns (TNS
--0.2 ns) but with 391 hold misses over 0.2 ns at the start of the hold
-repair, the worst at SRAM enables of the south arm's top macros; after
-the hold repair and the legalization of its cells it ended at -0.967 ns.
-The detailed route now runs one pass at a time and can be saved and
-continued across runs (`flow/detail_route_steps.tcl`,
-`runs/route-steps-1.rst`); through make on layout-39's global route its
-first pass left 239,348 violations (36 min on 10 threads) before the run
-saved it at its deadline.
+The current flow places the hub at a density of 0.52 and keeps half of
+Metal2 and Metal3 back over the hub for the global route, which cut the
+detailed router's first pass from 345,241 to 231,834 violations (layout-31,
+`runs/layout-31.rst`); the reserve now ends 250 um below the north-west
+macros, since up to 37 um below them it made layout-40's and layout-41's
+first global route overflow by 1,404 (`runs/layout-41.rst`). Layout-42 is
+the first layout of the mended RTL (commit 391d103): it places at
++0.080 ns, ends its tree at -0.451 ns (hold +0.030 ns), and its first
+global route has no overflow (15.44 m of wire) and reads -1.053 ns before
+repair. The global router's incremental session stops in the setup repair
+with an edge usage of 65535 at the same gcell in every try, and a second
+session stops too, so the stage keeps the repair's cells and routes every
+net again: -0.383 ns (TNS -2.0 ns) after the setup repair, the worst path
+from the fill's interlock below the notch to `u_fill.fill_done` beside the
+scheduler, 2.4 mm away. With a delay cell at the pin of every hold miss first, the stage ends at -0.387 ns (TNS -2.0 ns) and +0.023 ns hold with no overflow, in 22 minutes (`runs/layout-42.rst`). The detailed route
+runs one pass at a time and can be saved and continued across runs
+(`flow/detail_route_steps.tcl`, `runs/route-steps-1.rst`); through make on
+layout-39's global route its first pass left 239,348 violations (36 min on
+10 threads), and on layout-42's 269,045 (38.7 min on 14 threads), where
+the run saved its route; no later pass of the current RTL has run.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Main clock, slow corner (1.08 V, 125 C) | 7.30 ns, setup slack >= 0 | routed: WNS -6.363 ns (sign-off, 5,572 endpoints; -0.662 ns at typ). Current flow (flow estimates, open): layout-28 -0.270 ns placed (TNS -1.2 ns); layout-28b -0.257 ns after the tree's repair; layout-29c -0.183 ns (TNS -2.9 ns) at the global route stage's end, -0.297 ns read back (the clock rule set after the repairs, R6-6); layout-33 -0.167 ns (TNS -0.2 ns) at the stage's end and read back; layout-31 (density 0.52) -0.545 ns; at density 0.52 with the reworked RTL, layout-39 -0.777 ns placed (TNS -2.7 ns), -0.831 ns after the tree, -1.123 ns (TNS -3.5 ns) at the global route stage's end, and layout-37 -0.190 ns after the stage's setup repair but -0.967 ns at its end; layout-40 -0.164 ns placed (TNS -0.4 ns), -0.414 ns after the tree, first global route with 1,404 overflow (stopped) | layout-6; layout-28, layout-28b (commit 1284095), layout-29c (commit 18bf943), layout-33 (commit b1df5f2), layout-31; layout-37, layout-39 (`runs/layout-34.rst`) |
+| Main clock, slow corner (1.08 V, 125 C) | 7.30 ns, setup slack >= 0 | routed: WNS -6.363 ns (sign-off, 5,572 endpoints; -0.662 ns at typ). Current flow (flow estimates, open): layout-28 -0.270 ns placed (TNS -1.2 ns); layout-28b -0.257 ns after the tree's repair; layout-29c -0.183 ns (TNS -2.9 ns) at the global route stage's end, -0.297 ns read back (the clock rule set after the repairs, R6-6); layout-33 -0.167 ns (TNS -0.2 ns) at the stage's end and read back; layout-31 (density 0.52) -0.545 ns; at density 0.52 with the reworked RTL, layout-39 -0.777 ns placed (TNS -2.7 ns), -0.831 ns after the tree, -1.123 ns (TNS -3.5 ns) at the global route stage's end, and layout-37 -0.190 ns after the stage's setup repair but -0.967 ns at its end; layout-40 -0.164 ns placed (TNS -0.4 ns), -0.414 ns after the tree, first global route with 1,404 overflow (stopped); mended RTL: layout-42 +0.080 ns placed, -0.451 ns after the tree, -0.387 ns (TNS -2.0 ns) at the global route stage's end | layout-6; layout-28, layout-28b (commit 1284095), layout-29c (commit 18bf943), layout-33 (commit b1df5f2), layout-31; layout-37, layout-39 (`runs/layout-34.rst`); layout-42 (commit 0059d3e) |
 | Channel clock | 15.625 ns | worst slack +7.97 ns after placement | place-2 |
-| Hold at slow and fast | >= 0 | -0.056 ns slow (3 SRAM inputs), -0.030 ns fast (1 endpoint), routed and extracted (open). Current flow: +0.034 ns after layout-28b's tree repair; +0.079 ns fast, +0.144 ns slow at the end of layout-33's global route stage and read back (margin 0.10 ns not kept; open); layout-37 +0.065 ns after 814 delay cells at the south arm's top SRAM inputs, layout-39 +0.069 ns | layout-6; layout-28b, layout-33; layout-37, layout-39 |
+| Hold at slow and fast | >= 0 | -0.056 ns slow (3 SRAM inputs), -0.030 ns fast (1 endpoint), routed and extracted (open). Current flow: +0.034 ns after layout-28b's tree repair; +0.079 ns fast, +0.144 ns slow at the end of layout-33's global route stage and read back (margin 0.10 ns not kept; open); layout-37 +0.065 ns after 814 delay cells at the south arm's top SRAM inputs, layout-39 +0.069 ns; layout-42 +0.030 ns after the tree, +0.023 ns at the global route stage's end after 494 delay cells | layout-6; layout-28b, layout-33; layout-37, layout-39; layout-42 |
 | Clock tree | fanout <= 8, one clk leaf of <= 7 sinks for rev B | every leaf <= 7 sinks. Current flow (`make clock-report`, placement parasitics, slow): clk registers 2.382 ns mean, 1.142 ns spread; SRAMs 1.988 ns mean, clocked 0.5 ns ahead by plan; clock nets over 8 sinks split after the tree | layout-11 |
 | Throughput, 4 iterations | `set_cycles` <= 2,191, both decoders requesting in every cycle and writing back each codeword 8 cycles (row and column) after its last read data | 2,053 (rev A), 2,123 (rev B, early stall set, 24-cycle column latency); in rev B a row latency of 0 or 12 cycles gives 2,449 and 2,296 (other decoder timing can take longer), RTL benches of commit b5a8c22 (rev B 2,118 on layout-6's RTL) | bench workload, early_stall |
 | Read latency | at most 6 cycles | 6 cycles, asserted on every read (5 before the pipelining) | bench, all runs |
@@ -67,11 +63,11 @@ saved it at its deadline.
 | Macro area | >= 1.54 mm2 | 1,540,266 um2 (16 macros) | layout-4 |
 | Outline | L, box 1.2:1, north-east quarter notched; die area <= 9.24e6 um2 | 3327.36 x 2774.52 um (1.199:1, 9.232e6 um2), fixed | all runs since ddcdbd9 |
 | Scan chains | <= 700 flops, one domain a chain; for rev B a clk chain <= 699 with a flop within 100 um of the scheduler's flag flops | 18 clk chains of 699 and 700, 2 chan_clk chains of 585; the rev B chain (7) holds 699, its flop 80.8 um from the flag flops' centre (CI placement of commit 0a80c7e); `make scan-shift` passes on layout-6's final netlist | CI of 0a80c7e; layout-6 |
-| Global route | no overflow | routed base: 2,834 (layout-6). Current flow: 0 with every Metal2 and Metal4 track given to the global router (layout-29c, layout-33); 0 with half of Metal2 and Metal3 kept back in the hub and placement density 0.52 (layout-31, trial); 27,983 with the reserve for pin access from `signoff help closing` (Metal2 0.65, Metal3 0.5, above 0.15) on layout-28's database, at the tile channels' mouths (open, R6-4); 1,404 on layout-40's first route (open) | layout-6; layout-29c, layout-28d; layout-40 |
+| Global route | no overflow | routed base: 2,834 (layout-6). Current flow: 0 with every Metal2 and Metal4 track given to the global router (layout-29c, layout-33); 0 with half of Metal2 and Metal3 kept back in the hub and placement density 0.52 (layout-31, trial); 27,983 with the reserve for pin access from `signoff help closing` (Metal2 0.65, Metal3 0.5, above 0.15) on layout-28's database, at the tile channels' mouths (open, R6-4); 1,404 on layout-40's and layout-41's first route with the hub reserve up to 37 um below the north-west macros; 0 with it ended 250 um below them (layout-41's tree, trial) and at the end of layout-42's stage | layout-6; layout-29c, layout-28d; layout-40, layout-41, layout-42 |
 | Detailed route, first pass | | 339,211 violations, 136,845 of them Metal2 shorts, 1 h 20 min on 8 threads (layout-28's global route); 345,241 on layout-29c's (1 h 51 min, 7 threads), 294,348 with Metal2 and Metal3 half kept back in the hub (1 h 31 min); 231,834 with that and placement density 0.52, then 123,238 after the second pass (53 and 35 min on 8 and 10 threads; trial); 239,348 on layout-39 through the pass-by-pass script (36 min on 10 threads); open | layout-28d, layout-29n, layout-29r, layout-31, layout-39r |
 | Nets over a macro | none needed | 5,210 in the trial of layout-19 (5,389 in layout-18's); 5,946 in layout-6's | layout-19, layout-6 |
-| Coverage | 90% of lines and branches | 99.6% of lines (839 of 842) and 99.7% of branches (375 of 376); the miss is the main handshake's default branch for the two phase codes that the request never holds | CI by hand of 8647971 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20; survivors 9 (`u_fifo.main_phase_q` without reset), 24 (a scheduler pick's choice inverted), 109 and 113 (listed in `doc/verification.rst`) | CI by hand of 8647971 |
+| Coverage | 90% of lines and branches | 99.6% of lines (839 of 842) and 99.7% of branches (375 of 376); the miss is the main handshake's default branch for the two phase codes that the request never holds | CI by hand of 8647971 and 0059d3e |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20; survivors 9 (`u_fifo.main_phase_q` without reset, argued equivalent at the ports), 109 and 113 (all listed in `doc/verification.rst`) | CI by hand of 0059d3e |
 | Static IR drop | <= 3% per rail | sign-off's static drop passes; the flow's own analysis gives 2.35% on VDD and 2.11% on VSS | layout-6 |
 | Signal layers | Metal1 to Metal5 | routed on Metal2 to Metal5; 1,504 router violations left (open) | layout-6 |
 | Power, workload at 137 MHz | | 169.70 mW (sign-off power, extracted) | layout-6 |
@@ -106,8 +102,9 @@ Closed:
   the review of the revised floorplan and pipeline R4-1 to R4-8; the
   placement and global-route findings R5-1 to R5-6 and R6-1 to R6-9, of
   which R5-3, R5-4, R5-6, R6-4 and R6-8 are open and R6-5 and R6-9 in
-  part; the findings of the two RTL mends, rev B's build path and the
-  hub reserve, R7-1 to R7-6).
+  part; the findings of the two RTL mends, rev B's build path, the hub
+  reserve and the global route stage's repairs, R7-1 to R7-7, of which
+  R7-7 is open in part).
 * The Murphi models pass at depths 1 and 2 and in rev B (`runs/model-1.rst`).
   Their pipeline model has a read latency of 1 that stands in for the
   block's and was not changed with it.
@@ -234,18 +231,15 @@ Open:
   SIGNOFF OPEN; every failing item stands in `signoff/pending` with its
   figure: setup -6.363 ns, hold, clock slew, electrical, 1,316 antenna
   nets, 96 LVS shorts, DRC markers and 1,401 routing markers.
-* The pipelined RTL has not been routed in detail. No run of the current
-  flow meets the global route stage's bars yet: layout-39 ends at
-  -1.123 ns setup and +0.069 ns hold, and layout-37 met the setup bar
-  (-0.190 ns) after its setup repair, but its hold repair put 814 delay
-  cells and its own buffers (+0.9% area) at the south arm's top SRAM
-  inputs, and their legalization left -0.967 ns. Layout-40 (the last RTL
-  and flow) placed at -0.164 ns, but its first global route overflowed by
-  1,404 and read -21.409 ns; its cause was not read. The global-route
-  figures of these runs move by more than 0.5 ns between runs whose
-  placements differ only slightly (layout-37 to layout-39), most at the
-  fill's control, the scheduler's column ready and the SRAM inputs of the
-  south arm's top macros.
+* The RTL has not been routed in detail. Layout-42 (the mended RTL) ends
+  the global route stage at -0.387 ns setup, at `u_fill.fill_done`, 2.4 mm
+  from the fill's interlock that drives it, and at +0.023 ns hold: the
+  setup bar of about -0.2 ns is missed. The global router's incremental
+  session stops in the setup repair at fixed gcells (GRT-0229, GRT-0228),
+  so the stage's setup repair ends early and every net is routed again;
+  the cause was not found. Layout-42's first detailed-route pass left
+  269,045 violations (38.7 min on 14 threads; 91,287 Metal2 shorts), saved
+  before pass 1; the later passes have not run.
 * Detailed routing overloads Metal2 (R6-4). Placement at 0.52 with the hub
   reserve, now in the flow, left 231,834 violations after the first pass
   on layout-31 (against 339,211 to 345,241 at 0.70). The detailed route
@@ -274,13 +268,14 @@ Open:
 * Neither revision has been laid out again with the mended RTL to the end:
   rev A's new layout, rev B's ECO on it and the sign-off of both have not
   run. Rev B's views wait for that database.
-* Four mutants survive (CI by hand of commit 8647971): 9
-  (`u_fifo.main_phase_q` without its reset, new with the handshake mend),
-  24 (`u_sched.g_pick[12].choice[1]` inverted in a shared-ready pick),
-  and the control survivors 109 (`g_grant_copy[6].row_rd_q` without its
-  reset) and 113 (`col_room_idle_q` stuck at 1 in one valid combination,
-  argued equivalent at the ports; its proof ran out of time), listed in
-  `doc/verification.rst`. The bench's ten runs take 17.8 s in sign-off on
+* Three mutants survive (CI by hand of commit 0059d3e), each listed in
+  `doc/verification.rst`: 9 (`u_fifo.main_phase_q` without its reset, new
+  with the handshake mend, argued equivalent at the ports because the
+  reset synchronizer holds the reset over a `clk` edge, at which the phase
+  loads 0), and the control survivors 109 (`g_grant_copy[6].row_rd_q`
+  without its reset) and 113 (`col_room_idle_q` stuck at 1 in one valid
+  combination, argued equivalent at the ports; its proof ran out of
+  time). Mutant 24 is caught since commit 28f162c. The bench's ten runs take 17.8 s in sign-off on
   a busy host, the longest 2.7 s against the limit of 7 s a run; rev B has
   twelve runs, sign-off's maximum.
 * Release 1.0 is not tagged: no clean `make signoff` has run.
