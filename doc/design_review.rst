@@ -616,10 +616,10 @@ to R6-9) from runs layout-19g to layout-37.
        testbench's own trace, so a design that applied the bit late passed
        both.
      - medium
-     - The testbench bounds the change to the documented latency (written
-       into the FIFO at the ``chan_clk`` edge after acceptance, taken in
-       ``clk`` cycle w + 2 or w + 3, readys two cycles later), and the model
-       comparison derives the bit from the stream's configuration words.
+     - The testbench and the model comparison derive the bit from the
+       stream's configuration words and hold the readys to it from cycle
+       w + 4 exactly, w being the ``clk`` cycle of the word's write into the
+       FIFO (the simulated synchronizers resolve at once).
      - ``make eco-late-demo`` (the bit one cycle late must fail both)
    * - R7-6
      - Layout-40's and layout-41's first global route overflowed by 1,404

@@ -41,30 +41,27 @@ configuration word accepted at a ``chan_clk`` edge is written into the FIFO
 at the next ``chan_clk`` edge, and the held word that the channel side puts
 in after a flush is written at the edge at which ``det_ready`` rises. Call
 the ``clk`` cycle that contains the write edge w. The fill takes the word at
-the second or the third rising edge of ``clk`` after the write (edge w + 1
-or w + 2), and the readys follow the new depth from the second cycle after
-that. The new bit can therefore show in the readys of cycle w + 3 and must
-show from cycle w + 4. The RTL takes the word at the third edge, so a design
-one cycle slower falls outside the window.
+the third or the fourth rising edge of ``clk`` after the write (edge w + 2
+or w + 3), and the readys follow the new depth from the second cycle after
+that, so from cycle w + 4, or w + 5 when the synchronizer resolves late.
 
-The testbench works out the readys for both values of the bit in cycle
-w + 3, takes the new value there if only its readys match the ports, and
-holds the ports to the new value from cycle w + 4. A change that shows
-earlier or later fails the run. A word that enters the FIFO within three
-``chan_clk`` edges of an ``rst_n`` fall is flushed and changes nothing. While
-the fill may hold words back ahead of the configuration word (a complete set
-waits for its swap, or the readout of the bank set being filled has not
-finished), the window stays open until the swap of the set that follows the
-word in the stream.
+The simulator resolves every synchronizer at once, so the testbench and the
+model comparison hold the readys to the old bit up to cycle w + 3 and to the
+new bit from cycle w + 4, and a change in any other cycle fails the run. A
+word that enters the FIFO within three ``chan_clk`` edges of an ``rst_n``
+fall is flushed and changes nothing. While the fill may hold words back ahead
+of the configuration word (a complete set waits for its swap, or the readout
+of the bank set being filled has not finished), the testbench accepts the
+change from cycle w + 4 up to the swap of the set that follows the word in
+the stream.
 
 With ``+trace`` the bench prints the detector events that the comparison
 needs, with the time of their edge in ps: ``trace-config`` for each accepted
 configuration word, ``trace-ready`` for each rise of ``det_ready``,
 ``trace-rst-fall`` and ``trace-chan-reset``. ``scripts/model_xcheck.py``
-derives from them each change of the bit and its write cycle, runs the model
-with the change taken at either edge, drops a choice at its first mismatch,
-and fails when neither matches. It prints the cycles that the ports left for
-each change.
+derives from them each change of the bit and its write cycle, loads the
+model's flop so that the readys follow from cycle w + 4, and prints that
+cycle for each change.
 
 Runs
 ----

@@ -407,15 +407,15 @@ mean of three rounds. The bench limit of 7 s therefore has little margin.
 Reset and early-stall runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These figures are from the RTL of commit c05b18f. ``make bench`` passes all
+These figures are from the RTL of commit c05b18f, and those of rev B from
+its patch as run in ``runs/revb-window-1.rst``. ``make bench`` passes all
 ten runs and ``make eco-bench`` all twelve, ``make test-depth2`` and
 ``make eco-depth2`` pass their runs, and ``make model-xcheck`` and
 ``make eco-model-xcheck`` compare every run without a mismatch (178,974 and
-196,723 cycles). ``make eco-late-demo`` fails, as it must, in both checks::
+196,642 cycles). ``make eco-late-demo`` fails, as it must, in both checks::
 
   BENCH FAIL cycle 4803 row_rq_ready expected 1 seen 0 (Readys and Window rule)
   model-xcheck: first mismatch in cycle 4803, port row_rq_ready, model 1, trace 0
-  (with the early-stall change taken at either clk edge)
 
 The times are from sign-off's bench check (``signoff run signoff/sos.toml
 --only lock,design,bench``), on a host shared with other work.

@@ -139,18 +139,11 @@ diff -ruN '--exclude=build' orig/rtl/sos_top.sv edit/rtl/sos_top.sv
      .ro_done         (ro_done),
      .swap            (swap),
      .active_set      (active_set),
+Binary files orig/scripts/__pycache__/model_xcheck.cpython-311.pyc and edit/scripts/__pycache__/model_xcheck.cpython-311.pyc differ
 diff -ruN '--exclude=build' orig/scripts/model_xcheck.py edit/scripts/model_xcheck.py
 --- a/scripts/model_xcheck.py
 +++ b/scripts/model_xcheck.py
-@@ -2,6 +2,7 @@
- # Reference model against the bench trace
- 
- import argparse
-+import copy
- import json
- import os
- import re
-@@ -26,7 +27,8 @@
+@@ -26,7 +26,8 @@
             "hd_valid", "hd_data", "hd_last")
  RESET_LOW = ("row_rq_ready", "row_wb_ready", "col_rq_ready", "col_wb_ready", "hd_valid")
  RUNS = ("workload", "collide", "pause", "backpressure", "config", "rst_main", "rst_chan", "rst_twice_a", "rst_twice_b",
@@ -160,7 +153,7 @@ diff -ruN '--exclude=build' orig/scripts/model_xcheck.py edit/scripts/model_xche
  
  MISMATCH = 1
  CANNOT_COMPARE = 2
-@@ -81,6 +83,8 @@
+@@ -81,6 +82,8 @@
      starts = {}
      images = []
      decoded = {}
@@ -169,7 +162,7 @@ diff -ruN '--exclude=build' orig/scripts/model_xcheck.py edit/scripts/model_xche
      depth = None
      passed = False
      with open(path) as log:
-@@ -101,17 +105,22 @@
+@@ -101,17 +104,22 @@
              elif words[0] == "trace-set":
                  set_id, iterations, early_stall, tracks, cycle = (int(word) for word in words[1:6])
                  starts[set_id] = (iterations, early_stall, tracks, cycle)
@@ -195,7 +188,7 @@ diff -ruN '--exclude=build' orig/scripts/model_xcheck.py edit/scripts/model_xche
  
  
  def check_generator(starts, images):
-@@ -132,14 +141,70 @@
+@@ -132,14 +140,48 @@
      return sets
  
  
@@ -232,162 +225,65 @@ diff -ruN '--exclude=build' orig/scripts/model_xcheck.py edit/scripts/model_xche
 +    return kept
 +
 +
-+class Branch:
-+    """The model under one choice of the cycles in which the fill took the early-stall changes."""
-+
-+    def __init__(self, model):
-+        self.model = model
-+        self.swaps = []
-+        self.taken = {}
-+
-+    def mismatch(self, ports, cycle):
-+        expected = model_outputs(self.model)
-+        for port in OUTPUTS:
-+            if expected[port] != ports[port]:
-+                note = ""
-+                if self.swaps and self.swaps[-1][1].swap is None:
-+                    note = f" (the model holds the swap of set {self.swaps[-1][0]}: {self.swaps[-1][1].hold_reason})"
-+                return (f"first mismatch in cycle {cycle}, port {port}, model {show(port, expected[port])}, "
-+                        f"trace {show(port, ports[port])}{note}")
-+        return None
-+
-+
  # Cycle-by-cycle comparison
 -def compare(run, trace, sets, depth):
 +def compare(run, trace, sets, depth, changes):
      if not trace:
          raise CannotCompare("the log holds no trace lines; was the bench run with +trace?")
--    model = None
-+    branches = []
+     model = None
      compared = 0
      resets = 0
      swaps = []
 +    waiting = deque(changes)
-+    settle = None
-+    reported = set()
      progress = time.time()
  
      for number, ports in enumerate(trace):
-@@ -149,8 +214,9 @@
- 
-         # Hold the readys and hd_valid low in reset, and drop the sets that the reset flushes
-         if not ports["rst_n"]:
--            if model is not None:
--                model = None
-+            if branches:
-+                swaps += branches[0].swaps
-+                branches = []
-                 resets += 1
-                 dropped = [item[0] for item in sets if item[4] <= number]
-                 while sets and sets[0][4] <= number:
-@@ -163,24 +229,52 @@
-             continue
+@@ -164,7 +206,7 @@
  
          # Start a fresh model when rst_n is released. The state after a reset is the model's initial state.
--        if model is None:
+         if model is None:
 -            model = SosModel(win_depth=depth, revision="A")
-+        if not branches:
 +            model = SosModel(win_depth=depth, revision="B")
              model.cycle = cycle
-+            branches = [Branch(model)]
              reads = [0, 0]
              iterations = None
-             if number:
-                 say(f"{run}: rst_n released in cycle {cycle}, the model starts afresh")
+@@ -182,6 +224,18 @@
+                                f"trace {show(port, ports[port])}{note}")
+             compared += 1
  
--        # Compare every output in this cycle
--        expected = model_outputs(model)
--        for port in OUTPUTS:
--            if expected[port] != ports[port]:
--                note = ""
--                if swaps and swaps[-1][1].swap is None:
--                    note = f" (the model holds the swap of set {swaps[-1][0]}: {swaps[-1][1].hold_reason})"
--                raise Mismatch(f"first mismatch in cycle {cycle}, port {port}, model {show(port, expected[port])}, "
--                               f"trace {show(port, ports[port])}{note}")
--            compared += 1
-+        # Compare every output in this cycle, in each choice that still matches
-+        errors = [branch.mismatch(ports, cycle) for branch in branches]
-+        if all(errors):
-+            tried = " (with the early-stall change taken at either clk edge)" if settle is not None else ""
-+            raise Mismatch(errors[0] + tried)
-+        branches = [branch for branch, error in zip(branches, errors) if error is None]
-+        compared += len(OUTPUTS)
-+
-+        # Report the cycles that the ports left for each change once its window has passed
-+        if settle is not None and cycle > settle:
-+            for write, (value, source, _) in sorted(branches[0].taken.items()):
-+                if write not in reported:
-+                    reported.add(write)
-+                    choices = sorted({branch.taken[write][2] for branch in branches})
-+                    say(f"{run}: early stall {value} from the {source} written in cycle {write} matches the readys "
-+                        f"from cycle {' or '.join(str(choice) for choice in choices)}")
-+            branches = branches[:1]
-+            settle = None
-+
-+        # Take each change at the second or at the third clk edge after its write, the readys following two cycles later
++        # Load each change at the fourth clk edge after its write, so that the readys follow from cycle w + 4
 +        while waiting and waiting[0][0] + 2 < cycle:
 +            write, value, source = waiting.popleft()
 +            say(f"{run}: early stall {value} from the {source} written in cycle {write} falls in a reset")
 +        while waiting and waiting[0][0] + 2 == cycle:
 +            write, value, source = waiting.popleft()
-+            if all(branch.model.early_stall == value and not branch.model.early_stall_changes for branch in branches):
++            if model.early_stall == value and not model.early_stall_changes:
 +                continue
-+            forks = []
-+            for branch in branches:
-+                late = copy.deepcopy(branch)
-+                branch.model.set_early_stall(cycle, value)
-+                branch.taken[write] = (value, source, cycle + 1)
-+                late.model.set_early_stall(cycle + 1, value)
-+                late.taken[write] = (value, source, cycle + 2)
-+                forks += [branch, late]
-+            branches = forks
-+            settle = cycle + 2
- 
++            model.set_early_stall(cycle + 1, value)
++            say(f"{run}: early stall {value} from the {source} written in cycle {write}, "
++                f"expected in the readys from cycle {cycle + 2}")
++
          # Reads of the active set, counted from the trace
          reads[0] += ports["row_rq_valid"] & ports["row_rq_ready"]
-@@ -197,22 +291,32 @@
+         reads[1] += ports["col_rq_valid"] & ports["col_rq_ready"]
+@@ -197,11 +251,13 @@
          if finished and following and following["rst_n"] and (following["row_rq_ready"] or following["col_rq_ready"]):
              if not sets:
                  raise Mismatch(f"a read ready rises in cycle {cycle + 1}, but no further set is complete in the trace")
 -            set_id, iterations, early_stall, values, _ = sets.popleft()
 -            data_set = model.add_fill(cycle, values, iterations, early_stall, name=f"set {set_id}")
--            swaps.append((set_id, data_set))
 +            # The set runs with the flop as the fill last loaded it, not with its own word's bit
 +            set_id, iterations, _, values, _ = sets.popleft()
-+            for branch in branches:
-+                data_set = branch.model.add_fill(cycle, values, iterations, branch.model.early_stall, name=f"set {set_id}")
-+                branch.swaps.append((set_id, data_set))
++            data_set = model.add_fill(cycle, values, iterations, model.early_stall, name=f"set {set_id}")
+             swaps.append((set_id, data_set))
              reads = [0, 0]
 -            say(f"{run}: set {set_id} swapped in cycle {cycle}, given to the model as its fill")
 +            say(f"{run}: set {set_id} swapped in cycle {cycle}, given to the model as its fill, "
-+                f"early stall {branches[0].model.early_stall}")
++                f"early stall {model.early_stall}")
  
--        try:
--            model.step(ports["row_rq_valid"], ports["row_wb_valid"], ports["row_wb_data"],
--                       ports["col_rq_valid"], ports["col_wb_valid"], ports["col_wb_data"], ports["hd_ready"])
--        except ModelError as error:
--            raise Mismatch(f"the model rejects the traced inputs in cycle {cycle}: {error}")
-+        rejected = []
-+        for branch in branches:
-+            try:
-+                branch.model.step(ports["row_rq_valid"], ports["row_wb_valid"], ports["row_wb_data"],
-+                                  ports["col_rq_valid"], ports["col_wb_valid"], ports["col_wb_data"], ports["hd_ready"])
-+            except ModelError as error:
-+                rejected.append(branch)
-+                if len(rejected) == len(branches):
-+                    raise Mismatch(f"the model rejects the traced inputs in cycle {cycle}: {error}")
-+        branches = [branch for branch in branches if branch not in rejected]
- 
-         if time.time() - progress > 5:
-             say(f"{run}: cycle {cycle}, {number + 1} of {len(trace)} cycles compared")
-             progress = time.time()
- 
-+    if branches:
-+        swaps += branches[0].swaps
-     return len(trace), compared, swaps, resets
- 
- 
-@@ -258,16 +362,17 @@
+         try:
+             model.step(ports["row_rq_valid"], ports["row_wb_valid"], ports["row_wb_data"],
+@@ -258,16 +314,17 @@
      if not os.path.exists(log):
          raise CannotCompare(f"no log {log}")
  
@@ -424,10 +320,10 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
    bit ready_if_read[2];
    bit ready_if_idle[2];
  
-+  // Early-stall bit in force, and the changes that the fill has still to take. The fill takes a word at the
-+  // second or third clk edge after the chan_clk edge that writes it into the FIFO, so a change written in cycle w
-+  // may show in the readys of cycle w + 3 and must show from cycle w + 4. While the fill may hold words ahead of
-+  // it, only the swap of the set after it in the stream bounds a change.
++  // Early-stall bit in force, and the changes that the fill has still to take. The simulated synchronizers
++  // resolve at once, so the fill takes a word written in cycle w at the fourth clk edge after the write, and the
++  // change shows in the readys from cycle w + 4 exactly. While the fill may hold words ahead of it, the change
++  // shows from cycle w + 4 at the earliest, and the swap of the set after it in the stream bounds it.
 +  bit early_now;
 +  bit early_pending[$];
 +  int early_from[$];
@@ -441,7 +337,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
    // Events seen by the scoreboard
    int count_joint_first;
    int count_joint_mid;
-@@ -287,6 +302,10 @@
+@@ -290,6 +305,10 @@
    int setup_column_reads;
    int setup_row_reads;
    int setup_timeout;
@@ -452,7 +348,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
  
    // Channel side state (chan_clk domain)
    int chan_cycle;
-@@ -388,6 +407,9 @@
+@@ -391,6 +410,9 @@
  
    // Scoreboard: reset
    function automatic void clear_main_state();
@@ -462,7 +358,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      active_valid = 1'b0;
      active = null;
      decode_ended = 1'b0;
-@@ -461,6 +483,10 @@
+@@ -464,6 +486,10 @@
      int bank = target_bank();
      Readout previous = bank_readout[bank];
  
@@ -473,7 +369,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      // Check the swap against what the fill could have done
      if (at < set.last_beat_cycle + 2)
        mismatch("row_rq_ready", "0", "1", $sformatf("Swap: set %0d swapped in cycle %0d, before its last beat (cycle %0d) could reach the fill",
-@@ -499,8 +525,65 @@
+@@ -502,8 +528,65 @@
               at, set.id, set.iterations, set.tracks, at - set.last_beat_cycle, latest);
    endfunction
  
@@ -487,15 +383,15 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
 +    if (value == last)
 +      return;
 +    early_pending.push_back(value);
-+    early_from.push_back(write_cycle + 3);
++    early_from.push_back(write_cycle + 4);
 +    early_last_old.push_back(exact ? write_cycle + 3 : -1);
 +    early_bound.push_back(bound);
 +    if (exact)
-+      $display("cycle %0d: early stall %0d written into the FIFO in cycle %0d, expected in the readys of cycle %0d or %0d",
-+               cycle, value, write_cycle, write_cycle + 3, write_cycle + 4);
++      $display("cycle %0d: early stall %0d written into the FIFO in cycle %0d, expected in the readys from cycle %0d",
++               cycle, value, write_cycle, write_cycle + 4);
 +    else
 +      $display("cycle %0d: early stall %0d written into the FIFO in cycle %0d, expected in the readys from cycle %0d behind words that the fill may hold",
-+               cycle, value, write_cycle, write_cycle + 3);
++               cycle, value, write_cycle, write_cycle + 4);
 +  endfunction
 +
 +  function automatic void take_early(int at);
@@ -539,7 +435,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      int position[2];
      bit more[2];
      bit base[2];
-@@ -512,7 +595,8 @@
+@@ -515,7 +598,8 @@
      int first = column_goes_first ? COLUMN_SIDE : ROW_SIDE;
      int second = 1 - first;
  
@@ -549,7 +445,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      read_turns_ready = '{1'b0, 1'b0};
      for (int side = 0; side < 2; side++) begin
        exp_rq_ready[side] = 1'b0;
-@@ -554,7 +638,7 @@
+@@ -557,7 +641,7 @@
      for (int side = 0; side < 2; side++) begin
        fits_alone[side] = 1'b1;
        for (int bank = 0; bank < 8; bank++)
@@ -558,7 +454,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
            fits_alone[side] = 1'b0;
      end
      fits[first] = fits_alone[first];
-@@ -564,25 +648,25 @@
+@@ -567,25 +651,25 @@
      for (int bank = 0; bank < 8; bank++) begin
        int reserve = exp_rq_ready[first] ? need[first][bank] + joint[bank] : 0;
        bit can_take = need[second][bank] != 0 || (joint[bank] != 0 && exp_rq_ready[first]);
@@ -589,7 +485,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
            column_behind = 1'b0;
        end
        if (row_alone != exp_rq_ready[0] || column_behind != exp_rq_ready[1])
-@@ -590,6 +674,8 @@
+@@ -593,6 +677,8 @@
      end
  
      // Count why reads are held back
@@ -598,7 +494,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      for (int side = 0; side < 2; side++) begin
        if (base[side] && blocked[side])
          count_blocked++;
-@@ -919,7 +1005,7 @@
+@@ -922,7 +1008,7 @@
      end
  
      for (int side = 0; side < 2; side++) begin
@@ -607,7 +503,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
  
        if (accept_writeback[side])
          void'(decoder_queue[side].pop_front());
-@@ -994,6 +1080,9 @@
+@@ -997,6 +1083,9 @@
          drive_rq_valid[side] = 1'b0;
          drive_wb_valid[side] = 1'b0;
        end
@@ -617,11 +513,11 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      end
    endfunction
  
-@@ -1038,6 +1127,14 @@
+@@ -1041,6 +1130,14 @@
      if (!main_reset && swap_possible() && cycle > latest_swap() + 1)
        bench_error($sformatf("no swap of set %0d by cycle %0d (Data-set sequence: Swap and Fill)", ready_sets[0].id, latest_swap()));
  
-+    // Take a waiting early-stall change once only its readys match the ports
++    // Take a held-back early-stall change once only its readys match the ports
 +    if (judging && !main_reset && early_alt_valid)
 +      if ((row_rq_ready !== exp_rq_ready[0] || col_rq_ready !== exp_rq_ready[1])
 +          && row_rq_ready === early_alt_ready[0] && col_rq_ready === early_alt_ready[1]) begin
@@ -632,7 +528,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      if (judging)
        compare_outputs();
  
-@@ -1090,6 +1187,9 @@
+@@ -1094,6 +1191,9 @@
            last_read_ahead[side] = 1'b1;
        end
  
@@ -642,7 +538,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      // Writes take effect before the reads of the same cycle
      issue_writebacks(issue);
      accept_reads(accept_read, issue);
-@@ -1198,7 +1298,15 @@
+@@ -1212,7 +1312,15 @@
          held_iterations = iterations;
          held_tracks = 4 << code;
          held_early = cur_det_data[6];
@@ -658,7 +554,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
        $display("chan cycle %0d: configuration word %016h accepted, held %0d iterations and %0d tracks", chan_cycle, cur_det_data,
                 held_iterations, held_tracks);
        return;
-@@ -1289,6 +1397,7 @@
+@@ -1303,6 +1411,7 @@
    function automatic void chan_cycle_step(realtime edge_time);
      bit accepted = cur_det_valid && det_ready;
      int edge_cycle = int'($floor(edge_time / clk_period)) + 1;
@@ -666,7 +562,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
  
      // Count edges after the reset events
      if (edge_time > main_fall_time)
-@@ -1310,6 +1419,14 @@
+@@ -1324,6 +1433,14 @@
        det_ready_rise_cycle = int'($floor((edge_time - CHAN_LOW - CHAN_HIGH) / clk_period)) + 1;
        words_since_rise = 0;
        chan_reset_seen = 1'b0;
@@ -681,7 +577,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      end
      if (!det_ready && det_ready_before && !chan_reset_seen && edges_since_main_fall > 4 && words_since_rise + 1 < FIFO_WORDS)
        bench_error($sformatf("det_ready fell in chan cycle %0d with at most %0d words in the FIFO and no reset since it rose (Detector stream: det_ready)",
-@@ -1353,6 +1470,9 @@
+@@ -1367,6 +1484,9 @@
        held_iterations = 4;
        held_tracks = 16;
        held_early = 1'b0;
@@ -691,7 +587,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
        edges_since_chan_release = 0;
        if (op_index < stream_plan.size() && stream_plan[op_index].kind == OP_SET && (op_beat > 0 || op_inserted))
          next_op();
-@@ -1362,6 +1482,8 @@
+@@ -1376,6 +1496,8 @@
  
    // Bookkeeping of rst_n edges, which the drive loop applies just after a clk edge
    function automatic void note_rst_fall(string how);
@@ -700,7 +596,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      main_fall_time = $realtime;
      main_rise_time = -1;
      main_flush_open = 1'b1;
-@@ -1637,6 +1759,88 @@
+@@ -1651,6 +1773,88 @@
      $display("FIGURE set_cycles %0d", largest);
    endtask
  
@@ -789,7 +685,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
    task automatic run_collide();
      watch_lone_reads = 1'b1;
      add_config(config_word(2, 2));
-@@ -2003,7 +2207,7 @@
+@@ -2020,7 +2224,7 @@
      add_config(config_word(0, 2));
      add_config(config_word(1, 3));
      add_set();
@@ -798,7 +694,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      add_config(config_word(3, 0));
      add_config(config_word(1, 2, 1'b1, {57{1'b1}}));
      add_set();
-@@ -2027,6 +2231,7 @@
+@@ -2044,6 +2248,7 @@
        test_name = "workload";
      if (!$value$plusargs("col_latency=%d", column_latency))
        column_latency = 8;
@@ -806,7 +702,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      cycle_limit = test_name inside {"rst_twice_a", "rst_twice_b", "rst_chan_main"} ? 80000 : 40000;
      cycle = 0;
      main_reset = 1'b1;
-@@ -2091,6 +2296,11 @@
+@@ -2111,6 +2316,11 @@
      vary_last_reads = test_name != "workload";
      handover_pauses = 0;
      handover_setup = SETUP_OFF;
@@ -818,7 +714,7 @@ diff -ruN '--exclude=build' orig/tb/sos_tb.sv edit/tb/sos_tb.sv
      failed = 1'b0;
      mismatches = 0;
      next_set_id = 0;
-@@ -2153,6 +2363,8 @@
+@@ -2173,6 +2383,8 @@
        "rst_twice_a": run_rst_twice(-12, -5);
        "rst_twice_b": run_rst_twice(-4, 1);
        "rst_chan_main": run_rst_chan_main();
