@@ -109,3 +109,4 @@ layout-42,2026-12-26,RTL c05b18f (mends) + flow 0059d3e,placement + tree + globa
 layout-42s,2026-12-26,layout-42 first-pass route + clock-gate join and net rename of b5511cf,partial sign-off (no drc/lvs/routing/gatesim),-1.681,-332,-0.246 (fast),0,269045 router violations (first pass),2042922,signoff --only: 15 passed; clocks/electrical/slack/antenna open; route ECO trial (a452a98) -1.229 / TNS -13.3 / hold -0.008 before routing its changes
 layout-43,2026-12-26,RTL c05b18f + flow a452a98 (from layout-42 floorplan),placement + tree + global route stage + detailed route pass 0 (saved),-0.047,-0.1,0.050 (flow),0,273393 after pass 0 (saved),2068258,capacitance x1.12 slow / x0.88 fast in every stage; placed -0.170 (TNS -0.3); tree -0.902 / hold -0.255; first route -1.154 (TNS -17.7) 15.45 m; no router stop; 349 hold delay cells; 6 clock-gate copies without a clock (tree builder)
 layout-42r,2026-12-26,layout-42 route continued through make (flow f3ef07b),detailed route passes 1 to 20 (saved before pass 21),not read,not read,not read,0,284 after pass 20 (saved),,restart pass over every net 269045 -> 1139 in 2 h 1 min on 10 threads; 670 after pass 4; 330 after pass 15; 580 after the every-net pass 16; 284 after pass 20
+revb-window-1,2026-12-26,c05b18f + rev B patch of dcc3987,bench and model comparison,,,,,,,early-stall change held to cycle w + 4; late and one-flop-synchronizer designs fail both checks

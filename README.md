@@ -207,8 +207,10 @@ Closed:
   on layout-42's placement), `make ci` applies the patch and runs
   `signoff run signoff/sos_eco.toml --only lock,design,bench`,
   `make signoff` builds and checks both revisions, and rev B's testbench
-  and model comparison hold the early-stall bit to its documented latency
-  (`make eco-late-demo` fails a bit applied one cycle late).
+  and model comparison hold the readys to a new early-stall bit from
+  cycle w + 4 exactly, w being the cycle of the word's write into the FIFO
+  (`make eco-late-demo` fails a bit applied one cycle late,
+  `runs/revb-window-1.rst`).
 * The hub's Metal2/Metal3 reserve ends 250 um below the north-west
   macros (R7-6, `runs/layout-41.rst`): layout-40's tree, which overflowed
   by 1,404 at the hub's north-west corner, then routes with no overflow.
