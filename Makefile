@@ -68,12 +68,14 @@ $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb flow/detail_route_steps.tcl
 ROUTE_ECO_ITERATIONS ?= 24
 route-eco: $(RESULTS)/route_eco.done
 
-$(RESULTS)/route_eco.done: $(RESULTS)/5_2_route_drt.odb flow/route_eco.tcl flow/route_eco_drt.tcl flow/route_repair.tcl \
-  flow/layer_rc.tcl flow/cut_resistance.tcl flow/clock_gate_join.tcl
+$(RESULTS)/route_eco.done: $(RESULTS)/5_2_route_drt.odb flow/route_eco.tcl flow/route_eco_rcx.tcl flow/route_eco_nets.tcl \
+  flow/route_eco_drt.tcl flow/route_repair.tcl flow/layer_rc.tcl flow/cut_resistance.tcl flow/clock_gate_join.tcl
 	mkdir -p $(LOGS) $(REPORTS)
+	ECO_START=$(RESULTS)/5_2_route_drt.odb RCX_RULES=$(RCX_RULES) TECH_LEF=$(TECH_LEF) ECO_SPEF=$(RESULTS)/5_2_route_eco \
+	  $(OPENROAD) flow/route_eco_rcx.tcl > $(LOGS)/5_2_route_eco_rcx.log 2>&1 || { tail -n 20 $(LOGS)/5_2_route_eco_rcx.log; exit 1; }
+	grep '^Route ECO:' $(LOGS)/5_2_route_eco_rcx.log
 	ECO_START=$(RESULTS)/5_2_route_drt.odb ECO_OUT=$(RESULTS)/5_2_route_eco_grt.odb SLOW_LIBS="$(CELL_LIBS) $(SRAM_LIBS)" \
-	  FAST_LIBS="$(FAST_LIBS)" FLOW_SDC=constraints/sos_flow.sdc FLOW_HOME=$(FLOW_HOME) \
-	  RCX_RULES=$(RCX_RULES) TECH_LEF=$(TECH_LEF) ECO_SPEF=$(RESULTS)/5_2_route_eco \
+	  FAST_LIBS="$(FAST_LIBS)" FLOW_SDC=constraints/sos_flow.sdc FLOW_HOME=$(FLOW_HOME) ECO_SPEF=$(RESULTS)/5_2_route_eco \
 	  $(OPENROAD) flow/route_eco.tcl > $(LOGS)/5_2_route_eco.log 2>&1 || { tail -n 20 $(LOGS)/5_2_route_eco.log; exit 1; }
 	grep '^Route ECO:' $(LOGS)/5_2_route_eco.log
 	ECO_START=$(RESULTS)/5_2_route_eco_grt.odb ECO_OUT=$(RESULTS)/5_2_route.odb ECO_REPORTS=$(REPORTS) \

@@ -13,28 +13,9 @@ set block [ord::get_db_block]
 
 source flow/layer_rc.tcl
 
-# Join the open clock pins of the tree builder's clock-gate copies
-# A database made before the tree stage joined them has them open; the
-# joined nets lose their detailed wires below.
-source flow/clock_gate_join.tcl
-set joined_nets [join_clock_gate_copies $block]
-
-# Rename nets that share their name with a cell
-# The fanout trees and clock splits of layout-42 named each buffer's output
-# net as the buffer, and Yosys cannot read such a netlist. Renaming leaves
-# the wires as they are.
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] eq "NULL"} continue
-  set new_name ${name}_out
-  while {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} {
-    append new_name _
-  }
-  $net rename $new_name
-  incr renamed
-}
-puts "Route ECO: $renamed nets renamed apart from their cells"
+# Join the clock-gate copies' clock pins and rename the nets as the
+# extraction session did, so that the parasitics match
+source flow/route_eco_nets.tcl
 
 # Open the global routes under the detailed ones
 # The nets that the repair changes lose their detailed wires below and get
@@ -57,23 +38,14 @@ global_route -start_incremental -allow_congestion
 # Time the detailed routes as extracted
 # Global routes of a routed database read layout-42's hold at -0.713 ns
 # fast where its extracted wires read -0.287 ns, since clock nets of 4 mm
-# came out longer. The repair therefore sees the extracted wires, and the
-# resizer is given no wire estimate, so that it neither replaces them nor
-# builds trees from global routes (RSZ-0074 on layout-42's first pass).
-# Only sizing and delay cells at endpoint pins are used. The slow corner
-# takes the extracted capacitance times 1.12 and the fast corner times
-# 0.88, as the sign-off corners of maximum and minimum RC do: on layout-42's
-# first pass sign-off read -1.681 ns setup where the nominal extraction
-# read -0.807 ns. The constraints are read after the parasitics, so that
-# the port budgets count from the mean clock arrival of these wires, as
-# sign-off does.
-source flow/cut_resistance.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
-write_spef $::env(ECO_SPEF)_slow.spef
-adjust_rc -res_factor 1.0 -cc_factor 0.88 -gndc_factor 0.88
-write_spef $::env(ECO_SPEF)_fast.spef
+# came out longer. The repair therefore sees the extracted wires of both
+# corners (flow/route_eco_rcx.tcl), and the resizer is given no wire
+# estimate, so that it neither replaces them nor builds trees from global
+# routes (RSZ-0074 on layout-42's first pass). Only sizing and delay cells
+# at endpoint pins are used. On layout-42's first pass sign-off read
+# -1.681 ns setup where the nominal extraction read -0.807 ns. The
+# constraints are read after the parasitics, so that the port budgets count
+# from the mean clock arrival of these wires, as sign-off does.
 read_spef -corner slow $::env(ECO_SPEF)_slow.spef
 read_spef -corner fast $::env(ECO_SPEF)_fast.spef
 set ::clock_tree_built 1
@@ -127,11 +99,15 @@ report_slack "after hold repair:"
 legalize_repair $block $masters
 
 # Remove the detailed wires of every net that changed
+# The incremental global route removes the wires of the nets that the
+# resizer touches as it goes, so most changed nets have none left here.
 set after [net_signatures $block]
+set changed 0
 set removed 0
 set added 0
 dict for {name pins} $after {
   if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  incr changed
   set net [$block findNet $name]
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -149,7 +125,14 @@ foreach net $joined_nets {
     incr removed
   }
 }
-puts "Route ECO: $added new nets, detailed wires removed from $removed changed nets"
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
+    incr unwired
+  }
+}
+puts "Route ECO: $changed changed nets, $added of them new, $removed wires removed here, $unwired nets without a detailed wire"
+
 # This version's incremental route can stop with GRT-0183 (heap underflow
 # in the 3D maze route) on a database read from disk, as it did twice on
 # layout-19's, so every net is then routed globally again.
