@@ -60,3 +60,25 @@ as its deadline asked. Nothing after it has run.
 
   Route steps: pass 0, 273393 violations, 6375 s
   Route steps: stopped before pass 1, saved in build/flow/results/ihp-sg13g2/sos/base/5_2_route_steps.odb
+
+Continued route
+---------------
+
+The route went on from its first-pass save through make on 12 threads
+(flow of commit 28f4025), beside the rev B checks and CI. The restart pass
+over every net, which counts as pass 1, took it from 273,393 to 1,173
+violations in 2 h 3 min (17 h 32 min of CPU):
+
+::
+
+  Viol/Layer      Metal1 Metal2 Metal3 Metal4 Metal5
+  Metal Spacing       43    603    109     35     42
+  Recheck              0      2      0      4      0
+  Short                0    217     55     23     40
+
+The run was then stopped by hand during pass 2, before its deadline, to
+give the machine to the post-route trial of ``runs/layout-42e.rst``: a
+later save would have been worth no more than the first-pass save, since a
+continued route repeats the every-net pass. The first-pass save
+(``5_2_route_steps.odb``, next pass 1) is kept. Passes 2 to 24, the antenna
+rounds and everything after them have not run on layout-43.

@@ -110,3 +110,5 @@ layout-42s,2026-12-26,layout-42 first-pass route + clock-gate join and net renam
 layout-43,2026-12-26,RTL c05b18f + flow a452a98 (from layout-42 floorplan),placement + tree + global route stage + detailed route pass 0 (saved),-0.047,-0.1,0.050 (flow),0,273393 after pass 0 (saved),2068258,capacitance x1.12 slow / x0.88 fast in every stage; placed -0.170 (TNS -0.3); tree -0.902 / hold -0.255; first route -1.154 (TNS -17.7) 15.45 m; no router stop; 349 hold delay cells; 6 clock-gate copies without a clock (tree builder)
 layout-42r,2026-12-26,layout-42 route continued through make (flow f3ef07b),detailed route passes 1 to 20 (saved before pass 21),not read,not read,not read,0,284 after pass 20 (saved),,restart pass over every net 269045 -> 1139 in 2 h 1 min on 10 threads; 670 after pass 4; 330 after pass 15; 580 after the every-net pass 16; 284 after pass 20
 revb-window-1,2026-12-26,c05b18f + rev B patch of dcc3987,bench and model comparison,,,,,,,early-stall change held to cycle w + 4; late and one-flop-synchronizer designs fail both checks
+layout-43r,2026-12-26,layout-43 route continued through make (flow 28f4025),detailed route pass 1 (restart over every net); stopped by hand in pass 2,not read,not read,not read,0,1173 after pass 1,,273393 -> 1173 in 2 h 3 min on 12 threads; the first-pass save is kept
+layout-42e,2026-12-26,layout-42 route after pass 20 (flow 28f4025 and 77f9bd9),route ECO tried; fill + final + GDS without it; whole sign-off,-1.607,-322.5,-0.007 (fast),0,284 (router) / 21991+ (read back),2042922,route ECO sizing -0.352 / hold +0.052 (not routed: its detailed route rose to 119620 violations); read back 1157 open nets (clock nets); LVS 1113 opens 1750 shorts; clocks pass

@@ -8,25 +8,30 @@ they collide, fills the other set from the detector stream through an
 asynchronous FIFO, and sends the hard decisions of each finished set. It is
 built for IHP SG13G2 at 137 MHz (7.30 ns) in an L-shaped outline.
 
-![First-pass route, run layout-42s](runs/layout-42s-route.png)
+![Route after pass 20, run layout-42e](runs/layout-42e-route.png)
 
-Layout-42 (RTL of commit c05b18f, flow of commit 0059d3e) after the
-detailed router's first pass, with fill cells (run layout-42s): the L with
-its notch at the north-east, four tiles of two SRAMs in each arm with each
-tile's logic in the channel between its macros, row pins on the west edge,
-column pins on the south edge, hard decisions on the east edge and the
-detector pins at the notch corner. The supply grid covers most of the
-view. The route is not finished: 269,045 router violations remain.
+Layout-42 (RTL of commit c05b18f) after detailed-route pass 20, with fill
+cells (run layout-42e, picture from `make report REPORT_STAGE=6_final` at
+commit 77f9bd9): the L with its notch at the north-east, four tiles of two
+SRAMs in each arm with each tile's logic in the channel between its
+macros, row pins on the west edge, column pins on the south edge, hard
+decisions on the east edge and the detector pins at the notch corner. The
+supply grid covers most of the view. The route is not finished: the router
+counted 284 violations, and the saved route reads back with 1,157 open
+nets.
 
 ## Targets and results
 
 Nothing below is signed off. No detailed route of the current RTL has run
-to its end. The sign-off figures of the current RTL are from a partial
-`signoff run` (no DRC, LVS, routing or simulation checks) on layout-42's
-first detailed-route pass at commit b5511cf (run layout-42s,
-`runs/layout-42s.rst`, `runs/layout-42s-signoff.txt`); the last whole
-sign-off run is layout-6's, on the RTL before its pipelining
-(`runs/layout-6-signoff.txt`, `runs/signoff.csv`).
+to its end. The latest whole `signoff run` of the current RTL is on
+layout-42's saved route after detailed-route pass 20, without the route
+ECO, with the configuration of commit 28f4025 (run layout-42e,
+`runs/layout-42e.rst`, `runs/layout-42e-signoff.txt`). That route reads
+back from disk with 1,157 open nets where its router had counted 284
+violations, so its DRC, LVS and routing figures are those of the damaged
+copy. Earlier figures come from a partial run on layout-42's first pass
+(layout-42s) and from layout-6's whole run on the RTL before its
+pipelining (`runs/layout-6-signoff.txt`, `runs/signoff.csv`).
 
 The current flow places the hub at a density of 0.52 and keeps half of
 Metal2 and Metal3 back over the hub for the global route, which cut the
@@ -51,10 +56,10 @@ the run saved its route; no later pass of the current RTL has run.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Main clock, slow corner (1.08 V, 125 C) | 7.30 ns, setup slack >= 0 | routed: WNS -6.363 ns (sign-off, 5,572 endpoints; -0.662 ns at typ). Current flow (flow estimates, open): layout-28 -0.270 ns placed (TNS -1.2 ns); layout-28b -0.257 ns after the tree's repair; layout-29c -0.183 ns (TNS -2.9 ns) at the global route stage's end, -0.297 ns read back (the clock rule set after the repairs, R6-6); layout-33 -0.167 ns (TNS -0.2 ns) at the stage's end and read back; layout-31 (density 0.52) -0.545 ns; at density 0.52 with the reworked RTL, layout-39 -0.777 ns placed (TNS -2.7 ns), -0.831 ns after the tree, -1.123 ns (TNS -3.5 ns) at the global route stage's end, and layout-37 -0.190 ns after the stage's setup repair but -0.967 ns at its end; layout-40 -0.164 ns placed (TNS -0.4 ns), -0.414 ns after the tree, first global route with 1,404 overflow (stopped); mended RTL: layout-42 +0.080 ns placed, -0.451 ns after the tree, -0.387 ns (TNS -2.0 ns) at the global route stage's end; sign-off on its first detailed-route pass -1.681 ns (797 endpoints, TNS -332 ns), -1.229 ns after the route ECO's sizing (trial, its changes not routed); layout-43, with the capacitance at sign-off's slow corner in every stage: -0.170 ns placed, -0.902 ns after the tree, -0.047 ns (TNS -0.1 ns) at the global route stage's end | layout-6; layout-28, layout-28b (commit 1284095), layout-29c (commit 18bf943), layout-33 (commit b1df5f2), layout-31; layout-37, layout-39 (`runs/layout-34.rst`); layout-42 (commit 0059d3e), layout-42s (commits b5511cf, a452a98), layout-43 (commit a452a98) |
+| Main clock, slow corner (1.08 V, 125 C) | 7.30 ns, setup slack >= 0 | routed: WNS -6.363 ns (sign-off, 5,572 endpoints; -0.662 ns at typ). Current flow (flow estimates, open): layout-28 -0.270 ns placed (TNS -1.2 ns); layout-28b -0.257 ns after the tree's repair; layout-29c -0.183 ns (TNS -2.9 ns) at the global route stage's end, -0.297 ns read back (the clock rule set after the repairs, R6-6); layout-33 -0.167 ns (TNS -0.2 ns) at the stage's end and read back; layout-31 (density 0.52) -0.545 ns; at density 0.52 with the reworked RTL, layout-39 -0.777 ns placed (TNS -2.7 ns), -0.831 ns after the tree, -1.123 ns (TNS -3.5 ns) at the global route stage's end, and layout-37 -0.190 ns after the stage's setup repair but -0.967 ns at its end; layout-40 -0.164 ns placed (TNS -0.4 ns), -0.414 ns after the tree, first global route with 1,404 overflow (stopped); mended RTL: layout-42 +0.080 ns placed, -0.451 ns after the tree, -0.387 ns (TNS -2.0 ns) at the global route stage's end; sign-off on its first detailed-route pass -1.681 ns (797 endpoints, TNS -332 ns), -1.229 ns after the route ECO's sizing (trial, its changes not routed); sign-off after pass 20 -1.607 ns (761 endpoints, TNS -322.5 ns), -0.352 ns (TNS -1.8 ns) after the route ECO's sizing (not routed); layout-43, with the capacitance at sign-off's slow corner in every stage: -0.170 ns placed, -0.902 ns after the tree, -0.047 ns (TNS -0.1 ns) at the global route stage's end | layout-6; layout-28, layout-28b (commit 1284095), layout-29c (commit 18bf943), layout-33 (commit b1df5f2), layout-31; layout-37, layout-39 (`runs/layout-34.rst`); layout-42 (commit 0059d3e), layout-42s (commits b5511cf, a452a98), layout-43 (commit a452a98), layout-42e (commits 28f4025, 77f9bd9) |
 | Channel clock | 15.625 ns | worst slack +7.97 ns after placement | place-2 |
-| Hold at slow and fast | >= 0 | -0.056 ns slow (3 SRAM inputs), -0.030 ns fast (1 endpoint), routed and extracted (open). Current flow: +0.034 ns after layout-28b's tree repair; +0.079 ns fast, +0.144 ns slow at the end of layout-33's global route stage and read back (margin 0.10 ns not kept; open); layout-37 +0.065 ns after 814 delay cells at the south arm's top SRAM inputs, layout-39 +0.069 ns; layout-42 +0.030 ns after the tree, +0.023 ns at the global route stage's end after 494 delay cells; sign-off on its first detailed-route pass -0.246 ns fast (338 endpoints), -0.008 ns after the route ECO's 630 delay cells (trial) | layout-6; layout-28b, layout-33; layout-37, layout-39; layout-42, layout-42s |
-| Clock tree | fanout <= 8, one clk leaf of <= 7 sinks for rev B | every leaf <= 7 sinks; sign-off on layout-42's first pass: port skew 0.79 ns at slow on 262 port registers (limit 0.5 ns), clock slew 677 ps at typ on 15 pins (open). Current flow (`make clock-report`, placement parasitics, slow): clk registers 2.382 ns mean, 1.142 ns spread; SRAMs 1.988 ns mean, clocked 0.5 ns ahead by plan; clock nets over 8 sinks split after the tree | layout-11, layout-42s |
+| Hold at slow and fast | >= 0 | -0.056 ns slow (3 SRAM inputs), -0.030 ns fast (1 endpoint), routed and extracted (open). Current flow: +0.034 ns after layout-28b's tree repair; +0.079 ns fast, +0.144 ns slow at the end of layout-33's global route stage and read back (margin 0.10 ns not kept; open); layout-37 +0.065 ns after 814 delay cells at the south arm's top SRAM inputs, layout-39 +0.069 ns; layout-42 +0.030 ns after the tree, +0.023 ns at the global route stage's end after 494 delay cells; sign-off on its first detailed-route pass -0.246 ns fast (338 endpoints), -0.008 ns after the route ECO's 630 delay cells (trial); after pass 20 -0.007 ns fast (2 endpoints), +0.052 ns after 76 delay cells (not routed) | layout-6; layout-28b, layout-33; layout-37, layout-39; layout-42, layout-42s, layout-42e |
+| Clock tree | fanout <= 8, one clk leaf of <= 7 sinks for rev B | every leaf <= 7 sinks; sign-off's clock checks pass on layout-42's route after pass 20 (layout-42e); the port skew (0.79 ns) and clock slew (677 ps) of its first-pass snapshot came from a joined clock net without wires (layout-42s). Current flow (`make clock-report`, placement parasitics, slow): clk registers 2.382 ns mean, 1.142 ns spread; SRAMs 1.988 ns mean, clocked 0.5 ns ahead by plan; clock nets over 8 sinks split after the tree | layout-11, layout-42s, layout-42e |
 | Throughput, 4 iterations | `set_cycles` <= 2,191, both decoders requesting in every cycle and writing back each codeword 8 cycles (row and column) after its last read data | 2,053 (rev A), 2,123 (rev B, early stall set, 24-cycle column latency); in rev B a row latency of 0 or 12 cycles gives 2,449 and 2,296 (other decoder timing can take longer), RTL benches of commit b5a8c22 (rev B 2,118 on layout-6's RTL) | bench workload, early_stall |
 | Read latency | at most 6 cycles | 6 cycles, asserted on every read (5 before the pipelining) | bench, all runs |
 | Window depth | 2 to 6 | 5 (rev A 2,053, rev B 2,123 cycles in the model at latency 6) | `runs/depth_study.rst` |
@@ -64,13 +69,13 @@ the run saved its route; no later pass of the current RTL has run.
 | Outline | L, box 1.2:1, north-east quarter notched; die area <= 9.24e6 um2 | 3327.36 x 2774.52 um (1.199:1, 9.232e6 um2), fixed; utilization over the L 51.8% after layout-42's global route stage (target 48%, the floorplan check's band 40% to 50%; open) | all runs since ddcdbd9; layout-42s |
 | Scan chains | <= 700 flops, one domain a chain; for rev B a clk chain <= 699 with a flop within 100 um of the scheduler's flag flops | 18 clk chains of 699 and 700, 2 chan_clk chains of 585; the rev B chain (7) holds 699, its flop 80.8 um from the flag flops' centre (CI placement of commit 0a80c7e); `make scan-shift` passes on layout-6's final netlist | CI of 0a80c7e; layout-6 |
 | Global route | no overflow | routed base: 2,834 (layout-6). Current flow: 0 with every Metal2 and Metal4 track given to the global router (layout-29c, layout-33); 0 with half of Metal2 and Metal3 kept back in the hub and placement density 0.52 (layout-31, trial); 27,983 with the reserve for pin access from `signoff help closing` (Metal2 0.65, Metal3 0.5, above 0.15) on layout-28's database, at the tile channels' mouths (open, R6-4); 1,404 on layout-40's and layout-41's first route with the hub reserve up to 37 um below the north-west macros; 0 with it ended 250 um below them (layout-41's tree, trial) and at the end of layout-42's stage | layout-6; layout-29c, layout-28d; layout-40, layout-41, layout-42 |
-| Detailed route, first pass | | 339,211 violations, 136,845 of them Metal2 shorts, 1 h 20 min on 8 threads (layout-28's global route); 345,241 on layout-29c's (1 h 51 min, 7 threads), 294,348 with Metal2 and Metal3 half kept back in the hub (1 h 31 min); 231,834 with that and placement density 0.52, then 123,238 after the second pass (53 and 35 min on 8 and 10 threads; trial); 239,348 on layout-39 through the pass-by-pass script (36 min on 10 threads); layout-42 269,045, then 1,139 after the restart pass over every net and 284 after pass 20 (saved, not finished); layout-43 273,393 (5 threads); open | layout-28d, layout-29n, layout-29r, layout-31, layout-39r, layout-42, layout-43 |
+| Detailed route, first pass | | 339,211 violations, 136,845 of them Metal2 shorts, 1 h 20 min on 8 threads (layout-28's global route); 345,241 on layout-29c's (1 h 51 min, 7 threads), 294,348 with Metal2 and Metal3 half kept back in the hub (1 h 31 min); 231,834 with that and placement density 0.52, then 123,238 after the second pass (53 and 35 min on 8 and 10 threads; trial); 239,348 on layout-39 through the pass-by-pass script (36 min on 10 threads); layout-42 269,045, then 1,139 after the restart pass over every net and 284 after pass 20 (saved, not finished; read back from disk it has 1,157 open nets, layout-42e); layout-43 273,393 (5 threads), then 1,173 after its restart pass (2 h 3 min on 12 threads, stopped); open | layout-28d, layout-29n, layout-29r, layout-31, layout-39r, layout-42, layout-43, layout-42e |
 | Nets over a macro | none needed | 5,210 in the trial of layout-19 (5,389 in layout-18's); 5,946 in layout-6's | layout-19, layout-6 |
 | Coverage | 90% of lines and branches | 99.6% of lines (839 of 842) and 99.7% of branches (375 of 376); the miss is the main handshake's default branch for the two phase codes that the request never holds | CI by hand of 8647971 and 0059d3e |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20; survivors 9 (`u_fifo.main_phase_q` without reset, argued equivalent at the ports), 109 and 113 (all listed in `doc/verification.rst`) | CI by hand of 0059d3e |
-| Static IR drop | <= 3% per rail | sign-off's static drop passes (layout-6, and layout-42's first-pass route); the flow's own analysis gives 2.35% on VDD and 2.11% on VSS (layout-6) | layout-6, layout-42s |
+| Static IR drop | <= 3% per rail | sign-off's static drop passes (layout-6, layout-42's first-pass route and its route after pass 20); the flow's own analysis gives 2.35% on VDD and 2.11% on VSS (layout-6) | layout-6, layout-42s, layout-42e |
 | Signal layers | Metal1 to Metal5 | routed on Metal2 to Metal5; 1,504 router violations left (open) | layout-6 |
-| Power, workload at 137 MHz | | 169.70 mW (sign-off power, extracted, layout-6); 175.39 mW on layout-42's first-pass route | layout-6, layout-42s |
+| Power, workload at 137 MHz | | 169.70 mW (sign-off power, extracted, layout-6); 175.39 mW on layout-42's first-pass route, 171.4 mW after pass 20 | layout-6, layout-42s, layout-42e |
 | Hand-off views | GDS, netlist, LEF, Liberty, SPEF, SDC | rev A's from `make views` of layout-6, each corner in its own session; rev B's target `make views-eco` waits for the ECO's final database | layout-6 |
 
 ## RTL freeze
@@ -221,7 +226,10 @@ Closed:
   scales the layer capacitance to the sign-off corners (x1.12 slow, x0.88
   fast); the route ECO mends the first two on a database made before and
   reads the same slack as sign-off on layout-42's first pass
-  (`runs/layout-42s.rst`).
+  (`runs/layout-42s.rst`) and after pass 20 (`runs/layout-42e.rst`). It
+  extracts in a session of its own (`flow/route_eco_rcx.tcl`), since
+  extraction rewrites the wires and the router then stopped on a rewritten
+  clock wire (DRT-1010).
 * `make wire-delay` measures the buffered wire at slow: 0.19 ns/mm on
   Metal5, 0.24 on Metal4, 0.34 on Metal3 (sg13g2_buf_16 every 1 mm).
   `make route-trial` reports a placed database's global-route overflow by
@@ -238,13 +246,24 @@ Closed:
 
 Open:
 
-* Rev A is not signed off. The partial sign-off run on layout-42's first
-  detailed-route pass (layout-42s) passed its logic, crossing, placement,
-  grid, macro, power, drop and constraint checks; it missed setup
-  (-1.681 ns), hold (-0.246 ns fast), port skew and clock slew, slew and
-  capacitance on 48 pins and the SRAM clock-pin slews at typ and fast, and
-  1,084 antenna nets before repair. Each stands in `signoff/pending`, with
-  DRC, LVS and routing, which have not run on the current RTL.
+* Rev A is not signed off. The whole sign-off run on layout-42's saved
+  route after pass 20 (layout-42e) passed 20 groups, the clock checks
+  among them; it missed setup (-1.607 ns), hold (-0.007 ns fast), slew
+  and capacitance on 43 pins, 1,087 antenna nets (no antenna round had
+  run), and the routing, parasitics, DRC and LVS checks on a route that
+  reads back with 1,157 open nets and 1,750 shorts. Each stands in
+  `signoff/pending`.
+* A route saved between detailed-route passes and continued is damaged
+  on disk. Layout-42's saved route after pass 20 reads back with 1,157
+  open nets, all clock nets with the double-width rule where the reports
+  name them, 1,750 LVS shorts and over 21,991 router markers, where its
+  router had counted 284 (`runs/layout-42e.rst`). Whether the save or the
+  earlier read of the first-pass save causes it was not found. Until it
+  is, a route must run from its global route to its end in one session,
+  and the stages that route again after reading a routed database (the
+  route ECO's detailed route, rev B's ECO route) are in doubt: on
+  layout-42's saved route, the route ECO's first router iteration rose
+  from 284 to 119,620 violations at 70% of the design and was stopped.
 * The RTL has not been routed in detail. Layout-42 (the mended RTL) ends
   the global route stage at -0.387 ns setup, at `u_fill.fill_done`, 2.4 mm
   from the fill's interlock that drives it, and at +0.023 ns hold: the
@@ -273,11 +292,12 @@ Open:
   the upper tile channel, and the route went round by the west end
   (-2.5 ns before the stage's repair). The south tile bands' clocks end 0.3
   to 0.5 ns after the other registers' median (R5-6).
-* The repair stage on the routed database (`make route-eco`) has run as a
-  trial on layout-42's first-pass route, without its detailed route:
-  sizing took setup from -1.691 to -1.229 ns, so sizing alone will not
-  close a finished route; no buffering on the routed database has been
-  tried (`runs/layout-42s.rst`).
+* The repair stage on the routed database (`make route-eco`) has run on
+  layout-42's route after pass 20 up to its detailed route: sizing and
+  pin swaps took setup from -1.607 to -0.352 ns (638 cells) and 76 delay
+  cells hold to +0.052 ns; its detailed route could not go on from the
+  saved route (above). No buffering on the routed database has been
+  tried (`runs/layout-42e.rst`).
 * The cell area after the global route stage (2,042,922 um2) puts the
   utilization over the L at 51.8%, above the floorplan check's band; the
   outline is fixed by the die-area goal.
@@ -288,7 +308,8 @@ Open:
   six clock-gate copies without a clock, which its route ECO must join
   (the tree stage joins them since commit 600978c). Its detailed route's
   first pass left 273,393 violations (1 h 46 min on 5 threads), saved
-  before pass 1.
+  before pass 1; the restart pass over every net then left 1,173 (2 h 3
+  min on 12 threads), and the run was stopped in pass 2.
 * Timing-driven global placement no longer stops, but its first design
   repair had not ended after 20 minutes, so it is off.
 * Antenna repair runs after detailed routing (up to three rounds), which
