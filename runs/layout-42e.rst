@@ -56,13 +56,20 @@ The jump comes from the saved route itself, not from the repair:
   with the double-width rule.
 
 So the route on disk has opens and shorts that the router did not count.
-Layout-6's route, made by the flow's single ``detailed_route`` call and
-never read back between passes, read back with 1,401 markers where its
-router had counted 1,504 (``runs/layout-6.rst``). Whether the damage comes
-from the save after the step passes, or from the route's read of its
-first-pass save before the restart pass, whose faults the later passes
-then kept, was not found. Every route of the current RTL so far was saved
-and read back at least once.
+Sign-off's routing check on layout-43's first-pass save, which was written
+at the end of the session that routed it and never read back into the
+router, finds no open net, and its wire length (1.3477e7 um) is the
+router's own figure for that pass (13,476,943 um); it keeps the first
+pass's rule faults, 18,371 Metal2 spacing faults among them (``signoff run
+signoff/sos.toml --only routing -j 8``, 14 min). Layout-42's route had been read back from its first-pass save and
+routed on for the restart pass and passes 2 to 20. So the save keeps the
+route as the router holds it, and the damage comes from reading a saved
+route into the router and routing on; the later passes neither count nor
+mend it. Every open net that the reports name is a clock net, and all
+clock nets carry the double-width rule (3,832 nets); how the read loses
+them was not traced. Layout-6's route, made before every clock
+net had that rule and never read back between passes, read back with
+1,401 markers where its router had counted 1,504 (``runs/layout-6.rst``).
 
 Sign-off on the saved route
 ---------------------------

@@ -69,7 +69,7 @@ the run saved its route; no later pass of the current RTL has run.
 | Outline | L, box 1.2:1, north-east quarter notched; die area <= 9.24e6 um2 | 3327.36 x 2774.52 um (1.199:1, 9.232e6 um2), fixed; utilization over the L 51.8% after layout-42's global route stage (target 48%, the floorplan check's band 40% to 50%; open) | all runs since ddcdbd9; layout-42s |
 | Scan chains | <= 700 flops, one domain a chain; for rev B a clk chain <= 699 with a flop within 100 um of the scheduler's flag flops | 18 clk chains of 699 and 700, 2 chan_clk chains of 585; the rev B chain (7) holds 699, its flop 80.8 um from the flag flops' centre (CI placement of commit 0a80c7e); `make scan-shift` passes on layout-6's final netlist | CI of 0a80c7e; layout-6 |
 | Global route | no overflow | routed base: 2,834 (layout-6). Current flow: 0 with every Metal2 and Metal4 track given to the global router (layout-29c, layout-33); 0 with half of Metal2 and Metal3 kept back in the hub and placement density 0.52 (layout-31, trial); 27,983 with the reserve for pin access from `signoff help closing` (Metal2 0.65, Metal3 0.5, above 0.15) on layout-28's database, at the tile channels' mouths (open, R6-4); 1,404 on layout-40's and layout-41's first route with the hub reserve up to 37 um below the north-west macros; 0 with it ended 250 um below them (layout-41's tree, trial) and at the end of layout-42's stage | layout-6; layout-29c, layout-28d; layout-40, layout-41, layout-42 |
-| Detailed route, first pass | | 339,211 violations, 136,845 of them Metal2 shorts, 1 h 20 min on 8 threads (layout-28's global route); 345,241 on layout-29c's (1 h 51 min, 7 threads), 294,348 with Metal2 and Metal3 half kept back in the hub (1 h 31 min); 231,834 with that and placement density 0.52, then 123,238 after the second pass (53 and 35 min on 8 and 10 threads; trial); 239,348 on layout-39 through the pass-by-pass script (36 min on 10 threads); layout-42 269,045, then 1,139 after the restart pass over every net and 284 after pass 20 (saved, not finished; read back from disk it has 1,157 open nets, layout-42e); layout-43 273,393 (5 threads), then 1,173 after its restart pass (2 h 3 min on 12 threads, stopped); open | layout-28d, layout-29n, layout-29r, layout-31, layout-39r, layout-42, layout-43, layout-42e |
+| Detailed route, first pass | | 339,211 violations, 136,845 of them Metal2 shorts, 1 h 20 min on 8 threads (layout-28's global route); 345,241 on layout-29c's (1 h 51 min, 7 threads), 294,348 with Metal2 and Metal3 half kept back in the hub (1 h 31 min); 231,834 with that and placement density 0.52, then 123,238 after the second pass (53 and 35 min on 8 and 10 threads; trial); 239,348 on layout-39 through the pass-by-pass script (36 min on 10 threads); layout-42 269,045, then 1,139 after the restart pass over every net and 284 after pass 20 (saved, not finished; continued from its read-back first-pass save, it has 1,157 open nets, layout-42e); layout-43 273,393 (5 threads), then 1,173 after its restart pass (2 h 3 min on 12 threads, stopped); open | layout-28d, layout-29n, layout-29r, layout-31, layout-39r, layout-42, layout-43, layout-42e |
 | Nets over a macro | none needed | 5,210 in the trial of layout-19 (5,389 in layout-18's); 5,946 in layout-6's | layout-19, layout-6 |
 | Coverage | 90% of lines and branches | 99.6% of lines (839 of 842) and 99.7% of branches (375 of 376); the miss is the main handshake's default branch for the two phase codes that the request never holds | CI by hand of 8647971 and 0059d3e |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20; survivors 9 (`u_fifo.main_phase_q` without reset, argued equivalent at the ports), 109 and 113 (all listed in `doc/verification.rst`) | CI by hand of 0059d3e |
@@ -253,17 +253,20 @@ Open:
   run), and the routing, parasitics, DRC and LVS checks on a route that
   reads back with 1,157 open nets and 1,750 shorts. Each stands in
   `signoff/pending`.
-* A route saved between detailed-route passes and continued is damaged
-  on disk. Layout-42's saved route after pass 20 reads back with 1,157
-  open nets, all clock nets with the double-width rule where the reports
-  name them, 1,750 LVS shorts and over 21,991 router markers, where its
-  router had counted 284 (`runs/layout-42e.rst`). Whether the save or the
-  earlier read of the first-pass save causes it was not found. Until it
-  is, a route must run from its global route to its end in one session,
-  and the stages that route again after reading a routed database (the
-  route ECO's detailed route, rev B's ECO route) are in doubt: on
-  layout-42's saved route, the route ECO's first router iteration rose
-  from 284 to 119,620 violations at 70% of the design and was stopped.
+* A route that the detailed router reads back from a saved database and
+  routes on loses connections; every open net named so far is a clock net
+  with the double-width rule.
+  Layout-42's route, continued from its first-pass save, reads back after
+  pass 20 with 1,157 open nets, all clock nets where the reports name
+  them, 1,750 LVS shorts and over 21,991 router markers, where its router
+  had counted 284; layout-43's first-pass save, never read back, has no
+  open net (`runs/layout-42e.rst`). Until the clock rule is changed or the
+  read mended, a route must run from its global route to its end in one
+  session, and the stages that route again after reading a routed
+  database (the route ECO's detailed route, rev B's ECO route) cannot be
+  used: on layout-42's saved route the route ECO's first router iteration
+  rose from 284 to 119,620 violations at 70% of the design and was
+  stopped.
 * The RTL has not been routed in detail. Layout-42 (the mended RTL) ends
   the global route stage at -0.387 ns setup, at `u_fill.fill_done`, 2.4 mm
   from the fill's interlock that drives it, and at +0.023 ns hold: the
