@@ -66,8 +66,12 @@ routed on for the restart pass and passes 2 to 20. So the save keeps the
 route as the router holds it, and the damage comes from reading a saved
 route into the router and routing on; the later passes neither count nor
 mend it. Every open net that the reports name is a clock net, and all
-clock nets carry the double-width rule (3,832 nets); how the read loses
-them was not traced. Layout-6's route, made before every clock
+clock nets carry the double-width rule (3,832 nets). The faults are not
+confined to those nets: with the 3,832 clock nets' wires taken out of the
+saved route, the router's check still reports over 20,082 markers, shorts
+and spacing between other nets, and only its min-area markers go (1,893 to
+2). How the read and the passes after it make these faults was not
+traced. Layout-6's route, made before every clock
 net had that rule and never read back between passes, read back with
 1,401 markers where its router had counted 1,504 (``runs/layout-6.rst``).
 

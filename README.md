@@ -259,12 +259,13 @@ Open:
   Layout-42's route, continued from its first-pass save, reads back after
   pass 20 with 1,157 open nets, all clock nets where the reports name
   them, 1,750 LVS shorts and over 21,991 router markers, where its router
-  had counted 284; layout-43's first-pass save, never read back, has no
-  open net (`runs/layout-42e.rst`). Until the clock rule is changed or the
-  read mended, a route must run from its global route to its end in one
-  session, and the stages that route again after reading a routed
-  database (the route ECO's detailed route, rev B's ECO route) cannot be
-  used: on layout-42's saved route the route ECO's first router iteration
+  had counted 284; with the clock nets' wires taken out, over 20,082
+  markers between other nets remain. Layout-43's first-pass save, never
+  read back, has no open net (`runs/layout-42e.rst`). Until the cause is
+  found, a route must run from its global route to its end in one
+  session, and the stages that route again on a routed database (the
+  antenna rounds, the route ECO's detailed route, rev B's ECO route) are in
+  doubt: on layout-42's saved route the route ECO's first router iteration
   rose from 284 to 119,620 violations at 70% of the design and was
   stopped.
 * The RTL has not been routed in detail. Layout-42 (the mended RTL) ends
@@ -275,7 +276,8 @@ Open:
   so the stage's setup repair ends early and every net is routed again;
   the cause was not found. Layout-42's detailed route left 269,045
   violations after its first pass and 284 after pass 20, saved before
-  pass 21; its antenna rounds and route ECO have not run.
+  pass 21; its antenna rounds have not run, and its route ECO ran up to
+  its detailed route (`runs/layout-42e.rst`).
 * Detailed routing overloads Metal2 (R6-4). Placement at 0.52 with the hub
   reserve, now in the flow, left 231,834 violations after the first pass
   on layout-31 (against 339,211 to 345,241 at 0.70). The detailed route
@@ -289,7 +291,8 @@ Open:
   21 (`runs/layout-42.rst`); no route has run through the script to its
   end. A route
   that is continued from a saved database spends one such pass on the
-  restart, because the router keeps no violation markers in it.
+  restart, because the router keeps no violation markers in it, and
+  comes out with open nets (above).
 * Repair nets that join a south band to another cross a macro row (R5-3):
   on layout-27 a placement-repair buffer of the FIFO's read path stood in
   the upper tile channel, and the route went round by the west end
