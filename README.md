@@ -268,6 +268,9 @@ Open:
   doubt: on layout-42's saved route the route ECO's first router iteration
   rose from 284 to 119,620 violations at 70% of the design and was
   stopped.
+  Without the clock nets' double-width rule, layout-43's global route
+  stage ends at -0.013 ns setup but needs 1,462 hold delay cells instead
+  of 349 and ends at -0.023 ns hold (trial, `runs/layout-44g.rst`).
 * The RTL has not been routed in detail. Layout-42 (the mended RTL) ends
   the global route stage at -0.387 ns setup, at `u_fill.fill_done`, 2.4 mm
   from the fill's interlock that drives it, and at +0.023 ns hold: the
