@@ -70,7 +70,14 @@ clock nets carry the double-width rule (3,832 nets). The faults are not
 confined to those nets: with the 3,832 clock nets' wires taken out of the
 saved route, the router's check still reports over 20,082 markers, shorts
 and spacing between other nets, and only its min-area markers go (1,893 to
-2). How the read and the passes after it make these faults was not
+2).
+
+A read and a write alone show the loss. Layout-43's first-pass save was
+read into the router, given the empty setup pass (no routing) and written
+again; sign-off's routing check then finds 12 open nets where the save
+had none, all named ones clock nets, with the same wire length
+(1.3477e7 um). So the router's read of a saved route drops some clock
+connections, and the passes after a restart add more. How was not
 traced. Layout-6's route, made before every clock
 net had that rule and never read back between passes, read back with
 1,401 markers where its router had counted 1,504 (``runs/layout-6.rst``).

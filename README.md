@@ -250,9 +250,9 @@ Open:
   route after pass 20 (layout-42e) passed 20 groups, the clock checks
   among them; it missed setup (-1.607 ns), hold (-0.007 ns fast), slew
   and capacitance on 43 pins, 1,087 antenna nets (no antenna round had
-  run), and the routing, parasitics, DRC and LVS checks on a route that
-  reads back with 1,157 open nets and 1,750 shorts. Each stands in
-  `signoff/pending`.
+  run), and the routing, parasitics, DRC and LVS checks on a route,
+  continued from a read-back save, that has 1,157 open nets and 1,750
+  shorts. Each stands in `signoff/pending`.
 * A route that the detailed router reads back from a saved database and
   routes on loses connections; every open net named so far is a clock net
   with the double-width rule.
@@ -261,7 +261,9 @@ Open:
   them, 1,750 LVS shorts and over 21,991 router markers, where its router
   had counted 284; with the clock nets' wires taken out, over 20,082
   markers between other nets remain. Layout-43's first-pass save, never
-  read back, has no open net (`runs/layout-42e.rst`). Until the cause is
+  read back, has no open net; read into the router and written again with
+  no routing between, it has 12, all named ones clock nets
+  (`runs/layout-42e.rst`). Until the cause is
   found, a route must run from its global route to its end in one
   session, and the stages that route again on a routed database (the
   antenna rounds, the route ECO's detailed route, rev B's ECO route) are in
