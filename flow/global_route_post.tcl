@@ -26,16 +26,9 @@ proc finish_incremental_route {label} {
   estimate_parasitics -global_routing
 }
 
-# Route every net again, with the clock nets' wide rule taken off for the
-# route and put back after it (see below)
+# Route every net again
 proc route_every_net {} {
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      $net setNonDefaultRule NULL
-    }
-  }
   global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-  assign_ndr -ndr clock_double -all_clocks
 }
 
 # Run a repair inside an incremental session, once more after a full route
@@ -56,8 +49,7 @@ proc repair_inside_route {label body} {
     return
   }
   puts "Global route: the router stopped during $label ($message), so every net is routed again and the repair runs once more"
-  # Close the repair's database journal, which the error left open: with it
-  # open, taking a clock net's rule off stopped the program (layout-32).
+  # Close the repair's database journal, which the error left open
   odb::dbDatabase_endEco [ord::get_db_block]
   route_every_net
   estimate_parasitics -global_routing
@@ -72,22 +64,16 @@ proc repair_inside_route {label body} {
   route_every_net
 }
 
-# Give every clock net the wide rule before any repair
-# The tree builder gives its rule only to the root nets of each tree. The
-# gated clock of the fill's bank-5 issue registers then routed at minimum
-# width and read 627 ps of slew at typ (run layout-6), so every clock net,
-# the gated ones too, gets twice the width and spacing. The rule is set
-# after the first global route: with it on all 4,060 clock nets, this
-# version's global router dropped it net by net where it overflowed
-# (GRT-0273) and restarted its overflow loop after each, and had not ended
-# after 50 minutes (run layout-11). It is set before the repairs, since the
-# parasitic estimate follows the rule's width: set after them, the clock
-# arrivals moved and layout-29c's database read -0.297 ns setup and +0.036
-# ns hold at fast where the stage had ended at -0.183 and -0.141 ns (run
-# layout-29c, read back with and without the rule).
-create_ndr -name clock_double -width {Metal1:Metal5 *2} -spacing {Metal1:Metal5 *2}
-assign_ndr -ndr clock_double -all_clocks
-puts "Global route: [llength [sta::find_all_clk_nets]] clock nets with the double-width rule"
+# Route the clock nets at the layers' own width and spacing
+# The detailed router does not read back what it wrote for a net with a
+# non-default rule. It takes every segment at the layer's width, writes each
+# at the rule's width again, and drops the end of some short Metal2 jogs.
+# Layout-43's first-pass route, with the double-width rule on every clock
+# net, lost 16 jogs in a read and a write alone (12 open nets at sign-off),
+# and layout-42's continued route put other nets beside clock wires that it
+# took as narrow (shorts at sign-off). The 101,252 nets without a rule came
+# back unchanged (runs/readback-1.rst). Every stage after the route reads
+# the route back, so no net keeps a rule.
 estimate_parasitics -global_routing
 
 source flow/route_repair.tcl

@@ -60,9 +60,9 @@ set metal4 [[ord::get_db_tech] findLayer Metal4]
 odb::dbTrackGrid_destroy [[ord::get_db_block] findTrackGrid $metal4]
 make_tracks Metal4 -x_offset 0.0 -x_pitch 0.42 -y_offset 0.0 -y_pitch 0.42
 
-# Take the tree builder's rule off the clock nets for global routing
-# The stage's POST hook gives every clock net the wide rule before detailed
-# routing (flow/global_route_post.tcl).
+# Take the tree builder's rule off its root nets
+# No net keeps a non-default rule, since the detailed router does not read
+# one back from a saved route (flow/global_route_post.tcl).
 set cleared 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {

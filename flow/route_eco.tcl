@@ -19,16 +19,7 @@ source flow/route_eco_nets.tcl
 
 # Open the global routes under the detailed ones
 # The nets that the repair changes lose their detailed wires below and get
-# new global routes at the end of the session. The clock nets' wide rule
-# comes off for the incremental route and goes back on before the detailed
-# route: with it, the incremental route of a clock net whose sinks were
-# legalized stopped with GRT-0183 (heap underflow in the 3D maze route) on
-# layout-19's database.
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-  }
-}
+# new global routes at the end of the session.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.0
 set_global_routing_layer_adjustment Metal3 0.3
@@ -140,9 +131,5 @@ if {[catch {global_route -end_incremental -allow_congestion} message]} {
   puts "Route ECO: the incremental global route stopped ($message), so every net is routed again"
   global_route -congestion_iterations 20 -allow_congestion
 }
-
-# Put the wide rule back on every clock net
-create_ndr -name clock_double_eco -width {Metal1:Metal5 *2} -spacing {Metal1:Metal5 *2}
-assign_ndr -ndr clock_double_eco -all_clocks
 
 write_db $::env(ECO_OUT)
