@@ -224,8 +224,9 @@ to R6-9) from runs layout-19g to layout-37.
        registers lost its non-default rule (GRT-0273) and read 627 ps of slew
        at typ.
      - medium
-     - Clock buffers 600 um apart, a double-width rule on every clock net,
-       and clock nets of more than 8 sinks split after the tree.
+     - Clock buffers 600 um apart and clock nets of more than 8 sinks
+       split after the tree. The clock nets route at the layers' own width
+       (R7-11).
      - ``runs/cts-1.rst`` (register insertion 2.343 ns mean against 3.726);
        ``runs/layout-11.rst`` (12 nets split with 36 buffers; registers
        2.382 ns mean at slow). Open: the global route stage relaxes the rule
@@ -500,11 +501,11 @@ to R6-9) from runs layout-19g to layout-37.
        of minimum width. Read back with the rule taken off, layout-29c gave
        the stage's own figures.
      - high
-     - The rule is set after the first global route and before any repair
-       (``flow/global_route_post.tcl``). Layout-33, on layout-28b's tree,
-       ends at -0.167 ns setup and +0.079 ns hold, and reads back the same;
-       the stage took 40 min against 82, since the hold repair no longer
-       works on misses that the wide clock wires do not have.
+     - No net carries a non-default rule after the first global route
+       (R7-11), so the repairs see the clock wires that are read back.
+       Layout-33, on layout-28b's tree, with the rule set before the
+       repairs, ended at -0.167 ns setup and +0.079 ns hold and read back
+       the same.
      - ``runs/layout-33.rst``
    * - R6-7
      - On layout-32's database the global router stopped with GRT-0229
@@ -681,3 +682,17 @@ to R6-9) from runs layout-19g to layout-37.
        Sizing alone reached -1.229 ns, so the finished route is not
        expected to close by the route ECO alone.
      - ``runs/layout-42s.rst``
+   * - R7-11
+     - The detailed router does not read back a net with a non-default
+       rule. Layout-43's first-pass save, read and written again with no
+       routing, lost a short Metal2 segment on 16 clock nets (12 open nets
+       at sign-off); the router held every segment at the layer's width
+       and wrote each at the rule's width, so layout-42's continued route
+       put other nets beside wide clock wires (1,750 LVS shorts).
+     - high
+     - No net keeps a non-default rule: the global route stage sets none
+       and the route ECO puts none back. Without the double-width rule the
+       global route stage of layout-44g needed 1,462 hold delay cells
+       against 349 and ended at -0.023 ns hold.
+     - ``runs/readback-1.rst``, ``runs/layout-44g.rst``; clock slew at
+       sign-off of layout-45 (not yet run)

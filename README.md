@@ -135,8 +135,8 @@ Closed:
 * Placement repair builds fanout trees of at most 8 loads a level, keeps
   sg13g2_buf_1 out, and builds the reset nets as trees (`runs/repair-1.rst`:
   -1.236 ns placed on layout-6's netlist against -2.000, no driver over 8
-  loads). The tree's buffers stand 600 um apart and every clock net gets a
-  double-width rule (`runs/cts-1.rst`).
+  loads). The tree's buffers stand 600 um apart (`runs/cts-1.rst`), and the
+  clock nets route at the layers' own width (`runs/readback-1.rst`).
 * The tile cells stay in their channels and the hub's cells stay out of
   them through placement (`flow/tile_fences.tcl`, `runs/layout-9.rst`,
   `runs/layout-10.rst`): layout-11 places at -0.345 ns (TNS -39.2 ns) and
@@ -175,11 +175,7 @@ Closed:
   repair only the new and resized cells are legalized, and hold misses that
   `repair_timing` leaves get delay cells at their pins (R6-5,
   `flow/route_repair.tcl`, also used by `make route-eco`).
-* The global route stage sets the clock nets' wide rule before its repairs
-  (R6-6): the stage's figures and those read back from its database now
-  agree (layout-33: -0.167 ns setup, +0.079 ns hold), and the hold repair
-  no longer spends 45 minutes on misses that the wide clock wires do not
-  have (stage 40 min against 82). Where the router stops inside a repair,
+* Where the global router stops inside a repair,
   the stage routes every net again and repeats the repair (R6-7; layout-32
   went on past GRT-0229 that way).
 * The scheduler's next readys are picked by the registered column accept
@@ -253,26 +249,18 @@ Open:
   run), and the routing, parasitics, DRC and LVS checks on a route,
   continued from a read-back save, that has 1,157 open nets and 1,750
   shorts. Each stands in `signoff/pending`.
-* A route that the detailed router reads back from a saved database and
-  routes on loses connections; every open net named so far is a clock net
-  with the double-width rule.
-  Layout-42's route, continued from its first-pass save, reads back after
-  pass 20 with 1,157 open nets, all clock nets where the reports name
-  them, 1,750 LVS shorts and over 21,991 router markers, where its router
-  had counted 284; with the clock nets' wires taken out, over 20,082
-  markers between other nets remain. Layout-43's first-pass save, never
-  read back, has no open net; read into the router and written again with
-  no routing between, it has 12, all named ones clock nets
-  (`runs/layout-42e.rst`). Until the cause is
-  found, a route must run from its global route to its end in one
-  session, and the stages that route again on a routed database (the
-  antenna rounds, the route ECO's detailed route, rev B's ECO route) are in
-  doubt: on layout-42's saved route the route ECO's first router iteration
-  rose from 284 to 119,620 violations at 70% of the design and was
-  stopped.
-  Without the clock nets' double-width rule, layout-43's global route
-  stage ends at -0.013 ns setup but needs 1,462 hold delay cells instead
-  of 349 and ends at -0.023 ns hold (trial, `runs/layout-44g.rst`).
+* The detailed router does not read back a net with a non-default rule
+  (`runs/readback-1.rst`): layout-43's first-pass save, read and written
+  again with no routing, lost a short Metal2 segment on 16 clock nets (12
+  open nets at sign-off), and the router wrote back at double width the
+  clock wires that it had held as narrow, so layout-42's continued route
+  had 1,157 open nets and 1,750 LVS shorts at sign-off
+  (`runs/layout-42e.rst`). The other 101,252 nets came back unchanged.
+  Since commit 1920211 no net has a non-default rule; without the clock
+  nets' double-width rule, layout-43's global route stage needed 1,462
+  hold delay cells instead of 349 and ended at -0.023 ns hold (trial,
+  `runs/layout-44g.rst`). No route without the rule has been read back
+  yet.
 * The RTL has not been routed in detail. Layout-42 (the mended RTL) ends
   the global route stage at -0.387 ns setup, at `u_fill.fill_done`, 2.4 mm
   from the fill's interlock that drives it, and at +0.023 ns hold: the
@@ -325,11 +313,6 @@ Open:
   repair had not ended after 20 minutes, so it is off.
 * Antenna repair runs after detailed routing (up to three rounds), which
   has not run yet; layout-6 had 1,316 nets over the rule.
-* The clock nets' double-width rule is set after the first global route
-  (commit 46f0455, and before the repairs since b1df5f2), since this
-  version's global router dropped it net by net where it overflowed
-  (GRT-0273) and restarted its overflow loop each time. The global route
-  therefore does not reserve the wider tracks.
 * Neither revision has been laid out again with the mended RTL to the end:
   rev A's new layout, rev B's ECO on it and the sign-off of both have not
   run. Rev B's views wait for that database.
