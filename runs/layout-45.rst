@@ -43,3 +43,59 @@ The floorplan check (``make check-floorplan`` on ``5_1_grt.odb``) passes
 every target but utilization: 52.6% over the L against the band of 40% to
 50% (39.5% over the bounding box). Every endpoint is constrained, and the
 rev B flop has chain 7 (699 flops) within 100 um of the flag flops.
+
+Detailed route
+--------------
+
+The route ran passes 0 and 1 through ``make`` on 13 threads and saved its
+database before pass 2, since pass 2 would have ended after the deadline:
+
+::
+
+  Route steps: pass 0, 124549 violations, 1651 s
+  Route steps: pass 1, 106349 violations, 5897 s
+  Route steps: stopped before pass 2, saved in build/flow/results/ihp-sg13g2/sos/base/5_2_route_steps.odb
+
+Pass 1 is the pass over every net with eight maze rounds. On layout-43's
+read-back save the same pass had counted 1,173 violations, but that router
+held the clock wires at the layer's width while the database had them at
+twice that (``runs/readback-1.rst``), so the two counts are not the same
+measure. Here the pass removed only 15% of the first pass's violations.
+
+The saved route reads back unchanged: read into the router, given the
+empty setup pass and written again, all 107,141 nets compare equal to the
+save (the comparison of ``runs/readback-1.rst``).
+
+Where the violations are
+------------------------
+
+The router's own check (``drt::check_drc_cmd``) on the save, in windows of
+500 um, counts the markers below (lower left corner of each window; each
+report holds at most 10,000 markers of a kind, so 20,040 and 15,343 are
+lower bounds). Nearly all are shorts and spacing faults between signal
+nets on Metal2 to Metal5.
+
+=========  =======  =======  =======  =======  =======  =======  =======
+y \\ x     0        500      1000     1500     2000     2500     3000
+=========  =======  =======  =======  =======  =======  =======  =======
+2000       19       15       58       14       0        0        0
+1500       5,045    4,322    4,953    79       0        0        0
+1000       20,040   1,472    1,534    554      49       484      141
+500        409      213      223      15,343   20       11       69
+0          24       20       596      1,410    1,332    534      219
+=========  =======  =======  =======  =======  =======  =======  =======
+
+The cell area in 250 um squares (percent of the square, macros, taps and
+fill left out) is 55 to 70% over most of the hub, and 0 above y = 2,250 um
+in the north-west arm, whose top 500 um hold no cells. The worst windows
+are the hub's north-west corner below the north-west arm's mouths and the
+hub's east side at the south arm's west mouths, where the global route had
+no overflow. So the global router's capacity there is higher than the
+detailed router can use, and the hub is denser than the average over the
+L (52.6%) says.
+
+Not run: passes 2 to 24, the antenna rounds, the route ECO, fill, the
+final report, sign-off, rev B's ECO and the views.
+
+``runs/layout-45-route.png`` is the saved route after pass 1 (flow of
+commit 1920211).

@@ -113,4 +113,4 @@ revb-window-1,2026-12-26,c05b18f + rev B patch of dcc3987,bench and model compar
 layout-43r,2026-12-26,layout-43 route continued through make (flow 28f4025),detailed route pass 1 (restart over every net); stopped by hand in pass 2,not read,not read,not read,0,1173 after pass 1,,273393 -> 1173 in 2 h 3 min on 12 threads; the first-pass save is kept
 layout-42e,2026-12-26,layout-42 route after pass 20 (flow 28f4025 and 77f9bd9),route ECO tried; fill + final + GDS without it; whole sign-off,-1.607,-322.5,-0.007 (fast),0,284 (router) / 21991+ (read back),2042922,route ECO sizing -0.352 / hold +0.052 (not routed: its detailed route rose to 119620 violations); read back 1157 open nets (clock nets); LVS 1113 opens 1750 shorts; clocks pass
 layout-44g,2026-12-26,layout-43 tree (RTL c05b18f) + flow a745fa0 without the clock double-width rule (trial copy),global route stage,-0.013,-0.0,-0.023 (flow),0,not run,2086455,1462 hold delay cells (layout-43: 349); trial only
-layout-45,2026-12-27,RTL c05b18f + flow 1920211 (no non-default rule) from a clean checkout,placement + tree + global route stage + detailed route (running),-0.125,-0.2,-0.030 (flow),0,124549 after pass 0,2101875,tree -0.902 / hold -0.255; first route -1.076 (TNS -16.9) hold -0.723; 2064 hold delay cells (19 endpoints left); pass 0 in 27.5 min on 13 threads (layout-43: 273393); utilization 52.6% over the L
+layout-45,2026-12-27,RTL c05b18f + flow 1920211 (no non-default rule) from a clean checkout,placement + tree + global route stage + detailed route passes 0 and 1 (saved),-0.125,-0.2,-0.030 (flow),0,106349 after pass 1 (saved),2101875,tree -0.902 / hold -0.255; first route -1.076 (TNS -16.9) hold -0.723; 2064 hold delay cells (19 endpoints left); pass 0 124549 in 27.5 min and pass 1 in 98 min on 13 threads (layout-43 pass 0: 273393); save reads back unchanged; utilization 52.6% over the L

@@ -8,22 +8,25 @@ they collide, fills the other set from the detector stream through an
 asynchronous FIFO, and sends the hard decisions of each finished set. It is
 built for IHP SG13G2 at 137 MHz (7.30 ns) in an L-shaped outline.
 
-![Route after pass 20, run layout-42e](runs/layout-42e-route.png)
+![Route after pass 1, run layout-45](runs/layout-45-route.png)
 
-Layout-42 (RTL of commit c05b18f) after detailed-route pass 20, with fill
-cells (run layout-42e, picture from `make report REPORT_STAGE=6_final` at
-commit 77f9bd9): the L with its notch at the north-east, four tiles of two
-SRAMs in each arm with each tile's logic in the channel between its
-macros, row pins on the west edge, column pins on the south edge, hard
-decisions on the east edge and the detector pins at the notch corner. The
-supply grid covers most of the view. The route is not finished: the router
-counted 284 violations, and the saved route reads back with 1,157 open
-nets.
+Layout-45 (RTL of commit c05b18f, flow of commit 1920211) after
+detailed-route pass 1 (picture by `save_image` on the saved route): the L
+with its notch at the north-east, four tiles of two SRAMs in each arm with
+each tile's logic in the channel between its macros, row pins on the west
+edge, column pins on the south edge, hard decisions on the east edge and
+the detector pins at the notch corner. The supply grid covers most of the
+view. The route is not finished: the router counts 106,349 violations.
 
 ## Targets and results
 
 Nothing below is signed off. No detailed route of the current RTL has run
-to its end. The latest whole `signoff run` of the current RTL is on
+to its end. Layout-45, the first layout without non-default rules, ends
+its global route stage at -0.125 ns setup (TNS -0.2 ns) and -0.030 ns
+hold with no overflow; its detailed route left 124,549 violations after
+pass 0 and 106,349 after pass 1, mostly shorts and spacing faults in the
+hub's north-west corner, the hub's east side and the north-west arm's
+channels, and its save reads back unchanged (`runs/layout-45.rst`). The latest whole `signoff run` of the current RTL is on
 layout-42's saved route after detailed-route pass 20, without the route
 ECO, with the configuration of commit 28f4025 (run layout-42e,
 `runs/layout-42e.rst`, `runs/layout-42e-signoff.txt`). That route reads
@@ -56,9 +59,9 @@ the run saved its route; no later pass of the current RTL has run.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Main clock, slow corner (1.08 V, 125 C) | 7.30 ns, setup slack >= 0 | routed: WNS -6.363 ns (sign-off, 5,572 endpoints; -0.662 ns at typ). Current flow (flow estimates, open): layout-28 -0.270 ns placed (TNS -1.2 ns); layout-28b -0.257 ns after the tree's repair; layout-29c -0.183 ns (TNS -2.9 ns) at the global route stage's end, -0.297 ns read back (the clock rule set after the repairs, R6-6); layout-33 -0.167 ns (TNS -0.2 ns) at the stage's end and read back; layout-31 (density 0.52) -0.545 ns; at density 0.52 with the reworked RTL, layout-39 -0.777 ns placed (TNS -2.7 ns), -0.831 ns after the tree, -1.123 ns (TNS -3.5 ns) at the global route stage's end, and layout-37 -0.190 ns after the stage's setup repair but -0.967 ns at its end; layout-40 -0.164 ns placed (TNS -0.4 ns), -0.414 ns after the tree, first global route with 1,404 overflow (stopped); mended RTL: layout-42 +0.080 ns placed, -0.451 ns after the tree, -0.387 ns (TNS -2.0 ns) at the global route stage's end; sign-off on its first detailed-route pass -1.681 ns (797 endpoints, TNS -332 ns), -1.229 ns after the route ECO's sizing (trial, its changes not routed); sign-off after pass 20 -1.607 ns (761 endpoints, TNS -322.5 ns), -0.352 ns (TNS -1.8 ns) after the route ECO's sizing (not routed); layout-43, with the capacitance at sign-off's slow corner in every stage: -0.170 ns placed, -0.902 ns after the tree, -0.047 ns (TNS -0.1 ns) at the global route stage's end | layout-6; layout-28, layout-28b (commit 1284095), layout-29c (commit 18bf943), layout-33 (commit b1df5f2), layout-31; layout-37, layout-39 (`runs/layout-34.rst`); layout-42 (commit 0059d3e), layout-42s (commits b5511cf, a452a98), layout-43 (commit a452a98), layout-42e (commits 28f4025, 77f9bd9) |
+| Main clock, slow corner (1.08 V, 125 C) | 7.30 ns, setup slack >= 0 | routed: WNS -6.363 ns (sign-off, 5,572 endpoints; -0.662 ns at typ). Current flow (flow estimates, open): layout-28 -0.270 ns placed (TNS -1.2 ns); layout-28b -0.257 ns after the tree's repair; layout-29c -0.183 ns (TNS -2.9 ns) at the global route stage's end, -0.297 ns read back (the clock rule set after the repairs, R6-6); layout-33 -0.167 ns (TNS -0.2 ns) at the stage's end and read back; layout-31 (density 0.52) -0.545 ns; at density 0.52 with the reworked RTL, layout-39 -0.777 ns placed (TNS -2.7 ns), -0.831 ns after the tree, -1.123 ns (TNS -3.5 ns) at the global route stage's end, and layout-37 -0.190 ns after the stage's setup repair but -0.967 ns at its end; layout-40 -0.164 ns placed (TNS -0.4 ns), -0.414 ns after the tree, first global route with 1,404 overflow (stopped); mended RTL: layout-42 +0.080 ns placed, -0.451 ns after the tree, -0.387 ns (TNS -2.0 ns) at the global route stage's end; sign-off on its first detailed-route pass -1.681 ns (797 endpoints, TNS -332 ns), -1.229 ns after the route ECO's sizing (trial, its changes not routed); sign-off after pass 20 -1.607 ns (761 endpoints, TNS -322.5 ns), -0.352 ns (TNS -1.8 ns) after the route ECO's sizing (not routed); layout-43, with the capacitance at sign-off's slow corner in every stage: -0.170 ns placed, -0.902 ns after the tree, -0.047 ns (TNS -0.1 ns) at the global route stage's end; layout-45 (no non-default rule): -0.902 ns after the tree, -0.125 ns (TNS -0.2 ns) at the global route stage's end | layout-6; layout-28, layout-28b (commit 1284095), layout-29c (commit 18bf943), layout-33 (commit b1df5f2), layout-31; layout-37, layout-39 (`runs/layout-34.rst`); layout-42 (commit 0059d3e), layout-42s (commits b5511cf, a452a98), layout-43 (commit a452a98), layout-42e (commits 28f4025, 77f9bd9), layout-45 (commit 1920211) |
 | Channel clock | 15.625 ns | worst slack +7.97 ns after placement | place-2 |
-| Hold at slow and fast | >= 0 | -0.056 ns slow (3 SRAM inputs), -0.030 ns fast (1 endpoint), routed and extracted (open). Current flow: +0.034 ns after layout-28b's tree repair; +0.079 ns fast, +0.144 ns slow at the end of layout-33's global route stage and read back (margin 0.10 ns not kept; open); layout-37 +0.065 ns after 814 delay cells at the south arm's top SRAM inputs, layout-39 +0.069 ns; layout-42 +0.030 ns after the tree, +0.023 ns at the global route stage's end after 494 delay cells; sign-off on its first detailed-route pass -0.246 ns fast (338 endpoints), -0.008 ns after the route ECO's 630 delay cells (trial); after pass 20 -0.007 ns fast (2 endpoints), +0.052 ns after 76 delay cells (not routed) | layout-6; layout-28b, layout-33; layout-37, layout-39; layout-42, layout-42s, layout-42e |
+| Hold at slow and fast | >= 0 | -0.056 ns slow (3 SRAM inputs), -0.030 ns fast (1 endpoint), routed and extracted (open). Current flow: +0.034 ns after layout-28b's tree repair; +0.079 ns fast, +0.144 ns slow at the end of layout-33's global route stage and read back (margin 0.10 ns not kept; open); layout-37 +0.065 ns after 814 delay cells at the south arm's top SRAM inputs, layout-39 +0.069 ns; layout-42 +0.030 ns after the tree, +0.023 ns at the global route stage's end after 494 delay cells; sign-off on its first detailed-route pass -0.246 ns fast (338 endpoints), -0.008 ns after the route ECO's 630 delay cells (trial); after pass 20 -0.007 ns fast (2 endpoints), +0.052 ns after 76 delay cells (not routed); layout-45 (no non-default rule) -0.030 ns at the global route stage's end after 2,064 delay cells (19 endpoints without setup room) | layout-6; layout-28b, layout-33; layout-37, layout-39; layout-42, layout-42s, layout-42e, layout-45 |
 | Clock tree | fanout <= 8, one clk leaf of <= 7 sinks for rev B | every leaf <= 7 sinks; sign-off's clock checks pass on layout-42's route after pass 20 (layout-42e); the port skew (0.79 ns) and clock slew (677 ps) of its first-pass snapshot came from a joined clock net without wires (layout-42s). Current flow (`make clock-report`, placement parasitics, slow): clk registers 2.382 ns mean, 1.142 ns spread; SRAMs 1.988 ns mean, clocked 0.5 ns ahead by plan; clock nets over 8 sinks split after the tree | layout-11, layout-42s, layout-42e |
 | Throughput, 4 iterations | `set_cycles` <= 2,191, both decoders requesting in every cycle and writing back each codeword 8 cycles (row and column) after its last read data | 2,053 (rev A), 2,123 (rev B, early stall set, 24-cycle column latency); in rev B a row latency of 0 or 12 cycles gives 2,449 and 2,296 (other decoder timing can take longer), RTL benches of commit b5a8c22 (rev B 2,118 on layout-6's RTL) | bench workload, early_stall |
 | Read latency | at most 6 cycles | 6 cycles, asserted on every read (5 before the pipelining) | bench, all runs |
@@ -66,7 +69,7 @@ the run saved its route; no later pass of the current RTL has run.
 | Size | about 32,000 instances (estimate); ceiling 64,000 | 68,808 cells without buffers and ties after synthesis, 13,627 flops (tiles mapped as modules) | layout-19 synthesis |
 | Standard-cell area | | 1,823,927 um2 after synthesis with buffers (pipelined RTL); 1.812e6 um2 routed (layout-6) | layout-7, layout-6 |
 | Macro area | >= 1.54 mm2 | 1,540,266 um2 (16 macros) | layout-4 |
-| Outline | L, box 1.2:1, north-east quarter notched; die area <= 9.24e6 um2 | 3327.36 x 2774.52 um (1.199:1, 9.232e6 um2), fixed; utilization over the L 51.8% after layout-42's global route stage (target 48%, the floorplan check's band 40% to 50%; open) | all runs since ddcdbd9; layout-42s |
+| Outline | L, box 1.2:1, north-east quarter notched; die area <= 9.24e6 um2 | 3327.36 x 2774.52 um (1.199:1, 9.232e6 um2), fixed; utilization over the L 52.6% after layout-45's global route stage (target 48%, the floorplan check's band 40% to 50%; open) | all runs since ddcdbd9; layout-45 |
 | Scan chains | <= 700 flops, one domain a chain; for rev B a clk chain <= 699 with a flop within 100 um of the scheduler's flag flops | 18 clk chains of 699 and 700, 2 chan_clk chains of 585; the rev B chain (7) holds 699, its flop 80.8 um from the flag flops' centre (CI placement of commit 0a80c7e); `make scan-shift` passes on layout-6's final netlist | CI of 0a80c7e; layout-6 |
 | Global route | no overflow | routed base: 2,834 (layout-6). Current flow: 0 with every Metal2 and Metal4 track given to the global router (layout-29c, layout-33); 0 with half of Metal2 and Metal3 kept back in the hub and placement density 0.52 (layout-31, trial); 27,983 with the reserve for pin access from `signoff help closing` (Metal2 0.65, Metal3 0.5, above 0.15) on layout-28's database, at the tile channels' mouths (open, R6-4); 1,404 on layout-40's and layout-41's first route with the hub reserve up to 37 um below the north-west macros; 0 with it ended 250 um below them (layout-41's tree, trial) and at the end of layout-42's stage | layout-6; layout-29c, layout-28d; layout-40, layout-41, layout-42 |
 | Detailed route, first pass | | 339,211 violations, 136,845 of them Metal2 shorts, 1 h 20 min on 8 threads (layout-28's global route); 345,241 on layout-29c's (1 h 51 min, 7 threads), 294,348 with Metal2 and Metal3 half kept back in the hub (1 h 31 min); 231,834 with that and placement density 0.52, then 123,238 after the second pass (53 and 35 min on 8 and 10 threads; trial); 239,348 on layout-39 through the pass-by-pass script (36 min on 10 threads); layout-42 269,045, then 1,139 after the restart pass over every net and 284 after pass 20 (saved, not finished; continued from its read-back first-pass save, it has 1,157 open nets, layout-42e); layout-43 273,393 (5 threads), then 1,173 after its restart pass (2 h 3 min on 12 threads, stopped); open | layout-28d, layout-29n, layout-29r, layout-31, layout-39r, layout-42, layout-43, layout-42e |
@@ -297,9 +300,19 @@ Open:
   cells hold to +0.052 ns; its detailed route could not go on from the
   saved route (above). No buffering on the routed database has been
   tried (`runs/layout-42e.rst`).
-* The cell area after the global route stage (2,042,922 um2) puts the
-  utilization over the L at 51.8%, above the floorplan check's band; the
-  outline is fixed by the die-area goal.
+* The cell area after the global route stage (2,101,875 um2 in layout-45)
+  puts the utilization over the L at 52.6%, above the floorplan check's
+  band; the outline is fixed by the die-area goal. The cells are not
+  spread over the L: the hub's 250 um squares hold 55% to 70% cell area,
+  while the north-west arm above y = 2,250 um holds none.
+* Layout-45's detailed route does not converge: pass 1, the pass over
+  every net with eight maze rounds, took 98 minutes on 13 threads and left
+  106,349 of pass 0's 124,549 violations. The router's check of the save
+  finds at least 20,040 markers in the 500 um square at the hub's
+  north-west corner, 15,343 at the hub's east side by the south arm's
+  mouths and about 14,300 in the north-west arm's channels; the global
+  route had no overflow there (`runs/layout-45.rst`). Passes 2 to 24, the
+  antenna rounds and every stage after them have not run.
 * Layout-43 (flow of commit a452a98, from layout-42's floorplan) ends the
   global route stage at -0.047 ns setup (TNS -0.1 ns) with the capacitance
   at sign-off's slow corner, and +0.050 ns hold, with no overflow; its
