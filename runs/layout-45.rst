@@ -99,3 +99,27 @@ final report, sign-off, rev B's ECO and the views.
 
 ``runs/layout-45-route.png`` is the saved route after pass 1 (flow of
 commit 1920211).
+
+Global route capacity trial
+---------------------------
+
+To see whether the global router can be held to what the detailed router
+uses, the first global route of layout-45's tree database was repeated
+alone (4 threads, 20 congestion iterations) with the stage's layer
+settings and with less capacity:
+
+=====================================================  ==========  ==========
+Layer adjustments                                       overflow    wire
+=====================================================  ==========  ==========
+stage's own (Metal2 0, Metal3 0.3, Metal4-5 0, hub      0           15.46 m
+0.5 on Metal2-3)
+Metal2 0.3, Metal3 0.45, Metal4-5 0.15, hub as above    36,777      18.46 m
+=====================================================  ==========  ==========
+
+A third try, with region adjustments of 0.5 on Metal2 to Metal5 over the
+three worst windows, reported a resource total 19 times the others' and
+was discarded. So the die has no spare routing capacity at the global
+level: with 15% to 45% of the tracks held back the global route overflows
+by 36,777 (Metal4 17,327), and without them the detailed route cannot
+resolve the hub's crowding. Lowering the hub's cell density, which the
+north-west arm's empty top would allow, was not tried.
