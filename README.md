@@ -311,8 +311,10 @@ Open:
   finds at least 20,040 markers in the 500 um square at the hub's
   north-west corner, 15,343 at the hub's east side by the south arm's
   mouths and about 14,300 in the north-west arm's channels; the global
-  route had no overflow there (`runs/layout-45.rst`). Passes 2 to 24, the
-  antenna rounds and every stage after them have not run.
+  route had no overflow there (`runs/layout-45.rst`). With 15% to 45% of
+  the tracks held back on every layer, the first global route of its tree
+  overflows by 36,777, so the hub's cells need more room. Passes 2 to 24,
+  the antenna rounds and every stage after them have not run.
 * Layout-43 (flow of commit a452a98, from layout-42's floorplan) ends the
   global route stage at -0.047 ns setup (TNS -0.1 ns) with the capacitance
   at sign-off's slow corner, and +0.050 ns hold, with no overflow; its
