@@ -311,9 +311,14 @@ the SRAM's data and write-enable inputs need 0.95 ns of hold and allow
 an early SRAM clock serves both: a tile register's own clock-to-output
 (about 0.45 ns) and the 0.5 ns advance cover the hold, and the merge path
 keeps 7.30 - 0.22 + 0.83 - 0.5 - 0.45 = 6.96 ns. The tree builder first
-balances the SRAMs through chains of delay buffers, and the flow then hangs
-each SRAM clock pin on the first net up its chain that is at least 0.5 ns
-ahead.
+balances the SRAMs through chains of delay buffers, and the flow then puts
+each tile's four SRAM clock pins on one buffer of their own in the tile's
+channel, hung on the first net up the chain that is at least 0.5 ns ahead
+and whose driver stands in the hub or in that channel. The tree builder
+groups sinks by distance alone, and on layout-46's tree it put SRAM clock
+pins of two south channels on one leaf, whose wire must run round by the
+bands' west end: at the global route that leaf took 1.9 ns, and hold at
+the SRAM inputs missed by 2.0 ns.
 
 The tree builder copies a clock gate whose loads lie far apart and can
 write its tree without the copy's clock pin, so the flow joins each such
@@ -392,8 +397,8 @@ south        4 to 7       MX below, R0 above, channel level            west, the
 ===========  ===========  ===========================================  =================
 
 In the north-west arm the four tiles stand in a row, flush with the core's
-west edge, with their bottom ends 20 um above the arm's lower edge
-(y = 1,387.26 um), so their mouths open straight down into the hub. Their
+west and top edges (their bottom ends at y = 2,060.35 um), so their mouths
+open straight down into the hub. Their
 pin edges are upright, and Metal2 reaches the pins at a via to Metal3 on each
 pin. The arm's core width is shared by the four channels:
 
@@ -402,8 +407,12 @@ pin. The arm's core width is shared by the four channels:
 which is 132.96 um, then widened or narrowed by whole sites until every SRAM
 pin edge stands at least 1 um clear of the global router's gcell boundaries
 (6.3 um from the die's corner; see Pin edges and the gcell grid below). That
-gives 133.44 um. The space above the tiles holds only rows, so the hub
-keeps the quadrant below them.
+gives 133.44 um. The 673 um of the arm below the tiles belong to the hub,
+which so covers the south-west quadrant and the lower half of the
+north-west one. With the tiles 20 um above the arm's lower edge and the
+rows above them blocked, the hub's cells filled 59% of the quadrant after
+the tree and repairs, and over 80% in the squares below the mouths, where
+the detailed route did not converge (run layout-45).
 
 In the south arm the tiles stand as two columns of two, the west column 20 um
 east of the notch line (x = 1,683.68 um) and the east column 1.92 um beyond
@@ -508,8 +517,8 @@ Hauls
 
 The table gives the Manhattan length from each mouth to the unit that it
 serves, plus 350 um inside the channel (half the macro's length). The row
-port's pin registers stand at the west pins (centre about x = 150, y = 830 um),
-the column port's at the south pins (about x = 780, y = 150 um), the scheduler
+port's pin registers stand at the west pins (centre about x = 150, y = 1,350 um),
+the column port's at the south pins (about x = 860, y = 150 um), the scheduler
 at the junction of the arms (about x = 1,500, y = 1,250 um), the fill at the
 notch corner (about x = 1,700, y = 1,300 um) and ``sos_hd``'s read control
 and copies 100 um west of the south arm, halfway up (about x = 1,560,
@@ -533,14 +542,14 @@ flops, one of them within 699 for revision B.
 Tile           Mouth (um)    Row port   Column      Scheduler    Fill    Hard
                                         port                             decisions
 =============  ============  =========  ==========  ===========  ======  ======
-0              214, 1,407    1.0 mm     2.2 mm      1.8 mm       1.9 mm  4.1 mm
-1              622, 1,407    1.4 mm     1.8 mm      1.4 mm       1.5 mm  3.7 mm
-2              1,031, 1,407  1.8 mm     1.9 mm      1.0 mm       1.1 mm  3.3 mm
-3              1,440, 1,407  2.2 mm     2.3 mm      0.6 mm       0.7 mm  2.9 mm
-4              1,684, 315    2.4 mm     1.4 mm      1.5 mm       1.4 mm  2.2 mm
-5              1,684, 923    2.0 mm     2.0 mm      0.9 mm       0.7 mm  2.2 mm
-6              2,388, 315    3.1 mm     2.1 mm      2.2 mm       2.0 mm  1.4 mm
-7              2,388, 923    2.7 mm     2.7 mm      1.6 mm       1.4 mm  1.5 mm
+0              214, 2,060    1.1 mm     2.9 mm      2.4 mm       2.6 mm  4.8 mm
+1              622, 2,060    1.5 mm     2.5 mm      2.0 mm       2.2 mm  4.4 mm
+2              1,031, 2,060  1.9 mm     2.4 mm      1.6 mm       1.8 mm  4.0 mm
+3              1,440, 2,060  2.4 mm     2.8 mm      1.2 mm       1.4 mm  3.6 mm
+4              1,684, 315    2.9 mm     1.3 mm      1.5 mm       1.4 mm  2.2 mm
+5              1,684, 923    2.3 mm     1.9 mm      0.9 mm       0.7 mm  2.2 mm
+6              2,388, 315    3.6 mm     2.0 mm      2.2 mm       2.0 mm  1.4 mm
+7              2,388, 923    3.0 mm     2.7 mm      1.6 mm       1.4 mm  1.5 mm
 =============  ============  =========  ==========  ===========  ======  ======
 
 Nearly every haul is over 1 mm, so each runs from a register to a register with at
@@ -558,8 +567,10 @@ Pins
 ===========  ==============================================================
 Pins         Edge
 ===========  ==============================================================
-``row_*``    west, from 0.1 H up to 20 um below the notch line, the handshake
-             pins (valids, readys, ``row_rd_idx``) at the top 40 um
+``row_*``    west: the read word from 0.1 H up to 70 um below the notch
+             line, the handshake pins (valids, readys, ``row_rd_idx``) in the
+             next 40 um, and the write-back word from 10 um below the notch
+             line up to 60 um below the north-west tiles
 ``col_*``    south, from x = 40 um up to 140 um short of the notch line,
              the handshake pins at the east 40 um
 ``clk``,     south, between the column pins and the notch line
@@ -568,6 +579,10 @@ Pins         Edge
 ``det_*``    the notch's two inner edges, near its corner
 test         west, below the row pins
 ===========  ==============================================================
+
+Pins stand at least five tracks apart. Packed at the track pitch, the row
+port's 512 data pins took 480 um of the west edge and the cells at the pins
+filled 70% to 90% of the squares beside them (run layout-46).
 
 Power
 -----
@@ -620,8 +635,7 @@ apart from at most 150 added or moved instances.
 
 The scheduler and the fill's configuration registers stand at the junction of
 the arms, in the hub. The ECO's flop and its few gates (about 300 um2) go into
-free sites there: the placement density of 0.60 leaves about two fifths of the
-hub's sites free. Revision A keeps, within 100 um of the scheduler's window
+free sites there, which global placement at a density of 0.46 leaves. Revision A keeps, within 100 um of the scheduler's window
 rule, at least one ``clk`` leaf net with at most 7 sinks (every leaf has at most
 7, see Clocks and resets).
 

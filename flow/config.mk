@@ -42,6 +42,12 @@ export SYNTH_SCRIPT = flow/synth.tcl
 export PRE_FLOORPLAN_TCL = flow/outline.tcl
 export POST_FLOORPLAN_TCL = flow/floorplan.tcl
 export IO_CONSTRAINTS = flow/pins.tcl
+# Pins at least five tracks apart
+# The pin placer packed each 256-bit port word at the tracks' own pitch
+# into the part of its range nearest its cells, the row port's 512 data
+# pins into 480 um of the west edge, and the cells at the pins then filled
+# 70% to 90% of the squares beside them (run layout-46).
+export PLACE_PINS_ARGS = -min_distance 5 -min_distance_in_tracks
 export MAKE_TRACKS = flow/tracks.tcl
 export FASTROUTE_TCL = flow/fastroute.tcl
 export MACRO_PLACEMENT_TCL = flow/macros.tcl
@@ -67,8 +73,14 @@ export POST_DETAIL_PLACE_TCL = flow/detail_place_post.tcl
 # placer left a sixth of the hub empty and over half of its 50 um squares
 # above 70%, and the first detailed-route pass ended with 345,241
 # violations (run layout-29n). At 0.52, with the hub's Metal2 and Metal3
-# reserve below, it ended with 231,834 (run layout-31).
-export PLACE_DENSITY = 0.52
+# reserve below, it ended with 231,834 (run layout-31). The tree and the
+# repairs then add half as much area again in the hub, which took its
+# squares from 52% at global placement to 59% on average and over 80% below
+# the mouths (run layout-45). With the north-west tiles at the top edge the
+# hub has room for 0.46; at 0.40 the placed WNS before repair was -4.565 ns
+# against -2.861 ns, and the global route stage started at -2.651 ns
+# (run layout-46b).
+export PLACE_DENSITY = 0.46
 # Timing-driven placement stopped with RSZ-2008 (wire step options empty,
 # on _123770_/Y) while the hub copies stood stacked on one point; they now
 # stand in an array (flow/hub_copies.tcl). With the array, its first

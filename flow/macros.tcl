@@ -50,11 +50,6 @@ proc halo_blockage {block x1 y1 x2 y2} {
 set north_bottom [dict get $tiles north_bottom]
 halo_blockage $block [dict get $tiles north_east] $north_bottom $notch_x [expr {$north_bottom + $long}]
 
-# Keep cells out of the rows above the north-west tiles
-# They lie 700 um or more from the hub, and global placement spread hub
-# logic and FIFO cells there in run layout-7.
-set core_top [ord::dbu_to_microns [[$block getCoreArea] yMax]]
-halo_blockage $block [ord::dbu_to_microns [[$block getCoreArea] xMin]] [expr {$north_bottom + $long}] $notch_x $core_top
 set south_west [dict get $tiles south_west]
 set south_east [dict get $tiles south_east]
 for {set bank 0} {$bank < 8} {incr bank} {

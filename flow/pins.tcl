@@ -19,12 +19,19 @@ foreach bterm [$block getBTerms] {
 }
 
 # Row decoder on the west edge of the hub
-# The handshake pins stand at the range's end nearest the scheduler: the
-# column valid from the far end of its range had 0.85 ns to spare at slow.
+# The handshake pins stand between the read and write-back words, nearest
+# the scheduler: the column valid from the far end of its range had 0.85 ns
+# to spare at slow. The write-back word stands above them, below the
+# north-west tiles. With both words below the handshake, the port's input
+# and output cells filled 70% to 90% of the 100 um along the edge (run
+# layout-46).
 set row_handshake [lsearch -all -inline -regexp $names {^row_(rq|wb|rd)_(valid|ready)$|^row_rd_idx}]
-set row_data [lsearch -all -inline -regexp $names {^row_(rd|wb)_data}]
-set_io_pin_constraint -pin_names $row_data -region left:[expr {0.1 * $height}]-[expr {$notch_y - 70}]
+set row_read [lsearch -all -inline -regexp $names {^row_rd_data}]
+set row_write [lsearch -all -inline -regexp $names {^row_wb_data}]
+set north_bottom [dict get $tiles north_bottom]
+set_io_pin_constraint -pin_names $row_read -region left:[expr {0.1 * $height}]-[expr {$notch_y - 70}]
 set_io_pin_constraint -pin_names $row_handshake -region left:[expr {$notch_y - 60}]-[expr {$notch_y - 20}]
+set_io_pin_constraint -pin_names $row_write -region left:[expr {$notch_y - 10}]-[expr {$north_bottom - 60}]
 
 # Test pins at the south end of the west edge
 set_io_pin_constraint -pin_names [concat [lsearch -all -inline -glob $names scan_*] test_mode] \

@@ -205,13 +205,19 @@ proc ::split_clock_nets {block limit} {
   puts "Clock tree: $buffers buffers split $split clock nets of more than [expr {$limit + 1}] sinks"
 }
 
-# Hang each SRAM clock pin higher up its delay chain
+# Hang each tile's SRAM clock pins on one buffer in its channel
 # The tree builder balances the SRAMs with the registers through chains of
 # delay buffers. The SRAM data inputs need 0.95 ns of hold and allow -0.83 ns
 # of setup at slow, and a read takes 5.7 ns to the tile's capture flop, so
-# an SRAM is clocked earlier than the registers by the given advance. Each
-# pin moves to the first net up its chain whose arrival is at least that
-# far ahead of the registers' mean, and keeps the kit's fanout limit of 8.
+# an SRAM is clocked earlier than the registers by the given advance. The
+# tile's pins move to one new buffer in the channel, which hangs on the first
+# net up the chain whose arrival is at least that far ahead of the
+# registers' mean, whose driver stands in the hub or in the tile's own
+# channel, and which keeps the kit's fanout limit of 8. The tree builder
+# had put clock pins of two south channels on one leaf, whose wire must
+# leave one channel and enter the other by the hub: on run layout-46's tree
+# that leaf took 1.9 ns at the global route, and the SRAMs' hold missed by
+# 2.0 ns.
 proc ::advance_sram_clocks {block advance} {
   set sum 0.0
   set count 0
@@ -221,37 +227,75 @@ proc ::advance_sram_clocks {block advance} {
     incr count
   }
   set target [expr {$sum / $count - $advance}]
-  set moved 0
-  set removed 0
+  set pockets [route_pockets $block]
+
+  # Collect the SRAM clock pins of each tile
+  set tile_pins [dict create]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
+    if {![regexp {g_tile\\?\[(\d+)\\?\]} [$inst getName] -> bank]} continue
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} continue
-      set net [$iterm getNet]
-      set chosen ""
-      while {1} {
-        set driver ""
-        foreach other [$net getITerms] {
-          if {[$other isOutputSignal]} { set driver $other }
-        }
-        if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
-        set arrival [get_property [get_pins "[[$driver getInst] getName]/X"] arrival_max_rise]
-        if {$arrival <= $target} break
-        set net [[[$driver getInst] findITerm A] getNet]
-        if {$net eq "NULL"} break
-        if {[llength [$net getITerms]] < 9} { set chosen $net }
+      if {[$iterm isSpecial] || ![string match *_CLK [[$iterm getMTerm] getName]]} continue
+      if {[string match *BIST* [[$iterm getMTerm] getName]]} continue
+      dict lappend tile_pins $bank $iterm
+    }
+  }
+
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+  set removed 0
+  dict for {bank pins} $tile_pins {
+    # Find the net to hang the tile's buffer on
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $pins {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set pin_x [expr {$sum_x / [llength $pins]}]
+    set pin_y [expr {$sum_y / [llength $pins]}]
+    set pocket [lindex [pocket_of $pockets $pin_x $pin_y] 0]
+    set net [[lindex $pins 0] getNet]
+    set chosen ""
+    while {1} {
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { set driver $other }
       }
-      if {$chosen eq "" || $chosen eq [$iterm getNet]} continue
+      if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+      set arrival [get_property [get_pins "[[$driver getInst] getName]/X"] arrival_max_rise]
+      lassign [[$driver getInst] getLocation] x y
+      set near [expr {[lindex [pocket_of $pockets $x $y] 0] in [list hub $pocket]}]
+      if {$arrival <= $target && $near && [llength [$net getITerms]] < 9} {
+        set chosen $net
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+      if {$net eq "NULL"} break
+    }
+    if {$chosen eq ""} {
+      error "Clock tree: no net ahead of [format %.3f $target] ns in the hub or channel for tile $bank"
+    }
+
+    # Put the buffer beside the pins and move the pins to it
+    set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$bank]
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block sram_clock_$bank]
+    $output setSigType CLOCK
+    [$buffer findITerm X] connect $output
+    [$buffer findITerm A] connect $chosen
+    foreach iterm $pins {
       set old [$iterm getNet]
       $iterm disconnect
-      $iterm connect $chosen
-      incr moved
+      $iterm connect $output
 
       # Remove the buffers left without loads
       while {[llength [$old getITerms]] == 1 && ![llength [$old getBTerms]]} {
-        set buffer [[lindex [$old getITerms] 0] getInst]
-        set input [[$buffer findITerm A] getNet]
-        odb::dbInst_destroy $buffer
+        set orphan [[lindex [$old getITerms] 0] getInst]
+        set input [[$orphan findITerm A] getNet]
+        odb::dbInst_destroy $orphan
         odb::dbNet_destroy $old
         incr removed
         if {$input eq "NULL"} break
@@ -259,5 +303,6 @@ proc ::advance_sram_clocks {block advance} {
       }
     }
   }
-  puts [format "Clock tree: %d SRAM clock pins moved up their chains, %d buffers removed, target %.3f ns (registers' mean less %.2f ns)" $moved $removed $target $advance]
+  puts [format "Clock tree: SRAM clock pins of %d tiles on a buffer each, %d buffers removed, target %.3f ns (registers' mean less %.2f ns)" \
+    [dict size $tile_pins] $removed $target $advance]
 }

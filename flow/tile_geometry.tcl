@@ -5,9 +5,13 @@ source flow/pin_gcells.tcl
 # Return the tiles' figures in um
 # The north-west arm holds banks 0 to 3 as R90 and MXR90 pairs in a row,
 # with upright channels whose mouths face the hub below. The four tiles sit
-# flush with the core's west edge, 20 um above the arm's lower edge, and the
-# channels share the rest of the arm's core width in whole sites, as near
-# an equal share as keeps the pin edges off the gcell boundaries.
+# flush with the core's west and top edges, and the channels share the rest
+# of the arm's core width in whole sites, as near an equal share as keeps
+# the pin edges off the gcell boundaries. The 673 um of the arm below the
+# tiles join the hub: with the tiles 20 um above the arm's lower edge, the
+# hub's cells filled 59% of it after the clock tree and repair, over 80% in
+# the squares below the mouths, and the detailed route did not converge
+# there (run layout-45).
 # The south arm holds banks 4 to 7 as MX and R0 pairs in two columns of two,
 # with level channels that open west into the hub and run on through both
 # columns. Its channel height is derived in the specification (Channel
@@ -24,6 +28,7 @@ proc ::tile_geometry {block} {
   set core_left [ord::dbu_to_microns [$core xMin]]
   set core_right [ord::dbu_to_microns [$core xMax]]
   set core_bottom [ord::dbu_to_microns [$core yMin]]
+  set core_top [ord::dbu_to_microns [$core yMax]]
   set macro [[ord::get_db] findMaster RM_IHPSG13_2P_256x32_c2_bm_bist]
   set short [ord::dbu_to_microns [$macro getHeight]]
   set long [ord::dbu_to_microns [$macro getWidth]]
@@ -84,7 +89,7 @@ proc ::tile_geometry {block} {
   return [dict create short $short long $long gap $gap tile_gap $tile_gap \
     channel $channel tile_width $tile_width tile_pitch $tile_pitch \
     north_west $core_left north_east [expr {$core_left + 4 * $tile_width + 3 * $tile_gap}] \
-    north_bottom [expr {$notch_y + $gap}] \
+    north_bottom [expr {$core_top - $long}] \
     south_channel $south_channel south_height $south_height south_top $south_top \
     south_west $south_west south_east $south_east south_bottom $core_bottom]
 }

@@ -131,7 +131,7 @@ verdict [expr {$placement_blocked && ![llength $unblocked]}] "notch blocked for 
 # Each macro's pins sit on one long edge, which must face its tile's channel.
 # In the north-west arm set 0 faces east and set 1 west across an upright
 # channel of at least 118 um, the tiles stand in a row at most 2 um apart,
-# and their lower ends 20 um above the arm's lower edge. In the south arm set
+# and their upper ends on the core's top edge. In the south arm set
 # 0 faces north and set 1 south across a level channel of at least 118 um,
 # and the tiles stand in two columns of two, at most 2 um apart, the west
 # column 20 um east of the notch line and the lower tiles on the core's
@@ -188,7 +188,7 @@ foreach bank $macros {
   if {$bank < 4} {
     set channel [um [expr {$u1 - $x2}]]
     set aligned [expr {$y1 == $v1}]
-    set placed_ok [expr {abs($y1 - $notch_y - $hub_gap) <= $tolerance && $u2 <= $notch_x}]
+    set placed_ok [expr {abs($y2 - [$core yMax]) <= $tolerance && $u2 <= $notch_x}]
   } else {
     set channel [um [expr {$v1 - $y2}]]
     set aligned [expr {$x1 == $u1}]
