@@ -87,13 +87,18 @@ set_dont_use sg13g2_buf_1
 # Repaired outside one and routed again in full, layout-19g kept only
 # -0.594 to -0.506 ns. Long chains of repair buffers are taken out and
 # setup repaired again: layout-28's route kept a chain of 13 sg13g2_buf_2
-# rebuffers (1.8 ns) between hd_ready and u_hd.hd_last.
+# rebuffers (1.8 ns) between hd_ready and u_hd.hd_last. The chains come
+# out only while the repair leaves more than 0.1 ns, and the wires are
+# repaired again before the timing: on layout-47 the first repair left
+# -0.051 ns, taking out five chains (78 buffers) left -20.2 ns at
+# u_sched.col_rq_ready_copy, and the timing repair alone did not mend it.
 source flow/remove_chains.tcl
 set masters [cell_masters $block]
 repair_inside_route "setup repair" {
   repair_design -verbose
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning -verbose
-  if {[remove_rebuffer_chains $block 4] > 0} {
+  if {[sta::worst_slack -max] < -0.1 && [remove_rebuffer_chains $block 4] > 0} {
+    repair_design -verbose
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning -verbose
   }
   legalize_repair $block $masters
