@@ -12,7 +12,10 @@ round (R3-1 to R3-9) comes from the reports of the first routed runs
 revised floorplan and pipeline that worked its cases from the requirements
 and the specification alone. The fifth (R5-1 to R5-6) comes from the
 placement and global-route runs layout-14 to layout-19, and the sixth (R6-1
-to R6-9) from runs layout-19g to layout-37.
+to R6-9) from runs layout-19g to layout-37. The seventh (R7-1 to R7-11)
+comes from the RTL mends and the routes of layout-42 to layout-45, and the
+eighth (R8-1 to R8-3) from the detailed route of layout-45 and the
+floorplan trials of layout-46.
 
 .. list-table::
    :header-rows: 1
@@ -696,3 +699,40 @@ to R6-9) from runs layout-19g to layout-37.
        against 349 and ended at -0.023 ns hold.
      - ``runs/readback-1.rst``, ``runs/layout-44g.rst``; clock slew at
        sign-off of layout-45 (not yet run)
+   * - R8-1
+     - The hub was too dense for the detailed router. With the north-west
+       tiles 20 um above the arm's lower edge and the rows above them
+       blocked, the hub's cells filled 40% of it at global placement and
+       59% after the tree and repairs, over 80% in the squares below the
+       north-west mouths and at the south mouths. Layout-45's route left
+       106,349 violations after its second pass, at least 20,040 of them
+       in the 500 um square at the hub's north-west corner, where the
+       global route had no overflow.
+     - high
+     - The north-west tiles stand at the core's top edge, so the 673 um of
+       the arm below them join the hub, and global placement runs at a
+       density of 0.46 (Floorplan).
+     - ``runs/layout-45.rst``, ``runs/layout-46.rst``,
+       ``runs/layout-47.rst`` (first pass 89,354 against 124,549); ``make
+       check-floorplan`` (north-west tiles at the top edge); open: the later
+       passes have not run, and the north-west channels hold the most
+       violations
+   * - R8-2
+     - The tree builder put SRAM clock pins of two south channels on one
+       leaf. No vertical layer crosses a south macro, so the leaf's wire
+       ran round by the bands' west end: on layout-46's tree it took 1.9 ns
+       at the global route, and hold at the SRAM inputs missed by 2.0 ns.
+     - high
+     - Each tile's four SRAM clock pins get one buffer of their own in the
+       tile's channel, hung on a net whose driver stands in the hub or in
+       that channel (Clocks).
+     - ``runs/layout-46.rst``, ``runs/layout-47.rst``
+   * - R8-3
+     - The pin placer packed each 256-bit port word at the track pitch into
+       the end of its range nearest its cells: the row port's 512 data pins
+       stood in 480 um of the west edge, and the cells at the pins filled
+       70% to 90% of the squares beside them.
+     - medium
+     - Pins stand at least five tracks apart, and the row port's write-back
+       word has its own range above the handshake pins (Pins).
+     - ``runs/layout-46.rst``, ``runs/layout-47.rst``

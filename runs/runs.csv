@@ -114,3 +114,6 @@ layout-43r,2026-12-26,layout-43 route continued through make (flow 28f4025),deta
 layout-42e,2026-12-26,layout-42 route after pass 20 (flow 28f4025 and 77f9bd9),route ECO tried; fill + final + GDS without it; whole sign-off,-1.607,-322.5,-0.007 (fast),0,284 (router) / 21991+ (read back),2042922,route ECO sizing -0.352 / hold +0.052 (not routed: its detailed route rose to 119620 violations); read back 1157 open nets (clock nets); LVS 1113 opens 1750 shorts; clocks pass
 layout-44g,2026-12-26,layout-43 tree (RTL c05b18f) + flow a745fa0 without the clock double-width rule (trial copy),global route stage,-0.013,-0.0,-0.023 (flow),0,not run,2086455,1462 hold delay cells (layout-43: 349); trial only
 layout-45,2026-12-27,RTL c05b18f + flow 1920211 (no non-default rule) from a clean checkout,placement + tree + global route stage + detailed route passes 0 and 1 (saved),-0.125,-0.2,-0.030 (flow),0,106349 after pass 1 (saved),2101875,tree -0.902 / hold -0.255; first route -1.076 (TNS -16.9) hold -0.723; 2064 hold delay cells (19 endpoints left); pass 0 124549 in 27.5 min and pass 1 in 98 min on 13 threads (layout-43 pass 0: 273393); save reads back unchanged; utilization 52.6% over the L
+layout-46,2026-12-27,RTL c05b18f + flow 4a5ca81 with the north-west tiles at the top edge (commit d456c6b's floorplan) at density 0.46,placement + tree + global route stage + detailed route pass 0 (saved),-2.265,-94.2,+0.011 (flow),58 (first route),97900 after pass 0,2101995,placed -2.861 before repair; tree -1.549 / +0.043 (rebuffer chain); first route -1.594 hold -2.190 (SRAM clock leaf across two south channels); 1847 hold delay cells; pass 0 in 38.4 min on 6 threads (layout-45: 124549)
+layout-46b,2026-12-27,as layout-46 at density 0.40,placement + tree; global route stage stopped,-2.651 (first route),-362.1,-1.274 (first route),34 (first route),not run,,placed -4.565 before repair and -1.347 after; tree -1.306 / +0.037; the router stopped in the setup repair (GRT-0228) and the run was stopped
+layout-47,2026-12-27,RTL c05b18f + flow d456c6b (global route stage with a0db42f) from a clean checkout,placement + tree + global route stage + detailed route pass 0 (saved),-0.097,-0.2,+0.003 (flow),29 (first route),89354 after pass 0,2097002,placed -0.825 after repair; tree -0.839 / +0.031; first route -1.372 hold -0.252; 411 hold delay cells; utilization 52.5% over the L (only floorplan-check miss); rev B chain 7 (699)
