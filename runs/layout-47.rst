@@ -126,8 +126,12 @@ most. In the square of tiles 2 and 3, 4,300 markers lie in tile 3's channel
 between y = 2,100 and 2,250 um, above its mouth, and the rest along tile
 2's channel, most of them Metal2 shorts between unnamed logic nets,
 fanout-tree nets and the tile's own registers (``col_change_q``,
-``col_wdata_q``, the capture registers). Whether the later passes converge
-was not run: the save (next pass 1, with the state file) waits in the
+``col_wdata_q``, the capture registers). On the stage's database the lower 190 um of
+tile 3's channel (y = 2,060 to 2,250 um) holds cells over 89.8% of its area
+against 38.8% above, among them 169 ``sg13g2_buf_8`` wire repeaters of the
+hauls and 27 clock leaf buffers: the repeaters that repair put near the
+mouth joined the channel's region and were legalized inside it. Whether
+the later passes converge was not run: the save (next pass 1, with the state file) waits in the
 build folder, and a continued route starts with the pass over every net.
 
 Not run: the detailed route's later passes, the antenna rounds, the route
