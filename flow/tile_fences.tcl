@@ -253,8 +253,6 @@ proc ::join_tile_fences {block} {
   }
   set core [$block getCoreArea]
 
-  set moved_out [move_hauls_out $block]
-
   set joined 0
   set centred 0
   foreach inst [$block getInsts] {
@@ -305,65 +303,7 @@ proc ::join_tile_fences {block} {
       }
     }
   }
-  puts "Tiles: $moved_out haul repeaters moved out of the channel mouths, $centred cells moved off the blocked rows, $joined new cells joined their channel's region"
-}
-
-# Move the hauls' repeaters out of the north-west channel mouths
-# Repair strings repeaters along the long nets between a tile and the hub,
-# starting in the channel. Joined to the region, they were legalized in the
-# lower 190 um of tile 3's channel, which then held cells over 89.8% of its
-# area (38.8% above it), and the router left most of its shorts there (run
-# layout-47). A repeater in a channel's lower 200 um that shares a net with
-# a cell outside the channel is put just below the macros, and so is the
-# next one up its chain, so that the hub's legalization takes them. The
-# south arm's channels held at most 1,832 router violations per 500 um
-# window in that run and are left as they are.
-set ::haul_mouth_um 200.0
-proc ::move_hauls_out {block} {
-  set depth [ord::microns_to_dbu $::haul_mouth_um]
-  set margin [ord::microns_to_dbu 2.0]
-  set channels {}
-  dict for {bank box} [tile_channels $block -20.0] {
-    lassign $box x0 y0 x1 y1 direction exit
-    if {$direction eq "down"} {
-      lappend channels [list $x0 $y0 $x1 $y1 $exit]
-    }
-  }
-
-  set moved 0
-  set changed 1
-  while {$changed} {
-    set changed 0
-    foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [$inst isFixed]} continue
-      set master [$inst getMaster]
-      if {[$master isBlock] || ![regexp {^sg13g2_(buf|inv)_} [$master getName]]} continue
-      if {[regexp {^(_\d+_|clkbuf|clkload|sram_clock)} [$inst getName]]} continue
-      lassign [$inst getLocation] x y
-      foreach channel $channels {
-        lassign $channel x0 y0 x1 y1 exit
-        if {$x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y0 + $depth} continue
-
-        # Look for a cell on its nets outside the channel
-        set outside 0
-        foreach other [signal_neighbours $inst] {
-          if {[[$other getMaster] isBlock]} continue
-          lassign [$other getLocation] other_x other_y
-          if {$other_x < $x0 || $other_x >= $x1 || $other_y < $y0 || $other_y >= $y1} {
-            set outside 1
-            break
-          }
-        }
-        if {$outside} {
-          $inst setLocation $x [expr {$exit - $margin - [$master getHeight]}]
-          incr moved
-          set changed 1
-        }
-        break
-      }
-    }
-  }
-  return $moved
+  puts "Tiles: $centred cells moved off the blocked rows, $joined new cells joined their channel's region"
 }
 
 # Join new cells before every legalization of this session
