@@ -697,8 +697,10 @@ floorplan trials of layout-46.
        and the route ECO puts none back. Without the double-width rule the
        global route stage of layout-44g needed 1,462 hold delay cells
        against 349 and ended at -0.023 ns hold.
-     - ``runs/readback-1.rst``, ``runs/layout-44g.rst``; clock slew at
-       sign-off of layout-45 (not yet run)
+     - ``runs/readback-1.rst``, ``runs/layout-44g.rst``; sign-off of
+       layout-48's continued route (layout-48t): no open net, but the
+       first pass's faults in the north-west tiles stay uncounted, and
+       clock slew misses on 6 pins at typ
    * - R8-1
      - The hub was too dense for the detailed router. With the north-west
        tiles 20 um above the arm's lower edge and the rows above them
@@ -714,9 +716,10 @@ floorplan trials of layout-46.
        density of 0.46 (Floorplan).
      - ``runs/layout-45.rst``, ``runs/layout-46.rst``,
        ``runs/layout-47.rst`` (first pass 89,354 against 124,549); ``make
-       check-floorplan`` (north-west tiles at the top edge); open: the later
-       passes have not run, and the north-west channels hold the most
-       violations
+       check-floorplan`` (north-west tiles at the top edge);
+       ``runs/layout-48.rst``: continued from its first-pass save, the
+       router counted 85 after pass 24, but sign-off's routing check finds
+       23,041 faults, most in the north-west tiles; open
    * - R8-2
      - The tree builder put SRAM clock pins of two south channels on one
        leaf. No vertical layer crosses a south macro, so the leaf's wire

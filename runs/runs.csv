@@ -117,3 +117,6 @@ layout-45,2026-12-27,RTL c05b18f + flow 1920211 (no non-default rule) from a cle
 layout-46,2026-12-27,RTL c05b18f + flow 4a5ca81 with the north-west tiles at the top edge (commit d456c6b's floorplan) at density 0.46,placement + tree + global route stage + detailed route pass 0 (saved),-2.265,-94.2,+0.011 (flow),58 (first route),97900 after pass 0,2101995,placed -2.861 before repair; tree -1.549 / +0.043 (rebuffer chain); first route -1.594 hold -2.190 (SRAM clock leaf across two south channels); 1847 hold delay cells; pass 0 in 38.4 min on 6 threads (layout-45: 124549)
 layout-46b,2026-12-27,as layout-46 at density 0.40,placement + tree; global route stage stopped,-2.651 (first route),-362.1,-1.274 (first route),34 (first route),not run,,placed -4.565 before repair and -1.347 after; tree -1.306 / +0.037; the router stopped in the setup repair (GRT-0228) and the run was stopped
 layout-47,2026-12-27,RTL c05b18f + flow d456c6b (global route stage with a0db42f) from a clean checkout,placement + tree + global route stage + detailed route pass 0 (saved),-0.097,-0.2,+0.003 (flow),29 (first route),89354 after pass 0,2097002,placed -0.825 after repair; tree -0.839 / +0.031; first route -1.372 hold -0.252; 411 hold delay cells; utilization 52.5% over the L (only floorplan-check miss); rev B chain 7 (699)
+layout-49,2026-12-27,RTL c05b18f + flow a451cd3 (haul repeaters moved out of the north-west channel mouths) from a clean checkout,placement + tree + global route stage (hung in its setup repair; stopped),-0.261 (stage repair iteration 150),-2.8,-0.237 (first route),36 (first route),not run,,tree -0.841 / +0.036; first route -1.074 (TNS -14.5); lower 190 um of tiles 0-2 46-48% (layout-48 53-59%) and tile 3 78.2% (88.9%); repair stuck in the parasitic estimate at 36.5 GB; repeats on one thread; change taken out (67f1e15)
+layout-48,2026-12-27,RTL c05b18f + flow a755dad (as layout-47) from a clean checkout on a new machine,placement + tree + global route stage + detailed route passes 0 to 24 (antenna round stopped),-0.097 (flow),-0.2,+0.003 (flow),29 (first route),85 after pass 24,2097002,repeats layout-47 to pass 0 (89354); restart pass over every net 621 in 33 min on 14 threads; 85 after pass 24 (12.88 m); the stage's antenna round rerouted every net (79427 after its first pass) and was stopped
+layout-48t,2026-12-27,layout-48 route after pass 24 + fill + final + GDS (trial copy; no antenna round; no route ECO),whole sign-off (timing groups in one run; goals/routing/lvs/drc/record again with --only),-0.864,-14.65,-0.049 (fast),0,see runs/layout-48.rst,2097002,parasitics complete (no open net); 76 setup endpoints; 35 slew and 3 capacitance pins; port skew 0.633 ns; 842 antenna nets; power 179 mW; IR 0.26%; rev B ECO edit: chain 7 700 flops and a leaf of 8 sinks with 149 cells; its detailed route stopped

@@ -8,71 +8,77 @@ they collide, fills the other set from the detector stream through an
 asynchronous FIFO, and sends the hard decisions of each finished set. It is
 built for IHP SG13G2 at 137 MHz (7.30 ns) in an L-shaped outline.
 
-![Layout-47 after the global route stage](runs/layout-47-grt.png)
+![Layout-48 after detailed-route pass 24](runs/layout-48-routed.png)
 
-Layout-47 (RTL of commit c05b18f, flow of commits d456c6b and a0db42f)
-after the global route stage (picture by `save_image`): the L with its
-notch at the north-east, the north-west tiles at the top edge and the south
-tiles in two columns of two, each tile's logic in the channel between its
-two SRAMs, row pins on the west edge, column pins on the south edge, hard
-decisions on the east edge and the detector pins at the notch corner. The
-supply grid covers most of the view; `runs/layout-47-density.png` shows
-the cells.
+Layout-48 (RTL of commit c05b18f, flow of commit a755dad) after
+detailed-route pass 24, with fill, as the flow's final report draws it:
+the L with its notch at the north-east, the north-west tiles at the top
+edge and the south tiles in two columns of two, each tile's logic in the
+channel between its two SRAMs, row pins on the west edge, column pins on
+the south edge, hard decisions on the east edge and the detector pins at
+the notch corner. The supply grid covers most of the view.
 
 ## Status
 
 Nothing is signed off, and release 1.0 is not tagged. The RTL (commit
 c05b18f and the testbenches since) passes both revisions' testbenches, the
-cycle comparison with the reference model, coverage and mutants in CI. No
-detailed route of the current RTL has run to its end, so rev B's ECO on
-it, the sign-off of both revisions and the hand-off views have not run.
+cycle comparison with the reference model, coverage and mutants in CI.
 
-The current floorplan (commit d456c6b) puts the north-west tiles at the
-core's top edge, so that the hub takes the south-west quadrant and the
-lower half of the north-west one, and places at a density of 0.46. On the
-floorplan before it, with the north-west tiles just above the hub, the
-tree and repairs filled over 80% of the hub's squares below the mouths,
-and layout-45's detailed route did not converge there (106,349 violations
-after pass 1, `runs/layout-45.rst`). With the tiles at the top, layout-46's
-first pass left 97,900 against layout-45's 124,549, spread over the hub
-and most dense in the north-west channels (`runs/layout-46.rst`).
-Layout-47, the clean build of that floorplan with each tile's SRAM clocks on
-a buffer in its channel and the pins spread (commits d456c6b and a0db42f),
-ends its global route stage at -0.097 ns setup (TNS -0.2 ns) and
-+0.003 ns hold with 411 hold delay cells, and its first detailed-route pass
-leaves 89,354 violations, most in the north-west channels of tiles 2 and
-3 (`runs/layout-47.rst`). Its later passes have not run, so whether the
-route converges is open.
+Layout-48, a clean build of the current flow (commit a755dad), is the
+first detailed route of the current RTL that ran through all its passes,
+but it is not clean. The router counted 89,354 violations after pass 0,
+621 after the restart pass over every net and 85 after pass 24, continued
+from its first-pass save. Its own check of the database after pass 24
+finds 11,766 markers in one 500 um window over tiles 2 and 3, and
+sign-off's routing check 23,041 faults, most of them in the north-west
+tiles, where the first pass had left the most: the route continued from a
+save neither counted nor mended them (`runs/layout-48.rst`). Its antenna
+round did not end either. A round of diodes makes the detailed router
+assign tracks to every net again (79,427 violations after the round's
+first pass), and none of the other ways tried was faster, so the
+route stage, the route ECO, rev B's detailed route, the views and the
+release have not run.
 
-The latest whole `signoff run` of the current RTL is on layout-42's route
-after pass 20, continued from a save that the router read back with 1,157
-open nets (`runs/layout-42e.rst`), so its routing, DRC and LVS figures are
-those of a damaged copy; `signoff/pending` lists each miss with its figure.
+A trial copy took the route after pass 24 through fill and GDS, without
+antenna rounds and without the route ECO, and `signoff run
+signoff/sos.toml` ran on it (layout-48t). Every net is extracted, and the
+bench, equivalence, gate-level simulation, crossings, power and IR drop
+pass, and LVS finds no open. Setup misses by 0.864 ns on 76 endpoints at
+slow, hold by 0.049 ns on 8 at fast, 842 nets break an antenna rule, and
+the route's faults give 891 LVS shorts and 4,252 M2.b faults among the DRC
+misses; `signoff/pending` lists each miss. On that database rev B's ECO put its flop into chain 7 (700
+flops) and a leaf of 8 sinks with 149 added cells, and its own detailed
+route, which also routes every net again, was stopped.
+
+The last layout that ran through the whole flow to GDS, sign-off and
+hand-off views is layout-6, of RTL commit 6ba33fa, which has
+both defects that commits 01aa80a and c05b18f mend; its GDS and views
+carry them.
 
 The figures below name the run that gave them; `runs/runs.csv` lists
 every run, and each run record under `runs/` names its commit.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Main clock, slow corner (1.08 V, 125 C) | 7.30 ns, setup slack >= 0 | sign-off: -1.607 ns (761 endpoints, TNS -322.5 ns) on layout-42's route after pass 20, without the route ECO, whose sizing read -0.352 ns there (not routed). Flow estimate at the end of the global route stage: -0.097 ns (TNS -0.2 ns) (layout-47) | layout-42e, layout-47 |
+| Main clock, slow corner (1.08 V, 125 C) | 7.30 ns, setup slack >= 0 | sign-off: -0.864 ns (76 of 29,123 endpoints, TNS -14.65 ns) on layout-48's route after pass 24, without antenna rounds and without the route ECO. Flow estimate at the end of the global route stage: -0.097 ns (TNS -0.2 ns) | layout-48t, layout-48 |
 | Channel clock | 15.625 ns | worst slack +7.97 ns after placement | place-2 |
-| Hold at slow and fast | >= 0 | sign-off: -0.007 ns at fast (2 endpoints) on layout-42's route after pass 20; the route ECO's 76 delay cells read +0.052 ns (not routed). Flow estimate at the end of the global route stage: +0.003 ns with 411 delay cells (layout-47) | layout-42e, layout-47 |
-| Clock tree | fanout <= 8, one clk leaf of <= 7 sinks for rev B | every leaf <= 7 sinks; sign-off's clock checks pass on layout-42's route after pass 20 | layout-42e |
+| Hold at slow and fast | >= 0 | sign-off: -0.049 ns at fast (8 endpoints) and -0.019 ns at typ (2) on layout-48's route after pass 24, without the route ECO. Flow estimate at the end of the global route stage: +0.003 ns with 411 delay cells | layout-48t, layout-48 |
+| Clock tree | fanout <= 8, one clk leaf of <= 7 sinks for rev B | every leaf <= 7 sinks; the rev B flop joins a leaf of 7. Sign-off: port skew 0.633 ns at slow (150 of 2,483 port registers, limit 0.5 ns) and clock slew 341 ps at typ on 6 pins of tile 3 (limit 150 ps) | layout-48t |
 | Throughput, 4 iterations | `set_cycles` <= 2,191, both decoders requesting in every cycle and writing back each codeword 8 cycles after its last read data | 2,053 (rev A), 2,123 (rev B, early stall set, 24-cycle column latency) | bench workload and early_stall, commit b5a8c22 |
 | Read latency | at most 6 cycles | 6 cycles, asserted on every read | bench, all runs |
 | Window depth | 2 to 6 | 5 | `runs/depth_study.rst` |
 | Size | about 32,000 instances (estimate); ceiling 64,000 | 68,808 cells without buffers and ties after synthesis, 13,627 flops; sign-off's size check passes | layout-19 synthesis, layout-42e |
-| Standard-cell area | | 2,097,002 um2 after the global route stage | layout-47 |
+| Standard-cell area | | 2,097,002 um2 after the global route stage | layout-48 |
 | Macro area | >= 1.54 mm2 | 1,540,266 um2 (16 macros) | layout-4 |
 | Outline | L, box 1.2:1, north-east quarter notched; die area <= 9.24e6 um2 | 3327.36 x 2774.52 um (1.199:1, 9.232e6 um2), fixed; utilization over the L 52.5% after the global route stage (target 48%, the floorplan check's band 40% to 50%; open) | layout-47 |
-| Scan chains | <= 700 flops, one domain a chain; for rev B a clk chain <= 699 with a flop within 100 um of the scheduler's flag flops | 18 clk chains of 699 and 700 and 2 chan_clk chains of 586 and 587 on layout-47's global route database; the rev B chain (7) holds 699; `make scan-shift` passes on layout-6's final netlist | layout-47, layout-6 |
-| Global route | no overflow | 29 in the first route of layout-47's global route stage (15.04 m of wire); the stage's later incremental routes report none; a route that keeps 40% of Metal2 back overflows by 7,572 (layout-46's tree) | layout-47 |
-| Detailed route | no violation | not finished for the current RTL. Layout-45: 124,549 after pass 0, 106,349 after pass 1; layout-46 (north-west tiles at the top edge): 97,900 after pass 0; layout-47: 89,354 after pass 0 (saved; later passes not run) | layout-45, layout-46, layout-47 |
+| Scan chains | <= 700 flops, one domain a chain; for rev B a clk chain <= 699 with a flop within 100 um of the scheduler's flag flops | 18 clk chains of 699 and 700 and 2 chan_clk chains of 586 and 587 on layout-47's global route database; the rev B chain (7) holds 699, and rev B's ECO on layout-48t put its flop there, 18.6 um from the flag flops (700 after); `make scan-shift` passes on layout-6's final netlist and has not run on a netlist of the current RTL | layout-47, layout-48t, layout-6 |
+| Global route | no overflow | 29 in the first route of the global route stage (15.04 m of wire); the stage's later incremental routes report none; a route that keeps 40% of Metal2 back overflows by 7,572 (layout-46's tree) | layout-48 |
+| Detailed route | no violation | the router counted 85 after pass 24 (89,354 after pass 0, 621 after the restart pass over every net); sign-off's routing check on that route: 23,041 faults, 12,126 of them Metal2 shorts, most in the north-west tiles. Layout-45: 106,349 after pass 1 | layout-48, layout-48t, layout-45 |
 | Coverage | 90% of lines and branches | 99.6% of lines (839 of 842) and 99.7% of branches (375 of 376) | CI by hand of d456c6b |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20; survivors 9, 109 and 113, listed in `doc/verification.rst` | CI by hand of d456c6b |
-| Static IR drop | <= 3% per rail | sign-off's static drop passes on layout-42's route after pass 20 | layout-42e |
+| Static IR drop | <= 3% per rail | 0.26% on VDD (sign-off) | layout-48t |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | every run |
-| Power, workload at 137 MHz | | 171.4 mW (sign-off, layout-42's route after pass 20) | layout-42e |
+| Power, workload at 137 MHz | | 179 mW (sign-off) | layout-48t |
 | Hand-off views | GDS, netlist, LEF, Liberty, SPEF, SDC | rev A's from `make views` of layout-6 (old RTL); none of the current RTL | layout-6 |
 
 ## RTL freeze
@@ -127,6 +133,10 @@ Closed:
   save reads back unchanged.
 * Each tile's SRAM clock pins hang on one buffer in the tile's channel
   (R8-2), and pins stand at least five tracks apart (R8-3).
+* On a routed database of the current RTL (layout-48t), rev B's ECO puts
+  its flop into the chain that the floorplan check names (chain 7, 699
+  flops before, 700 after) and a clk leaf of 7 sinks, with 149 cells added
+  and none moved.
 * Rev B is a patch in `eco/` and a script on rev A's routed database
   (`doc/revision_b.rst`); on layout-6 (old RTL) it added 149 cells and moved
   none, and equivalence, frozen, bench and the scan shift passed on its
@@ -134,22 +144,32 @@ Closed:
 
 Open:
 
-* Rev A and rev B are not signed off, and release 1.0 is not tagged. No
-  detailed route of the current RTL has run to its end, so the antenna
-  rounds, the route ECO, rev B's ECO on the new base, the sign-off of both
-  revisions and the views of the current RTL have not run.
-* Routability (R8-1): the detailed route of the new floorplan has run its
-  first pass only. The north-west channels, which open only at their
-  mouths, hold the most violations on layout-46 and layout-47, and a
-  global route that
-  keeps 40% of Metal2 back overflows by 7,572, mostly on Metal4, so the
-  vertical tracks bind.
+* Rev A and rev B are not signed off, and release 1.0 is not tagged. The
+  route stage of the current RTL has not ended (layout-48): its antenna
+  round, the route ECO, rev B's detailed route and sign-off, the scan shift
+  and the views of the current RTL have not run.
+* Antennas: 842 nets break a rule after pass 24. A round of diodes, as the
+  route stage runs it, makes the detailed router assign tracks to every
+  net again (79,427 violations after its first pass), and so does the
+  route ECO's and rev B's own detailed route. Repair at the global route
+  had not ended after 40 minutes (`runs/layout-48.rst`).
+* Routability (R8-1): the router counted 85 violations after pass 24 of
+  layout-48, continued from its first-pass save, but sign-off's routing
+  check finds 23,041 faults on that route (12,126 Metal2 shorts, 4,977
+  Metal2 spacing faults), most in the north-west tiles. A route that runs
+  from pass 0 to its end in one session has not been tried on this
+  floorplan.
 * Utilization over the L is 52.5% after the global route stage,
   above the floorplan check's band of 40% to 50%; the outline is fixed by
   the die-area goal.
-* The last sign-off figures (layout-42e) miss setup, hold at fast, slew
-  and capacitance on 43 pins and 1,087 antenna nets, besides the routing
-  faults of its damaged route (`signoff/pending`).
+* Sign-off on the trial (layout-48t) misses setup by 0.864 ns (76
+  endpoints), hold by 0.049 ns at fast, slew on 35 pins and capacitance on
+  3, all of them before any route ECO, and the port skew (0.633 ns) and the
+  clock slew of 6 pins in tile 3 (`signoff/pending`).
+* Layout-49's move of the haul repeaters out of the north-west channel
+  mouths (commit a451cd3, taken out in 67f1e15) hung its global route
+  stage in the setup repair; whether the move lowers the channels'
+  violations is open (`runs/layout-49.rst`).
 * Three mutants survive, each listed in `doc/verification.rst`: 9
   (`u_fifo.main_phase_q` without its reset, argued equivalent at the
   ports), 109 (`g_grant_copy[6].row_rd_q` without its reset) and 113
