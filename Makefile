@@ -46,8 +46,11 @@ route: cts
 # Detailed route in single passes (flow/detail_route_steps.tcl)
 # With ROUTE_DEADLINE (seconds since 1970) the route stops before a pass
 # that would end after it, saves its database and fails; make route then
-# goes on from that database. ROUTE_STEPS_END is the last pass, as the
-# flow's DETAILED_ROUTE_END_ITERATION.
+# goes on from that database. A route continued so does not count or mend
+# the faults that it read back: layout-48's router counted 85 after pass 24
+# where sign-off found 23,041, so run the route to its end in one session.
+# ROUTE_STEPS_END is the last pass, as the flow's
+# DETAILED_ROUTE_END_ITERATION.
 ROUTE_STEPS_END ?= 24
 ROUTE_DEADLINE ?= 0
 ORFS_REPORTS = $(REPORTS)/ihp-sg13g2/sos/base

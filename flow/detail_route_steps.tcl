@@ -105,7 +105,10 @@ if {$next_pass <= $end_pass} {
 
   # Restart a saved route with one pass over every net
   # The router keeps no violation markers in the database, so its passes
-  # that rip up only nets with violations find nothing after a restart. The
+  # that rip up only nets with violations find nothing after a restart.
+  # Even this pass leaves faults that were read back uncounted: layout-48,
+  # restarted after pass 0, counted 85 after pass 24 where its own check of
+  # the save found 11,766 in one window over the north-west tiles. The
   # first pass of a step session is taken as the router's own setup pass,
   # which needs the markers too, so it is given an empty violation pass.
   if {$next_pass > 0} {
