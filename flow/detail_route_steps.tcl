@@ -11,7 +11,8 @@
 # On layout-31's first pass (231,834 violations) stock pass 1 left 123,238;
 # the replacement left 601 in the first half of its workers (6 threads,
 # 42 min), and was stopped there. On layout-42's first pass (269,045) it
-# left 1,139 in 2 h 1 min on 10 threads.
+# left 1,139 in 2 h 1 min on 10 threads, but as a restart, which counts
+# low (layout-48: 621 restarted, 54,664 in one session).
 set shape 8
 set marker 32
 set passes [list \

@@ -117,6 +117,24 @@ the 842 nets away (106,269 of 107,113 nets kept theirs), but the detailed
 route again assigned tracks to every net and its first pass left 51,907
 violations.
 
+The same route in one session (layout-48c)
+------------------------------------------
+
+To see what the router counts without a save in between, layout-48's
+global route database ran again through make in a clean copy, on 14
+threads, with a deadline after pass 1. Pass 0 gave the same 89,354
+violations in 737 s. Pass 1, the same pass over every net that the restart
+ran, counted the first pass's markers where it had not yet worked, and it
+stood at 68,378 at 70% and ended at 54,664 violations (2,045 s), where
+the restart had counted 621. The route was saved before pass 2 and not
+continued.
+
+So the restart's low counts (621 here, 1,139 for layout-42 and 1,173 for
+layout-43) left out the faults that the save held. In one session the
+count after the pass over every net is of the order of layout-45's
+106,349 (also one session), not of a thousand, so whether this floorplan
+routes at all is open.
+
 Sign-off of the route after pass 24 (trial)
 -------------------------------------------
 
@@ -164,7 +182,7 @@ goals                 not judged: the second run, with ``--only``, had
                       none of the figures that goals compares
 ====================  ======================================================
 
-Antenna repair, four trials
+Antenna repair, five trials
 ---------------------------
 
 Each ran on a copy or in a session of its own, beside the sign-off trial,
@@ -181,6 +199,9 @@ save after pass 24 (6 threads)              second pass
 setup pass, one pass over the nets without  left 33,440 in 3.6 minutes, the
 wires (rip-up mode 3), then violation       first violation pass 15,021 after
 passes (6 threads)                          24 more minutes; stopped
+``repair_antennas``, then a step session:   the every-net pass stood at 159
+setup pass and the pass over every net      violations at 50% after 17
+(12 threads)                                minutes; stopped
 ``repair_antennas -iterations 5             1,021 antenna nets on the global
 -ratio_margin 30`` after a global route of  routes, 799 diodes in the first
 the stage's database (2 threads)            round; its incremental global
@@ -188,10 +209,12 @@ the stage's database (2 threads)            round; its incremental global
                                             minutes; stopped
 ==========================================  ===================================
 
-So a round of diodes costs at least the route's first two passes again
-(about 45 minutes on 14 threads), whichever way it is routed, and repair
-at the global route is as slow as in layouts 5 and 6. How the antennas are
-to be closed is open.
+No trial ended a round in the time it had. The step session with a pass
+over every net is the only one whose count stayed low, and such a pass took
+33 minutes on 14 threads in the restart above. Repair at the global route
+is as slow as in layouts 5 and 6. How the antennas are to be closed is
+open. All five started from the save after pass 24, whose faults the
+router does not count (above).
 
 Rev B ECO on the trial database
 -------------------------------

@@ -120,3 +120,4 @@ layout-47,2026-12-27,RTL c05b18f + flow d456c6b (global route stage with a0db42f
 layout-49,2026-12-27,RTL c05b18f + flow a451cd3 (haul repeaters moved out of the north-west channel mouths) from a clean checkout,placement + tree + global route stage (hung in its setup repair; stopped),-0.261 (stage repair iteration 150),-2.8,-0.237 (first route),36 (first route),not run,,tree -0.841 / +0.036; first route -1.074 (TNS -14.5); lower 190 um of tiles 0-2 46-48% (layout-48 53-59%) and tile 3 78.2% (88.9%); repair stuck in the parasitic estimate at 36.5 GB; repeats on one thread; change taken out (67f1e15)
 layout-48,2026-12-27,RTL c05b18f + flow a755dad (as layout-47) from a clean checkout on a new machine,placement + tree + global route stage + detailed route passes 0 to 24 (antenna round stopped),-0.097 (flow),-0.2,+0.003 (flow),29 (first route),85 after pass 24,2097002,repeats layout-47 to pass 0 (89354); restart pass over every net 621 in 33 min on 14 threads; 85 after pass 24 (12.88 m); the stage's antenna round rerouted every net (79427 after its first pass) and was stopped
 layout-48t,2026-12-27,layout-48 route after pass 24 + fill + final + GDS (trial copy; no antenna round; no route ECO),whole sign-off (timing groups in one run; goals/routing/lvs/drc/record again with --only),-0.864,-14.65,-0.049 (fast),0,see runs/layout-48.rst,2097002,parasitics complete (no open net); 76 setup endpoints; 35 slew and 3 capacitance pins; port skew 0.633 ns; 842 antenna nets; power 179 mW; IR 0.26%; rev B ECO edit: chain 7 700 flops and a leaf of 8 sinks with 149 cells; its detailed route stopped
+layout-48c,2026-12-27,layout-48 global route database routed again in one session (flow 91d13be = a755dad),detailed route passes 0 and 1 (saved; not continued),,,,29 (first route),54664 after pass 1 (89354 after pass 0),2097002,pass 1 (every net) counted the first pass's markers in one session where the restart after a save had counted 519 to 640; the earlier restart counts were low

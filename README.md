@@ -32,7 +32,11 @@ from its first-pass save. Its own check of the database after pass 24
 finds 11,766 markers in one 500 um window over tiles 2 and 3, and
 sign-off's routing check 23,041 faults, most of them in the north-west
 tiles, where the first pass had left the most: the route continued from a
-save neither counted nor mended them (`runs/layout-48.rst`). Its antenna
+save neither counted nor mended them (`runs/layout-48.rst`). Run in one
+session with no save (layout-48c), the same pass over every net left
+54,664 where the restart had counted 621, so
+the earlier restarts' counts (layout-42 and layout-43 too) were low, and
+whether this floorplan routes is open. Its antenna
 round did not end either. A round of diodes makes the detailed router
 assign tracks to every net again (79,427 violations after the round's
 first pass), and none of the other ways tried was faster, so the
@@ -156,9 +160,9 @@ Open:
 * Routability (R8-1): the router counted 85 violations after pass 24 of
   layout-48, continued from its first-pass save, but sign-off's routing
   check finds 23,041 faults on that route (12,126 Metal2 shorts, 4,977
-  Metal2 spacing faults), most in the north-west tiles. A route that runs
-  from pass 0 to its end in one session has not been tried on this
-  floorplan.
+  Metal2 spacing faults), most in the north-west tiles. In one session
+  (layout-48c) the pass over every net left 54,664, so the route does
+  not yet converge on this floorplan.
 * Utilization over the L is 52.5% after the global route stage,
   above the floorplan check's band of 40% to 50%; the outline is fixed by
   the die-area goal.
