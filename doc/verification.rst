@@ -153,9 +153,12 @@ Run                            What it shows
                                least three deep. Each release is followed by an access in
                                the first cycle.
 ``test=rst_chan``              ``chan_rst_n`` alone in mid-traffic and with the FIFO empty and
-                               its pointers non-zero, ``chan_rst_n`` followed by ``rst_n``, and
+                               its pointers non-zero, ``chan_rst_n`` followed by ``rst_n``,
                                ``rst_n`` followed by a short ``chan_rst_n`` while the main
-                               side waits for the acknowledge.
+                               side waits with its request low, and a ``chan_rst_n`` while
+                               the main side waits for the acknowledge with its request up.
+                               In the last case the first transfer must come at the
+                               fifteenth ``chan_clk`` edge after ``chan_rst_n`` rises.
 ``test=config``                Configuration changes between and within data sets, each track
                                count, and reserved values, which are ignored.
 ``test=rst_twice_a``,          ``rst_n`` for 30 cycles while the detector waits at a set
@@ -407,12 +410,13 @@ mean of three rounds. The bench limit of 7 s therefore has little margin.
 Reset and early-stall runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These figures are from the RTL of commit c05b18f, and those of rev B from
-its patch as run in ``runs/revb-window-1.rst``. ``make bench`` passes all
-ten runs and ``make eco-bench`` all twelve, ``make test-depth2`` and
-``make eco-depth2`` pass their runs, and ``make model-xcheck`` and
-``make eco-model-xcheck`` compare every run without a mismatch (178,974 and
-196,642 cycles). ``make eco-late-demo`` fails, as it must, in both checks::
+These figures are from the RTL of commit c05b18f with the testbench whose
+``test=rst_chan`` ends with a channel reset under a raised request, and
+those of rev B from its patch applied to the same tree. ``make bench``
+passes all ten runs and ``make eco-bench`` all twelve, ``make test-depth2``
+and ``make eco-depth2`` pass their runs, and ``make model-xcheck`` and
+``make eco-model-xcheck`` compare every run without a mismatch (182,073 and
+199,822 cycles). ``make eco-late-demo`` fails, as it must, in both checks::
 
   BENCH FAIL cycle 4803 row_rq_ready expected 1 seen 0 (Readys and Window rule)
   model-xcheck: first mismatch in cycle 4803, port row_rq_ready, model 1, trace 0
@@ -484,6 +488,24 @@ reset ends, whatever it held before. The ten runs pass with the mutant,
 between two ``clk`` edges could leave the phase as it was. No run covers that
 case, because ``test_mode`` must be 0 in functional operation.
 
+Stream opened early after the answer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/cases/det_fifo_insert_early.patch`` changes one line of
+``rtl/sos_det_fifo.sv``: the channel side writes its held configuration word
+and raises ``det_ready`` at the first ``chan_clk`` edge after its answer
+instead of the third. At the ports, ``det_ready`` then rises two ``chan_clk``
+edges early after every handshake. ``make insert-early-demo`` builds the
+bench on a copy of the RTL with this line and requires ``test=rst_chan`` to
+fail on a beat accepted before the fifteenth edge after ``chan_rst_n`` rises.
+It fails in the case in which ``chan_rst_n`` falls while the main side waits
+for the acknowledge with its request up::
+
+  %Error: sos_tb.sv:1316: Assertion failed in sos_tb.chan_cycle_step: det_ready accepted a beat in chan cycle 8622 while the channel side is in reset or flushing (Resets)
+
+The beat came at the thirteenth edge. The other nine runs pass with this
+line, run by hand on the same build.
+
 Known weaknesses
 ----------------
 
@@ -516,11 +538,13 @@ These were found by the runs named and are not yet closed.
   find more survivors there.
 * The hand-over case in ``test=pause`` is set up for an odd ``WIN_DEPTH``. At an
   even depth the run reports that the case did not occur and fails.
-* The bound on ``det_ready`` after ``chan_rst_n`` (no beat at the first
-  fourteen ``chan_clk`` edges after the release) is not met tightly by the
-  RTL: in ``rst_chan`` the first beat after a channel reset came 18 edges
-  after the release (CI by hand of commit 8647971), so a design that opened
-  ``det_ready`` up to three edges early would pass.
+* After ``rst_n`` alone, the rise of ``det_ready`` is bounded only by the
+  window that forbids a beat up to the thirteenth ``chan_clk`` edge after the
+  release. In the handshake that ``test=rst_chan`` measures, the first edge
+  that sees ``det_ready`` high is the twentieth after the release, so a
+  design that opened the stream up to six edges earlier after ``rst_n``
+  alone would pass. The runs print the rise and do not compare it with a
+  figure.
 * The testbench does not see inside the design, so the crossing's own timing
   (Gray pointers, synchronizers) is judged only through the swap window and the
   beats that come out. Sign-off's crossing check covers the structure.

@@ -16,7 +16,7 @@ TB_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("desig
 VERILATOR_BENCH = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -DFUNCTIONAL \
                   --top-module sos_tb -j $(BENCH_CORES) -o bench
 
-.PHONY: bench test-depth2 xcheck xcheck-fail-demo
+.PHONY: bench test-depth2 xcheck xcheck-fail-demo insert-early-demo
 
 # Verilator build and every run of design.json
 bench:
@@ -49,3 +49,22 @@ xcheck-fail-demo:
 	else \
 	  echo "xcheck-fail-demo: the check failed on the broken top, as it must"; \
 	fi
+
+# The bench on a copy of the RTL whose channel side opens the stream at the
+# first chan_clk edge after its answer instead of the third. test=rst_chan must
+# fail on a beat accepted before the fifteenth edge after chan_rst_n rises.
+INSERT_EARLY = $(BENCH_WORK)/insert_early
+
+insert-early-demo:
+	rm -rf $(INSERT_EARLY)
+	mkdir -p $(INSERT_EARLY)/src/rtl
+	cp $(RTL_FILES) $(INSERT_EARLY)/src/rtl/
+	patch -d $(INSERT_EARLY)/src -p1 --fuzz=0 --no-backup-if-mismatch < tests/cases/det_fifo_insert_early.patch
+	$(VERILATOR_BENCH) -Mdir $(INSERT_EARLY)/obj $(SRAM_MODELS) $(CELL_MODELS) $(addprefix $(INSERT_EARLY)/src/,$(RTL_FILES)) \
+	  $(TB_FILES) > $(INSERT_EARLY)/build.log 2>&1 || { grep -m 10 '%Error' $(INSERT_EARLY)/build.log; exit 1; }
+	@if scripts/run_bench.sh $(INSERT_EARLY)/obj/bench $(INSERT_EARLY) +test=rst_chan; then \
+	  echo "insert-early-demo: test=rst_chan passed a stream opened two edges early"; exit 1; \
+	fi
+	@grep -q 'det_ready accepted a beat in chan cycle [0-9]* while the channel side is in reset' $(INSERT_EARLY)/run.test=rst_chan.log \
+	  || { echo "insert-early-demo: test=rst_chan failed, but not on an early beat"; exit 1; }
+	@echo "insert-early-demo: test=rst_chan failed on the early stream, as it must"

@@ -1853,13 +1853,16 @@ module sos_tb;
     wait_cycles(20);
     request_rst_n = 1'b1;
 
-    // rst_n at beat 600 of set 6, then a short chan_rst_n while the main side waits for the acknowledge with its
-    // request up. Set 7 runs with the reset configuration.
+    // rst_n at beat 600 of set 6, then a short chan_rst_n while the main side waits with its request low before
+    // raising it. Set 7 runs with the reset configuration.
     wait_beat(7, 600);
     pulse_rst_n(20);
     wait_cycles(5);
     pulse_chan_rst_n(2);
-    finish_run('{0, 2, 5, 7});
+
+    // chan_rst_n while the main side waits for the acknowledge with its request up
+    chan_reset_at_request();
+    finish_run('{0, 2, 5, 7, 8});
   endtask
 
   // Reset cases at a set boundary
@@ -2009,6 +2012,70 @@ module sos_tb;
     for (int offset = rise - 12; offset <= rise - 4; offset++)
       reset_case(1'b1, offset, offset % 4);
     finish_run(completed_ids);
+  endtask
+
+  // Measure the handshake after rst_n alone in chan_clk edges: return the count of edges after the release of
+  // rst_n at the first edge that sees det_ready high. det_ready rose at the edge before.
+  task automatic measure_handshake_edges(output int seen_edges);
+    int release_cycle;
+    first_reset(1'b0, release_cycle);
+    seen_edges = -1;
+    while (seen_edges < 0 && cycle < release_cycle + 200) begin
+      @(chan_done);
+      if (det_ready && edges_since_main_rise > 0)
+        seen_edges = edges_since_main_rise;
+    end
+    if (seen_edges < 0)
+      bench_error("det_ready did not rise within 200 cycles of the release of rst_n (Resets)");
+    else
+      $display("cycle %0d: det_ready seen high at the chan_clk edge %0d after the release of rst_n", cycle, seen_edges);
+    wait_cycles(20);
+  endtask
+
+  // Lower chan_rst_n while the main side waits for the acknowledge with its request up, and require the first
+  // transfer at the fifteenth chan_clk edge after chan_rst_n rises (Resets, chan_rst_n alone: not before it, and
+  // with the request up throughout, not after it either).
+  // The rst_n handshake is measured first and then repeated at the same phase of the channel side's edge count.
+  // The channel side answers the request three edges before det_ready rises, and its two-flop synchronizer
+  // needs two edges to show the request, so the request is up from the fifth edge before that rise. chan_rst_n
+  // falls just after the fourth edge before it, between the two.
+  task automatic chan_reset_at_request();
+    int seen_edges;
+    int release_cycle;
+    int accept_edge;
+
+    // Hold the detector at a set boundary
+    case_count++;
+    add_gate(case_count);
+    add_config(config_word(1, 2));
+    add_set();
+    while (!(op_index < stream_plan.size() && stream_plan[op_index].kind == OP_GATE && drained_main()))
+      @(cycle_done);
+    measure_handshake_edges(seen_edges);
+
+    // Repeat the handshake and lower chan_rst_n for two chan_clk cycles inside it
+    first_reset(1'b0, release_cycle);
+    while (edges_since_main_rise < seen_edges - 5)
+      @(chan_done);
+    if (det_ready)
+      bench_error("det_ready rose before the edge at which chan_rst_n is to fall (Resets)");
+    $display("cycle %0d: chan_rst_n falls after chan_clk edge %0d of %0d after the release of rst_n", cycle,
+             edges_since_main_rise, seen_edges);
+    gates_opened = case_count;
+    pulse_chan_rst_n(2);
+
+    // Find the first transfer
+    accept_edge = -1;
+    while (accept_edge < 0 && edges_since_chan_release < 100) begin
+      @(chan_done);
+      if (cur_det_valid && det_ready)
+        accept_edge = edges_since_chan_release;
+    end
+    if (accept_edge != 15)
+      bench_error($sformatf("first transfer at chan_clk edge %0d after chan_rst_n rose, with the request up: expected 15 (Resets)",
+                            accept_edge));
+    else
+      $display("cycle %0d: first transfer at chan_clk edge 15 after chan_rst_n rose, with the request up", cycle);
   endtask
 
   task automatic run_config();

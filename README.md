@@ -204,6 +204,7 @@ Open:
 | `make bench` | the testbench runs in Verilator |
 | `make test-depth2` | the testbench at `WIN_DEPTH` = 2 |
 | `make xcheck` | four-state simulation in Icarus: no control output unknown after reset |
+| `make insert-early-demo` | the testbench on a copy of the RTL whose channel side opens the stream two `chan_clk` edges early (`tests/cases/det_fifo_insert_early.patch`): `test=rst_chan` must fail (outside CI) |
 | `make model` | the Murphi models (needs rumur; outside CI) |
 | `make synth floorplan place cts route gds` | the flow stages, databases in `build/flow` |
 | `make route-eco` | repair on the detailed route that the route stage keeps (`5_2_route_drt.odb`), timed on its extracted wires at the sign-off corners: sizing for setup and delay cells for hold, then its detailed route, antenna rounds and fill; `make gds` runs it |
