@@ -78,8 +78,8 @@ every run, and each run record under `runs/` names its commit.
 | Scan chains | <= 700 flops, one domain a chain; for rev B a clk chain <= 699 with a flop within 100 um of the scheduler's flag flops | 18 clk chains of 699 and 700 and 2 chan_clk chains of 586 and 587 on layout-47's global route database; the rev B chain (7) holds 699, and rev B's ECO on layout-48t put its flop there, 18.6 um from the flag flops (700 after); `make scan-shift` passes on layout-6's final netlist and has not run on a netlist of the current RTL | layout-47, layout-48t, layout-6 |
 | Global route | no overflow | 29 in the first route of the global route stage (15.04 m of wire); the stage's later incremental routes report none; a route that keeps 40% of Metal2 back overflows by 7,572 (layout-46's tree) | layout-48 |
 | Detailed route | no violation | the router counted 85 after pass 24 (89,354 after pass 0, 621 after the restart pass over every net); sign-off's routing check on that route: 23,041 faults, 12,126 of them Metal2 shorts, most in the north-west tiles. Layout-45: 106,349 after pass 1 | layout-48, layout-48t, layout-45 |
-| Coverage | 90% of lines and branches | 99.6% of lines (839 of 842) and 99.7% of branches (375 of 376) | CI by hand of d456c6b |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20; survivors 9, 109 and 113, listed in `doc/verification.rst` | CI by hand of d456c6b |
+| Coverage | 90% of lines and branches | 99.6% of lines (839 of 842) and 99.7% of branches (375 of 376) | CI by hand of 7974ad2 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20; survivors 9, 109 and 113, listed in `doc/verification.rst` | CI by hand of 7974ad2 |
 | Static IR drop | <= 3% per rail | 0.26% on VDD (sign-off) | layout-48t |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | every run |
 | Power, workload at 137 MHz | | 179 mW (sign-off) | layout-48t |
@@ -120,8 +120,8 @@ Closed:
   stands in for the block's.
 * The RTL of both revisions passes its testbench runs, the runs at depth 2
   and the cycle comparison with the reference model (`make model-xcheck`:
-  10 runs, 178,893 cycles, 2,320,297 outputs, CI by hand of commit
-  d456c6b; rev B: `make eco-bench`, `make eco-depth2`,
+  10 runs, 182,073 cycles, 2,361,157 outputs, CI by hand of commit
+  7974ad2; rev B: `make eco-bench`, `make eco-depth2`,
   `make eco-model-xcheck`). Coverage 99.6% of lines and 99.7% of branches,
   mutants 29 of 30 and 18 of 20 (same CI run).
 * The two RTL defects of the early-stall bit and the FIFO handshake are
