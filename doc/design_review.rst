@@ -253,8 +253,9 @@ floorplan trials of layout-46.
    * - R3-8
      - Antenna repair was off: 1,316 nets broke the rule.
      - medium
-     - Open: antenna repair stays off until global routing ends without
-       overflow.
+     - Open: the route stage reports antennas, and the route ECO puts
+       diodes on the routed nets that break a rule before its own detailed
+       route, which has not run on the current RTL (layout-50).
      - open
    * - R3-9
      - ``row_rq_ready`` missed its output budget by 0.027 ns: its flop stood

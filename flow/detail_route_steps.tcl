@@ -155,28 +155,17 @@ if {$next_pass <= $end_pass} {
     puts "Route steps: stopped before pass $pass, saved in $saved"
     exit 3
   }
-
-  # Save the finished passes before the antenna rounds
-  # A run stopped during the antenna rounds then goes on from here.
-  write_db $saved
-  set state [open $state_file w]
-  puts $state "$start_sum [expr {$end_pass + 1}]"
-  close $state
-  puts "Route steps: passes done after pass [expr {$pass - 1}], saved in $saved"
+  puts "Route steps: passes done after pass [expr {$pass - 1}]"
 } else {
   puts "Route steps: the saved route has finished its passes"
 }
 
-# Repair antennas with diodes, routing again after each round
-set arguments [list -droute_end_iter $end_pass -output_drc $::env(STEPS_REPORTS)/5_route_drc.rpt \
-  -output_maze $::env(STEPS_MAZE) -verbose 1]
-set round 0
-while {[check_antennas] && $round < 3} {
-  repair_antennas
-  detailed_route {*}$arguments
-  incr round
-}
-puts "Route steps: $round antenna rounds"
+# Leave the antennas to the route ECO
+# A detailed route after a round of diodes assigns tracks to every net
+# again, as a route from the start does (layout-48: 79,427 violations after
+# its first pass), so each round costs as much as this stage. The route ECO
+# routes every net again anyway, so its diodes and its timing repair share
+# one detailed route (flow/route_eco_drt.tcl).
 
 # Keep the detailed route as the start of the repair stage
 write_db $::env(STEPS_DRT_OUT)
