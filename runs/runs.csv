@@ -121,3 +121,4 @@ layout-49,2026-12-27,RTL c05b18f + flow a451cd3 (haul repeaters moved out of the
 layout-48,2026-12-27,RTL c05b18f + flow a755dad (as layout-47) from a clean checkout on a new machine,placement + tree + global route stage + detailed route passes 0 to 24 (antenna round stopped),-0.097 (flow),-0.2,+0.003 (flow),29 (first route),85 after pass 24,2097002,repeats layout-47 to pass 0 (89354); restart pass over every net 621 in 33 min on 14 threads; 85 after pass 24 (12.88 m); the stage's antenna round rerouted every net (79427 after its first pass) and was stopped
 layout-48t,2026-12-27,layout-48 route after pass 24 + fill + final + GDS (trial copy; no antenna round; no route ECO),whole sign-off (timing groups in one run; goals/routing/lvs/drc/record again with --only),-0.864,-14.65,-0.049 (fast),0,see runs/layout-48.rst,2097002,parasitics complete (no open net); 76 setup endpoints; 35 slew and 3 capacitance pins; port skew 0.633 ns; 842 antenna nets; power 179 mW; IR 0.26%; rev B ECO edit: chain 7 700 flops and a leaf of 8 sinks with 149 cells; its detailed route stopped
 layout-48c,2026-12-27,layout-48 global route database routed again in one session (flow 91d13be = a755dad),detailed route passes 0 and 1 (saved; not continued),,,,29 (first route),54664 after pass 1 (89354 after pass 0),2097002,pass 1 (every net) counted the first pass's markers in one session where the restart after a save had counted 519 to 640; the earlier restart counts were low
+layout-50,2026-12-28,RTL c05b18f + flow of layout-48 with the route stage's antenna rounds taken out, from an empty build folder,placement + tree + global route stage + detailed route passes 0 to 3 in one session (stopped in pass 4; no database),-0.097 (flow),-0.2,+0.003 (flow),29 (first route),34296 after pass 3,2097002,repeats layout-48 to pass 1 (89354 and 54664); pass 2 38232 in 3058 s and pass 3 34296 in 3047 s on 14 threads; about 50 min a pass so 24 passes do not fit a session

@@ -35,13 +35,17 @@ tiles, where the first pass had left the most: the route continued from a
 save neither counted nor mended them (`runs/layout-48.rst`). Run in one
 session with no save (layout-48c), the same pass over every net left
 54,664 where the restart had counted 621, so
-the earlier restarts' counts (layout-42 and layout-43 too) were low, and
-whether this floorplan routes is open. Its antenna
-round did not end either. A round of diodes makes the detailed router
-assign tracks to every net again (79,427 violations after the round's
-first pass), and none of the other ways tried was faster, so the
-route stage, the route ECO, rev B's detailed route, the views and the
-release have not run.
+the earlier restarts' counts (layout-42 and layout-43 too) were low.
+Layout-50, a clean build of the same flow, ran the route in one session
+past that pass: 89,354, 54,664, 38,232 and 34,296 violations after
+passes 0 to 3, about 50 minutes a pass on 14 threads, so the 24 passes do
+not end within one session, and the run was stopped in pass 4 without a database
+(`runs/layout-50.rst`). Whether this floorplan routes is open. A round of
+diodes makes the detailed router assign tracks to every net again (79,427
+violations after the round's first pass), so since layout-50 the route
+stage only reports antennas and the route ECO puts its diodes in before
+its own detailed route. The route stage, the route ECO, rev B's detailed
+route, the views and the release have not run.
 
 A trial copy took the route after pass 24 through fill and GDS, without
 antenna rounds and without the route ECO, and `signoff run
@@ -57,7 +61,7 @@ route, which also routes every net again, was stopped.
 The last layout that ran through the whole flow to GDS, sign-off and
 hand-off views is layout-6, of RTL commit 6ba33fa, which has
 both defects that commits 01aa80a and c05b18f mend; its GDS and views
-carry them.
+carry them. The mends are in no finished layout.
 
 The figures below name the run that gave them; `runs/runs.csv` lists
 every run, and each run record under `runs/` names its commit.
@@ -77,7 +81,7 @@ every run, and each run record under `runs/` names its commit.
 | Outline | L, box 1.2:1, north-east quarter notched; die area <= 9.24e6 um2 | 3327.36 x 2774.52 um (1.199:1, 9.232e6 um2), fixed; utilization over the L 52.5% after the global route stage (target 48%, the floorplan check's band 40% to 50%; open) | layout-47 |
 | Scan chains | <= 700 flops, one domain a chain; for rev B a clk chain <= 699 with a flop within 100 um of the scheduler's flag flops | 18 clk chains of 699 and 700 and 2 chan_clk chains of 586 and 587 on layout-47's global route database; the rev B chain (7) holds 699, and rev B's ECO on layout-48t put its flop there, 18.6 um from the flag flops (700 after); `make scan-shift` passes on layout-6's final netlist and has not run on a netlist of the current RTL | layout-47, layout-48t, layout-6 |
 | Global route | no overflow | 29 in the first route of the global route stage (15.04 m of wire); the stage's later incremental routes report none; a route that keeps 40% of Metal2 back overflows by 7,572 (layout-46's tree) | layout-48 |
-| Detailed route | no violation | the router counted 85 after pass 24 (89,354 after pass 0, 621 after the restart pass over every net); sign-off's routing check on that route: 23,041 faults, 12,126 of them Metal2 shorts, most in the north-west tiles. Layout-45: 106,349 after pass 1 | layout-48, layout-48t, layout-45 |
+| Detailed route | no violation | in one session: 89,354, 54,664, 38,232 and 34,296 after passes 0 to 3 (about 50 minutes a pass on 14 threads; stopped in pass 4). Continued from a first-pass save, the router counted 85 after pass 24, where sign-off's routing check found 23,041 faults, most in the north-west tiles | layout-50, layout-48, layout-48t |
 | Coverage | 90% of lines and branches | 99.6% of lines (839 of 842) and 99.7% of branches (375 of 376) | CI by hand of 7974ad2 |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20; survivors 9, 109 and 113, listed in `doc/verification.rst` | CI by hand of 7974ad2 |
 | Static IR drop | <= 3% per rail | 0.26% on VDD (sign-off) | layout-48t |
@@ -149,20 +153,25 @@ Closed:
 Open:
 
 * Rev A and rev B are not signed off, and release 1.0 is not tagged. The
-  route stage of the current RTL has not ended (layout-48): its antenna
-  round, the route ECO, rev B's detailed route and sign-off, the scan shift
-  and the views of the current RTL have not run.
-* Antennas: 842 nets break a rule after pass 24. A round of diodes, as the
-  route stage runs it, makes the detailed router assign tracks to every
-  net again (79,427 violations after its first pass), and so does the
-  route ECO's and rev B's own detailed route. Repair at the global route
-  had not ended after 40 minutes (`runs/layout-48.rst`).
+  route stage of the current RTL has not ended (layout-48, layout-50): the
+  route ECO, rev B's detailed route and sign-off, the scan shift and the
+  views of the current RTL have not run.
+* Antennas: 842 nets break a rule after layout-48's pass 24. A round of
+  diodes makes the detailed router assign tracks to every net again
+  (79,427 violations after its first pass), and so does the route ECO's
+  and rev B's own detailed route. The route stage therefore leaves the
+  diodes to the route ECO, whose first round shares its detailed route
+  with the timing repair; that has not run. Repair at the global route had
+  not ended after 40 minutes (`runs/layout-48.rst`).
 * Routability (R8-1): the router counted 85 violations after pass 24 of
   layout-48, continued from its first-pass save, but sign-off's routing
   check finds 23,041 faults on that route (12,126 Metal2 shorts, 4,977
   Metal2 spacing faults), most in the north-west tiles. In one session
-  (layout-48c) the pass over every net left 54,664, so the route does
-  not yet converge on this floorplan.
+  (layout-48c) the pass over every net left 54,664, and layout-50 went on
+  to 34,296 after pass 3 at about 50 minutes a pass, so the route does
+  not converge within a session on this floorplan. A continued route that
+  first takes the wires off the nets that the router's own check finds in
+  a fault on the save has not been tried.
 * Utilization over the L is 52.5% after the global route stage,
   above the floorplan check's band of 40% to 50%; the outline is fixed by
   the die-area goal.
@@ -207,7 +216,7 @@ Open:
 | `make insert-early-demo` | the testbench on a copy of the RTL whose channel side opens the stream two `chan_clk` edges early (`tests/cases/det_fifo_insert_early.patch`): `test=rst_chan` must fail (outside CI) |
 | `make model` | the Murphi models (needs rumur; outside CI) |
 | `make synth floorplan place cts route gds` | the flow stages, databases in `build/flow` |
-| `make route-eco` | repair on the detailed route that the route stage keeps (`5_2_route_drt.odb`), timed on its extracted wires at the sign-off corners: sizing for setup and delay cells for hold, then its detailed route, antenna rounds and fill; `make gds` runs it |
+| `make route-eco` | repair on the detailed route that the route stage keeps (`5_2_route_drt.odb`), timed on its extracted wires at the sign-off corners: sizing for setup and delay cells for hold, then diodes on the routed nets that break an antenna rule, its detailed route, further antenna rounds and fill; `make gds` runs it |
 | `make views`, `make views-eco` | the hand-off views of rev A and rev B in `build/views/`: GDS, netlist, LEF abstract, a timing model and SPEF for each corner, the SDC of each mode |
 | `make route-trial` | global-route trial of a placed database (`TRIAL_DATABASE=`); `scripts/congestion_nets.py` and `scripts/congestion_map.py` then class its overflow by net and draw it |
 | `make wire-delay` | buffered wire delay per mm at slow on Metal3 to Metal5 |
